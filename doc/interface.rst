@@ -97,14 +97,16 @@ All signal pins are 3.3 V CMOS through the kit's pad cells.
    * - ``scan_out[3:0]``
      - out
      - north
-     - scan chain outputs
+     - scan chain outputs, low while ``scan_en`` is low
 
 slice_engine ports
 ------------------
 
-Every port is registered inside the engine, and the top registers it on its
-own side too. Transfers are single-cycle and have no handshake beyond the
-credit and commit counts below.
+Every port is registered inside the engine, and the top registers every port
+that it uses on its own side too. The top leaves ``ring_commit_bytes`` open,
+because ``ts_mux`` takes each record's byte count from its header word.
+Transfers are single-cycle and have no handshake beyond the credit and commit
+counts below.
 
 .. list-table::
    :header-rows: 1
@@ -372,7 +374,10 @@ write word and the end of the next one (at 25 MHz a word takes 1.28 us).
 Output stream
 -------------
 
-``ts_out_clk`` runs from reset at a quarter of ``core_clk``. A byte is sent
+``ts_out_clk`` runs from reset at a quarter of ``core_clk`` and is low while
+the chip is in reset. At the pins, ``ts_out_data``, ``ts_out_valid`` and
+``ts_out_start`` change within 3 ns of its falling edge, with 10 pF on every
+pin, and a receiver samples them on its rising edge. A byte is sent
 every clock, ``ts_out_valid`` high, with packets back to back. When no slot is
 queued at a packet boundary, a null packet (0x47 0x1F 0xFF 0x10, then 184
 bytes of 0xFF) is sent. A packet whose adaptation field carries a PCR leaves

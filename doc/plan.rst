@@ -636,15 +636,32 @@ Clocks
      - 40 ns
      - asynchronous; runs only inside frames
    * - ``ts_out_clk``
-     - generated on the output pin, ``core_clk`` divided by 4
+     - ``core_clk`` divided by 4, generated on the output of the
+       ``clock_mux`` that follows the divider register in ``ts_output``
      - 37.037 ns
-     - the output data are launched by the core edge that makes its
-       falling edge
+     - clocks the stream output registers
+   * - ``ts_out_pin``
+     - ``ts_out_clk`` inverted, generated on the output pin ``ts_out_clk``
+     - 37.037 ns
+     - the forwarded clock. Its falling edge is the rising edge of
+       ``ts_out_clk``
    * - ``scan_clk``
      - pin ``core_clk``
      - 40 ns
      - mode shift; ``test_mode`` selects it for every domain through
        ``clock_mux``
+
+The stream output registers (``ts_out_data``, ``ts_out_valid`` and
+``ts_out_start``) are the only registers on ``ts_out_clk``. Core registers
+stage each byte in the cycle in which it is chosen, and ``ts_out_clk`` rises
+one core cycle later, when none of the registers that the output registers
+sample changes. The pin ``ts_out_clk`` is driven from the same mux output
+through an inverter, so every data change leaves on the edge that makes the pin
+fall. The output budget is checked against that same edge, with a multicycle of
+0 for setup and -1 for hold, and an assertion in ``ts_output`` checks in every
+bench run that the output pins change only as the pin ``ts_out_clk`` falls. In
+test mode the mux passes ``core_clk``, and the output registers shift with the
+rest of the top.
 
 Crossings use two-stage synchronizers (``sync_cell``): the Gray-coded pointers
 of the input FIFOs, the SPI request toggle and response handshake, the soft

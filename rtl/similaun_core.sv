@@ -241,10 +241,10 @@ module similaun_core (
   wire  [9:0]  engine_ring_read_address [2];
   wire         engine_ring_read_valid [2];
   wire  [31:0] engine_ring_read_data [2];
+  wire  [3:0]  engine_scan_out;
   wire         engine_ring_commit_valid [2];
   wire  [3:0]  engine_ring_commit_program [2];
   wire  [3:0]  engine_ring_commit_words [2];
-  wire  [5:0]  engine_ring_commit_bytes [2];
   wire         engine_ring_commit_close [2];
   wire         engine_ring_release_valid [2];
   wire  [3:0]  engine_ring_release_program [2];
@@ -418,7 +418,7 @@ module similaun_core (
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[1:0]),
-    .scan_out(scan_out[1:0]),
+    .scan_out(engine_scan_out[1:0]),
     .chunk_command(engine_chunk_command[0]),
     .chunk_data(engine_chunk_data[0]),
     .chunk_credit(engine_chunk_credit[0]),
@@ -430,7 +430,8 @@ module similaun_core (
     .ring_commit_valid(engine_ring_commit_valid[0]),
     .ring_commit_program(engine_ring_commit_program[0]),
     .ring_commit_words(engine_ring_commit_words[0]),
-    .ring_commit_bytes(engine_ring_commit_bytes[0]),
+    // ts_mux reads each record's byte count from its header word, so this port stays open
+    .ring_commit_bytes(),
     .ring_commit_close(engine_ring_commit_close[0]),
     .ring_release_valid(engine_ring_release_valid[0]),
     .ring_release_program(engine_ring_release_program[0]),
@@ -449,7 +450,7 @@ module similaun_core (
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[3:2]),
-    .scan_out(scan_out[3:2]),
+    .scan_out(engine_scan_out[3:2]),
     .chunk_command(engine_chunk_command[1]),
     .chunk_data(engine_chunk_data[1]),
     .chunk_credit(engine_chunk_credit[1]),
@@ -461,7 +462,7 @@ module similaun_core (
     .ring_commit_valid(engine_ring_commit_valid[1]),
     .ring_commit_program(engine_ring_commit_program[1]),
     .ring_commit_words(engine_ring_commit_words[1]),
-    .ring_commit_bytes(engine_ring_commit_bytes[1]),
+    .ring_commit_bytes(),
     .ring_commit_close(engine_ring_commit_close[1]),
     .ring_release_valid(engine_ring_release_valid[1]),
     .ring_release_program(engine_ring_release_program[1]),
@@ -477,9 +478,13 @@ module similaun_core (
   // time base and output
   logic [30:0] current_time;
 
+  // the chains end in the engines, and their outputs stay low outside shift so that no functional path reaches the pads
+  assign scan_out = engine_scan_out & {4{scan_en}};
+
   ts_output u_output (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .scan_en(scan_en),
     .current_time(current_time),
     .send_available(send_available),

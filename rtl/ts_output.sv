@@ -1,6 +1,7 @@
 module ts_output (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        scan_en,
 
   output logic [30:0] current_time,
@@ -26,6 +27,8 @@ module ts_output (
 
   logic [1:0]  phase;
   logic        launch;
+  logic        divided_clk;
+  logic        output_clk;
   logic [8:0]  time_ext;
   logic [21:0] time_base;
 
@@ -71,23 +74,26 @@ module ts_output (
   logic [7:0]  pcr_byte;
   logic [7:0]  word_byte;
   logic [7:0]  next_byte;
+  logic [7:0]  staged_data;
+  logic        staged_start;
 
-  // byte clock: low in phases 0 and 1, high in 2 and 3, data launched as it falls
+  // byte chosen in phase 3, sent one core cycle later
   assign launch = phase == 2'd3;
   assign current_time = {time_base, time_ext};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= 2'd0;
-      ts_out_clk <= 1'b0;
+      divided_clk <= 1'b1;
       time_ext <= 9'd0;
       time_base <= 22'd0;
     end else begin
       phase <= phase + 2'd1;
-      if (phase == 2'd1) begin
-        ts_out_clk <= 1'b1;
-      end else if (launch) begin
-        ts_out_clk <= 1'b0;
+      // the divided clock rises a core cycle after launch and idles high in reset, which holds the pin low
+      if (phase == 2'd0) begin
+        divided_clk <= 1'b1;
+      end else if (phase == 2'd2) begin
+        divided_clk <= 1'b0;
       end
       if (launch) begin
         // time runs like a PCR, base and extension, so restamping needs no division
@@ -100,6 +106,17 @@ module ts_output (
       end
     end
   end
+
+  // in test mode the output registers shift on the core clock
+  clock_mux u_clock_out (
+    .functional_clk(divided_clk),
+    .test_clk(clk),
+    .test_mode(test_mode),
+    .clk(output_clk)
+  );
+
+  // the pin is the inverse, so it falls on the edge that launches the data
+  assign ts_out_clk = !output_clk;
 
   // slot reads, word 47 first, then words 0 to 46 into a two-word buffer
   assign read_slot = fetch_slot;
@@ -339,16 +356,33 @@ module ts_output (
     end
   end
 
+  // staged a core cycle ahead, because a register on the divided clock would race core registers that change on
+  // the same core edge
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      staged_data <= 8'd0;
+      staged_start <= 1'b0;
+    end else if (launch) begin
+      staged_data <= next_byte;
+      staged_start <= packet_end;
+    end
+  end
+
+  // output registers on the divided clock
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       ts_out_data <= 8'd0;
       ts_out_valid <= 1'b0;
       ts_out_start <= 1'b0;
-    end else if (launch) begin
-      ts_out_data <= next_byte;
+    end else begin
+      ts_out_data <= staged_data;
       ts_out_valid <= 1'b1;
-      ts_out_start <= packet_end;
+      ts_out_start <= staged_start;
     end
   end
+
+  // the multicycles on the stream outputs assume that the pins change only as ts_out_clk falls
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode)
+                   !$stable({ts_out_data, ts_out_valid, ts_out_start}) |-> $fell(ts_out_clk));
 
 endmodule

@@ -6,8 +6,15 @@ create_clock -name ts_a_clk -period 37.037 [get_ports ts_a_clk]
 create_clock -name ts_b_clk -period 37.037 [get_ports ts_b_clk]
 create_clock -name spi_sclk -period 40.0 [get_ports spi_sclk]
 
-# forwarded stream clock, core_clk divided by four on its output pin
-create_generated_clock -name ts_out_clk -source [get_ports core_clk] -divide_by 4 [get_ports ts_out_clk]
+# output byte clock, core_clk divided by four. It is created on the clock mux after the divider register, since
+# the tree builder fails on a clock that starts at a register's own output, and it rises where the pin falls.
+# It keeps the name under which the byte clock's period is limited, and the pin's copy is named ts_out_pin.
+create_generated_clock -name ts_out_clk -source [get_ports core_clk] -divide_by 4 \
+  [get_pins u_core.u_output.u_clock_out.u_cell/X]
+
+# the byte clock forwarded, inverted, on its pin
+create_generated_clock -name ts_out_pin -source [get_pins u_core.u_output.u_clock_out.u_cell/X] -combinational -invert \
+  [get_ports ts_out_clk]
 
 source constraints/variation.sdc
 
@@ -28,8 +35,15 @@ foreach input {a b} {
 
 # stream output: data changes within 3 ns of the forwarded clock's falling edge
 set stream [get_ports {ts_out_data* ts_out_valid ts_out_start}]
-set_output_delay -clock ts_out_clk -clock_fall -max -3.0 $stream
-set_output_delay -clock ts_out_clk -clock_fall -min 3.0 $stream
+set_output_delay -clock ts_out_pin -clock_fall -max -3.0 $stream
+set_output_delay -clock ts_out_pin -clock_fall -min 3.0 $stream
+
+# the output registers are clocked by ts_out_clk alone, whose rising edge is the falling edge at the pin, so
+# setup is checked against the edge that launched the byte and not the next one. An assertion in ts_output
+# checks in every bench run that the output pins change only as the pin falls.
+set_multicycle_path -setup 0 -from [get_clocks ts_out_clk] -to $stream
+# paired with the setup multicycle above, so that hold stays on the same edge
+set_multicycle_path -hold -1 -from [get_clocks ts_out_clk] -to $stream
 
 # SPI mode 0: MOSI changes on the falling edge, MISO is valid 15 ns after it
 set_input_delay -clock spi_sclk -clock_fall -max 5.0 [get_ports spi_mosi]
@@ -67,6 +81,7 @@ set_max_delay 40.0 -ignore_clock_latency -from [get_ports spi_cs_n]
 # paired with the bound above
 set_false_path -hold -from [get_ports spi_cs_n]
 
-# the byte clock leaves its register as data too, within a core period
+# the byte clock's pin is a clock source and no path is timed to it, so these delays time nothing and only keep
+# check_setup from listing the pin as an unconstrained endpoint
 set_output_delay -clock core_clk -max 0.0 [get_ports ts_out_clk]
 set_output_delay -clock core_clk -min 0.0 [get_ports ts_out_clk]

@@ -1,6 +1,9 @@
 # scan clock on the core clock pad, selected into every domain by test_mode
 create_clock -name scan_clk -period 40.0 [get_ports core_clk]
 
+# the output byte clock's mux passes the scan clock too, so its pin carries it inverted
+create_generated_clock -name ts_out_pin -source [get_ports core_clk] -combinational -invert [get_ports ts_out_clk]
+
 source constraints/variation.sdc
 
 # shift mode: the test clock in every domain and the scan enable on
@@ -12,5 +15,6 @@ source constraints/similaun_tr/board.sdc
 set inputs [delete_from_list [all_inputs] [get_ports core_clk]]
 set_input_delay -clock scan_clk -max 20.0 $inputs
 set_input_delay -clock scan_clk -min 0.0 $inputs
-set_output_delay -clock scan_clk -max 20.0 [all_outputs]
-set_output_delay -clock scan_clk -min 0.0 [all_outputs]
+set outputs [delete_from_list [all_outputs] [get_ports ts_out_clk]]
+set_output_delay -clock scan_clk -max 20.0 $outputs
+set_output_delay -clock scan_clk -min 0.0 $outputs
