@@ -80,7 +80,8 @@
       "+test=toggles +case=toggle",
       "+test=full +case=full_destination",
       "+test=reserve +case=pass_through_reserve",
-      "+test=reset_sending +case=soft_reset_sending"
+      "+test=reset_sending +case=soft_reset_sending",
+      "+test=state +case=program_state"
     ]
   },
   "spec": "doc/plan.rst",

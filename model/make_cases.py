@@ -258,6 +258,41 @@ def video_source(case, pid, size, weight, seed, pcr_every=2, real_length='mixed'
     return ts.Source(packets, weight), es
 
 
+def af_only_pcr(source, fraction, count=2):
+    """Packets with only a PCR in their adaptation field, put into a video source's packets."""
+    index = int(fraction * len(source.packets))
+    previous = source.packets[index - 1]
+    pid = previous.pid
+    packets = [ts.build_packet(pid, previous.data[3] & 0xF, b'', pcr=True) for _ in range(count)]
+    source.packets[index:index] = packets
+
+
+def redundant_quant_stream(seed):
+    """Intra macroblocks without AC coefficients, nearly all carrying the slice's own quantiser_scale_code."""
+    sequence = build_sequence(seed, width=6, height=2, pictures=('I',) * 6, quant=0.9, coefficients=0,
+                              quantiser_scale_codes=(5, 5), matrices='default')
+    for picture in sequence.pictures:
+        for slice_ in picture.slices:
+            for macroblock in slice_.macroblocks:
+                if 'Q' in macroblock.kind:
+                    macroblock.quantiser_scale_code = slice_.quantiser_scale_code
+    return write_elementary_stream(sequence)
+
+
+def one_matrix_stream(seed, **options):
+    """Three sequences whose headers load only the intra, only the non-intra, and again only the intra
+    matrix, so that each matrix goes back to its default after a loaded one."""
+    data = b''
+    for number, keep in enumerate(('intra', 'non_intra', 'intra')):
+        sequence = build_sequence(seed + number, matrices='sequence', **options)
+        if keep == 'intra':
+            sequence.non_intra_matrix = None
+        else:
+            sequence.intra_matrix = None
+        data += write_elementary_stream(sequence)
+    return data
+
+
 def basic():
     case = Case('basic', 1)
     case.code_tables()
@@ -265,13 +300,20 @@ def basic():
     case.program(1, 0x0110, 0, config_word(200, False))
     case.program(2, 0x0200, 1, config_word(200))
     case.program(3, 0x0210, 1, config_word(40))
+    case.program(4, 0x0220, 1, config_word(255))
     case.writes.append((REGISTER_IRQ_ENABLE, 0x1FF))
     case.reads += [REGISTER_PROGRAM, REGISTER_CONFIG + 3, REGISTER_IRQ_ENABLE,
                    REGISTER_CODE_TABLE0 + 0x001, REGISTER_CODE_TABLE1 + 0x210]
 
+    # a ratio of 255 and quantiser_scale_codes that the output drops drive the excess of program 4 below zero
+    redundant = ts.video_packets(redundant_quant_stream(15), 0x0220, case.rng, 0)
+    video = video_source(case, 0x0100, 4000, 1.0, 11, pcr_every=2, splits=2,
+                         width=6, height=4, pictures=('I', 'P', 'B', 'B:top', 'B:bottom'), user_data=True)[0]
+    af_only_pcr(video, 0.4)
+    matrices_0210 = one_matrix_stream(14, width=4, height=2, pictures=('I', 'P'), intra_vlc_format=1,
+                                      alternate_scan=1)
     sources_a = [
-        video_source(case, 0x0100, 4000, 1.0, 11, pcr_every=2, splits=2,
-                     width=6, height=4, pictures=('I', 'P', 'B', 'B:top', 'B:bottom'), user_data=True)[0],
+        video,
         video_source(case, 0x0110, 1000, 0.3, 12, pcr_every=0, real_length=True, stream_id=0xE1,
                      width=5, height=3, pictures=('I', 'B', 'P'), matrices='both')[0],
         ts.SectionSource(PAT_PID, ts.association_section(1, [(1, 0x1000), (2, 0x1001)]), 0.05),
@@ -282,14 +324,17 @@ def basic():
     sources_b = [
         video_source(case, 0x0200, 1000, 1.0, 13, pcr_every=0, stuffing=True,
                      width=6, height=4, pictures=('I', 'P:top', 'P:bottom', 'B'), q_scale_type=1)[0],
-        video_source(case, 0x0210, 1000, 0.8, 14, pcr_every=3, real_length=False, stream_id=0xEF,
-                     width=8, height=3, pictures=('I', 'P', 'B'), intra_vlc_format=1, alternate_scan=1)[0],
+        ts.Source(ts.video_packets(matrices_0210, 0x0210, case.rng, 3, False, stream_id=0xEF), 0.8),
         ts.AudioSource(0x0201, 0.12, case.rng, pcr=True),
         ts.SectionSource(0x1010, ts.program_map_section(3, 0x0201, [(2, 0x0200), (2, 0x0210)]), 0.04),
         ts.NullSource(2.8),
     ]
     case.lines[0] = ts.write_lines(ts.interleave(sources_a), pcr_origin=1 << 30)
-    case.lines[1] = ts.write_lines(ts.interleave(sources_b), pcr_origin=5 << 30, gap_rate=0.03,
+    packets_b = ts.interleave(sources_b)
+    nulls = [index for index, packet in enumerate(packets_b) if packet.pid == ts.NULL_PID]
+    for number, packet in enumerate(redundant):
+        packets_b[nulls[(number + 1) * len(nulls) // (len(redundant) + 2)]] = packet
+    case.lines[1] = ts.write_lines(packets_b, pcr_origin=5 << 30, gap_rate=0.03,
                                    gap_length=6, rng=case.rng, idle_before={0: 11})
 
     # loaded entries written again while both inputs run, each waiting for a packet boundary. The
@@ -299,6 +344,12 @@ def basic():
         address, data = loaded[number % len(loaded)]
         window = REGISTER_CODE_TABLE0 if number % 2 == 0 else REGISTER_CODE_TABLE_BOTH
         case.at(540 + 1200 * number, OP_WRITE, window + (address & 0x3FF), data)
+
+    # reads of the same entries while the multiplexer reads the rings of both engines
+    for number in range(12):
+        address = loaded[(5 * number + 3) % len(loaded)][0] & 0x3FF
+        window = REGISTER_CODE_TABLE0 if number % 2 == 0 else REGISTER_CODE_TABLE1
+        case.at(1040 + 1200 * number, OP_READ, window + address)
 
     # two writes in quick succession to entries of engine 0 that no slice of input A looks up
     # (table 1, runs 31 and 30 at level 1). The bench sends them while one video packet of input A
@@ -415,9 +466,17 @@ def faults():
         ts.break_sync(packets_a[index])
     for index in damaged[5:]:
         packets_a[index] = ts.cut(packets_a[index], 100)
+
+    # an audio packet cut before its PID is complete
+    early = pick(packets_a, 0x0101, 0.85)
+    packets_a[early] = ts.cut(packets_a[early], 2)
     ts.mark_error(packets_b[pick(packets_b, 0x0200, 0.4)])
     nulls = [index for index, packet in enumerate(packets_b) if packet.pid == ts.NULL_PID]
     ts.break_sync(packets_b[nulls[len(nulls) // 2]], 0x00)
+
+    # a null packet cut short just before an audio packet
+    shown = next(index for index in nulls[len(nulls) // 3:] if packets_b[index + 1].pid == 0x0201)
+    packets_b[shown] = ts.cut(packets_b[shown], 60)
 
     case.lines[0] = ts.write_lines(packets_a, pcr_origin=9 << 28)
     case.lines[1] = ts.write_lines(packets_b, pcr_origin=10 << 28, gap_rate=0.01, rng=case.rng)
@@ -468,6 +527,7 @@ def soft_reset():
         starts = ts.packet_starts(case.lines[0])
         line = starts[hold.start + 4]
         case.at(line, OP_WRITE, REGISTER_CONTROL, 1)
+        case.at(line + 1, OP_READ, REGISTER_CODE_TABLE0 + 0x001)
         case.at(line + 80, OP_WRITE, REGISTER_CONTROL, 0)
         for address in (REGISTER_CONTROL, REGISTER_PROGRAM, REGISTER_PROGRAM + 1, REGISTER_PROGRAM + 2):
             case.at(line + 80, OP_READ, address)
@@ -516,6 +576,11 @@ def input_stop():
     return case
 
 
+def ends_held(packet):
+    """Whether a packet's payload ends with bytes that the dispatcher holds back."""
+    return packet.data[-1] == 0 or packet.data[-3:] == b'\x00\x00\x01'
+
+
 def toggle():
     case = Case('toggle', 7)
     case.code_tables()
@@ -524,18 +589,25 @@ def toggle():
     case.program(2, 0x0200, 1, config_word(120))
     window = 12
 
-    video_0 = video_source(case, 0x0100, 3000, 1.0, 71, width=8, height=4, pictures=('I', 'P', 'B', 'P'))[0]
+    # program 0 ends its stream with a start code prefix, which stays held until its PID changes at the end
+    es = elementary_stream(71, 3000, width=8, height=4, pictures=('I', 'P', 'B', 'P')) + b'\x00\x00\x01'
+    video_0 = ts.Source(ts.video_packets(es, 0x0100, case.rng, 2), 1.0)
     video_1 = video_source(case, 0x0110, 4000, 0.8, 72, width=6, height=4, pictures=('I', 'P', 'P', 'B'))[0]
     unit_starts = [index for index, packet in enumerate(video_1.packets) if packet.data[1] & 0x40]
     middles = [index for index, packet in enumerate(video_1.packets) if not packet.data[1] & 0x40]
     disable = next(index for index in unit_starts if index > 0.5 * len(video_1.packets))
     enable = next(index for index in middles if index > 0.72 * len(video_1.packets))
+
+    # program 2 moves to input A with a new PID, which starts there in a pause of its old PID on input B
+    moved = 70
+    video_3 = video_source(case, 0x0120, 600, 2.0, 74, width=4, height=2, pictures=('I', 'P'))[0]
     sources_a = [
         video_0,
         video_1,
         ts.AudioSource(0x0101, 0.1, case.rng, pcr=True),
         ts.SectionSource(PAT_PID, ts.association_section(1, [(1, 0x1000)]), 0.03),
         ts.NullSource(0.6),
+        video_3,
     ]
     holds = [
         ts.Hold(window, [0], slot=15),
@@ -544,26 +616,42 @@ def toggle():
         # leaves ahead of its first pass-through packet
         ts.Hold(window, [0, 1], source=1, packet=disable),
         ts.Hold(window, [1], source=1, packet=enable),
+        ts.Hold(moved, [5], slot=0),
     ]
     packets_a = ts.interleave(sources_a, None, holds)
+    changed = len(packets_a) + 1
+    video_4 = video_source(case, 0x0104, 600, 1.0, 75, width=4, height=2, pictures=('I', 'P'))[0]
+    packets_a += [ts.null_packet() for _ in range(5)] + video_4.packets
     case.lines[0] = ts.write_lines(packets_a, pcr_origin=15 << 28)
     starts = ts.packet_starts(case.lines[0])
-    moments = [starts[hold.start + window // 2] for hold in holds]
+    moments = [starts[hold.start + window // 2] for hold in holds[:4]]
     case.at(moments[0], OP_WRITE, REGISTER_CONFIG, config_word(100, False))
     case.at(moments[1], OP_WRITE, REGISTER_CONFIG, config_word(100))
     case.at(moments[2], OP_WRITE, REGISTER_PROGRAM + 1, 0x0110)
     case.at(moments[2] + 100, OP_READ, REGISTER_PROGRAM + 1)
     case.at(moments[3], OP_WRITE, REGISTER_PROGRAM + 1, PROGRAM_ENABLE | 0x0110)
     case.at(moments[3] + 100, OP_READ, REGISTER_PROGRAM + 1)
+    case.at(starts[changed], OP_WRITE, REGISTER_PROGRAM, PROGRAM_ENABLE | 0x0104)
 
+    # the old PID pauses after a packet that leaves no byte held and before one without
+    # payload_unit_start_indicator, so the new PID's first packet applies the move
     video_2 = video_source(case, 0x0200, 5000, 1.0, 73, width=8, height=4, pictures=('I', 'B', 'P'))[0]
+    pause = next(index for index in range(len(video_2.packets))
+                 if index > 0.45 * len(video_2.packets) and not ends_held(video_2.packets[index - 1])
+                 and not video_2.packets[index].data[1] & 0x40)
     hold = ts.Hold(window, [0], slot=35)
+    move = ts.Hold(2 * window, [0], source=0, packet=pause)
     sources_b = [video_2, ts.AudioSource(0x0201, 0.1, case.rng, pcr=True), ts.NullSource(1.4)]
-    case.lines[1] = ts.write_lines(ts.interleave(sources_b, len(packets_a), [hold]), pcr_origin=16 << 28)
-    case.at(ts.packet_starts(case.lines[1])[hold.start + window // 2], OP_WRITE, REGISTER_CONFIG + 2,
-            config_word(60))
-    case.end_reads(REGISTER_PROGRAM + 1, REGISTER_CONFIG, REGISTER_CONFIG + 2, REGISTER_IRQ_STATUS,
-                   REGISTER_DROP_COUNT_A, REGISTER_DROP_COUNT_B)
+    packets_b = ts.interleave(sources_b, len(packets_a), [hold, move])
+    case.lines[1] = ts.write_lines(packets_b, pcr_origin=16 << 28)
+    starts_b = ts.packet_starts(case.lines[1])
+    case.at(starts_b[hold.start + window // 2], OP_WRITE, REGISTER_CONFIG + 2, config_word(60))
+    first_moved = next(index for index, packet in enumerate(packets_a) if packet.pid == 0x0120)
+    if not move.start + 4 <= first_moved < move.start + 2 * window - 2:
+        raise RuntimeError('toggle: the new PID of program 2 does not start inside the pause of its old PID')
+    case.at(starts[first_moved] - 6 * ts.PACKET_BYTES, OP_WRITE, REGISTER_PROGRAM + 2, PROGRAM_ENABLE | 0x0120)
+    case.end_reads(REGISTER_PROGRAM, REGISTER_PROGRAM + 1, REGISTER_PROGRAM + 2, REGISTER_CONFIG,
+                   REGISTER_CONFIG + 2, REGISTER_IRQ_STATUS, REGISTER_DROP_COUNT_A, REGISTER_DROP_COUNT_B)
     return case
 
 

@@ -8,8 +8,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import mpeg2_video as video
 from es_parser import (
-    KIND_BREAK, KIND_FLUSH, KIND_PCR, KIND_PES_START, ProgramParser, chunk_header,
-    pack_words, table_write_chunk,
+    KIND_BREAK, KIND_CONTINUATION, KIND_COPY_START, KIND_FLUSH, KIND_PCR, KIND_PES_START,
+    KIND_SLICE_START, ProgramParser, chunk_header, pack_words, table_write_chunk,
 )
 from slice_engine_model import SliceEngine
 
@@ -385,7 +385,68 @@ def case_break():
     # a packet lost in the middle of a slice, one inside a copied region, and one while copying a slice
     events = {(0, 4): "lose", (1, 1): "lose", (1, 9): "lose"}
     chunks = table_chunks() + stream_chunks(programs, rng, events=events)
-    return disable_slices(chunks, 1, 2, 4)
+    chunks = disable_slices(chunks, 1, 2, 4)
+    return chunks + restarted_program(rng) + long_copied_slice(rng)
+
+
+def region_chunks(program, config, data, kind, initialize=False):
+    """One region's chunks of up to 184 bytes, the first of the given kind; no data gives one empty chunk."""
+    chunks = []
+    for start in range(0, max(len(data), 1), 184):
+        part = data[start:start + 184]
+        header = chunk_header(kind if start == 0 else KIND_CONTINUATION, program, len(part), config,
+                              initialize and start == 0)
+        chunks.append((header, pack_words(part)))
+    return chunks
+
+
+def restarted_program(rng):
+    """Program 6 starts again with an initialize mark in the middle of a slice, without a flush.
+
+    Its second run holds a slice cut short inside a block, so that the zero bits that follow its
+    region end read as an illegal code, and a slice with six zero bytes of stuffing after its end.
+    It ends with empty chunks of every kind that carries region bytes, after a break."""
+    config = config_word(120)
+    sequence = video.build_sequence(73, width=8, height=2, pictures=("I", "P"), matrices="sequence")
+    regions = video.write_regions(sequence)
+    stream = b"".join(data for _, _, data in regions)
+    slice_offsets = []
+    position = 0
+    for _, slice_, data in regions:
+        if slice_ is not None:
+            slice_offsets.append((position, len(data)))
+        position += len(data)
+    start, length = slice_offsets[-1]
+    cut_program = Program(6, config, packets(stream[:start + length // 2], rng, smallest=60))
+    chunks = [chunk for packet in cut_program.packets for chunk in cut_program.chunks(packet)]
+
+    sequence = video.build_sequence(74, width=8, height=2, pictures=("I", "P", "B"), matrices="default")
+    regions = video.write_regions(sequence)
+    slices = [index for index, (_, slice_, _) in enumerate(regions) if slice_ is not None]
+    picture, slice_, data = regions[slices[2]]
+    regions[slices[2]] = (picture, slice_, data[:len(data) * 3 // 5])
+    picture, slice_, data = regions[slices[4]]
+    regions[slices[4]] = (picture, slice_, data + bytes(6))
+    stream = b"".join(data for _, _, data in regions)
+    program = Program(6, config, packets(stream, rng, pes_at=picture_offsets(regions)))
+    for packet in program.packets:
+        chunks += program.chunks(packet)
+    chunks += program.parser.flush_held(config)
+
+    chunks.append((chunk_header(KIND_BREAK, 6, 0, config), []))
+    for kind in (KIND_CONTINUATION, KIND_COPY_START, KIND_CONTINUATION, KIND_PES_START):
+        chunks += region_chunks(6, config, b"", kind)
+    chunks.append((chunk_header(KIND_FLUSH, 6, 0, config), []))
+    return chunks
+
+
+def long_copied_slice(rng):
+    """A copied slice of program 7 whose count, at ratio 0, is beyond the 26 bits of the port."""
+    config = config_word(0, enable=False)
+    data = b"\x00\x00\x01\x01" + bytes(rng.randint(1, 255) for _ in range(17000))
+    chunks = region_chunks(7, config, data, KIND_SLICE_START, initialize=True)
+    chunks.append((chunk_header(KIND_FLUSH, 7, 0, config), []))
+    return chunks
 
 
 def pair_macroblock(picture, macroblock):

@@ -141,7 +141,64 @@ def soft_reset_sending():
     raise RuntimeError('soft_reset_sending: no lead-in stops program 0 inside a slice and resumes both')
 
 
-BUILDERS = [pass_through_reserve, soft_reset_sending]
+def program_state():
+    base = case_module()
+
+    # what the dispatcher keeps of a program between its packets, met by other programs and by table
+    # changes. Program 2 has the first bytes of its loaded intra matrix at the end of a packet, and a
+    # packet of program 3 with its own loaded matrices comes before the rest; both transrate at a low
+    # ratio, so their offsets rise and the matrices shape the output. Programs 0 and 1 end their
+    # streams with bytes that the dispatcher holds back. Then program 0 is disabled, and the packet
+    # that applies the change passes through, and program 1 moves to a new PID on input A. Every flush
+    # must release the held bytes into the program's region
+    case = base.Case('program_state', 12)
+    case.code_tables()
+    case.program(0, 0x0100, 0, base.config_word(100))
+    case.program(1, 0x0200, 1, base.config_word(120))
+    case.program(2, 0x0110, 0, base.config_word(16))
+    case.program(3, 0x0130, 0, base.config_word(16))
+    rng = case.rng
+
+    def split(pid, es, first):
+        pes = ts.pes_packet(ts.VIDEO_STREAM_ID, es, 90000)
+        parts = [pes[:first]] + [pes[position:position + ts.PAYLOAD_BYTES]
+                                 for position in range(first, len(pes), ts.PAYLOAD_BYTES)]
+        return [ts.build_packet(pid, number, part, number == 0) for number, part in enumerate(parts)]
+
+    options = dict(width=6, height=2, pictures=('I', 'P', 'P'), matrices='sequence')
+    header = len(ts.pes_packet(ts.VIDEO_STREAM_ID, b'', 90000))
+    cut = split(0x0110, base.elementary_stream(131, 800, **options), header + 40)
+    whole = split(0x0130, base.elementary_stream(132, 800, **options), ts.PAYLOAD_BYTES)
+
+    es = base.elementary_stream(121, 1000, width=6, height=2, pictures=('I', 'P')) + bytes(2)
+    video = ts.video_packets(es, 0x0100, rng, 2)
+    closing = ts.build_packet(0x0100, video[-1].data[3] + 1,
+                              ts.pes_packet(ts.VIDEO_STREAM_ID, b'\x00\x00\x01\xb7'), True)
+    packets_a = [cut[0], whole[0]] + ts.interleave([ts.Source(cut[1:], 1.0), ts.Source(whole[1:], 1.0),
+                                                    ts.Source(video, 1.0), ts.NullSource(0.8)])
+    disabled = len(packets_a) + 2
+    packets_a += [ts.null_packet() for _ in range(6)] + [closing] + [ts.null_packet() for _ in range(4)]
+
+    es = base.elementary_stream(122, 1000, width=6, height=2, pictures=('I', 'P')) + b'\x00\x00\x01'
+    video = ts.video_packets(es, 0x0200, rng, 2)
+    packets_b = ts.interleave([ts.Source(video, 1.0), ts.NullSource(1.0)], len(packets_a))
+    moved = len(packets_a) + 2
+    arrival = ts.video_packets(base.elementary_stream(123, 400, width=4, height=2, pictures=('I', 'P')),
+                               0x0120, rng, 2)
+    packets_a += [ts.null_packet() for _ in range(6)] + arrival
+    packets_b += [ts.null_packet() for _ in range(len(packets_a) - len(packets_b))]
+    if any(packet.pid == 0x0200 for packet in packets_b[moved - 8:]):
+        raise RuntimeError('program_state: the old PID of program 1 still runs when it moves')
+
+    case.lines[0] = ts.write_lines(packets_a, pcr_origin=23 << 28)
+    case.lines[1] = ts.write_lines(packets_b, pcr_origin=24 << 28)
+    starts = ts.packet_starts(case.lines[0])
+    case.at(starts[disabled], base.OP_WRITE, base.REGISTER_PROGRAM, 0x0100)
+    case.at(starts[moved], base.OP_WRITE, base.REGISTER_PROGRAM + 1, base.PROGRAM_ENABLE | 0x0120)
+    return case
+
+
+BUILDERS = [pass_through_reserve, soft_reset_sending, program_state]
 
 
 def main(names=()):

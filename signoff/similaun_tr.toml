@@ -1,4 +1,4 @@
-include = "signoff/similaun_tr.limits.toml"
+include = ["signoff/similaun_tr.limits.toml", "signoff/similaun_tr.coverage.toml"]
 design = "designs/similaun_tr.json"
 patience = 4
 

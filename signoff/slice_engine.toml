@@ -1,4 +1,4 @@
-include = "signoff/slice_engine.limits.toml"
+include = ["signoff/slice_engine.limits.toml", "signoff/slice_engine.coverage.toml"]
 design = "designs/slice_engine.json"
 
 [files]

@@ -898,6 +898,12 @@ module similaun_tr_tb;
     spi_read(ADDRESS_IRQ_STATUS, status);
     if (status[1:0] != 2'b00) report_error($sformatf("IRQ_STATUS %h after clearing the drop bits", status));
     if (irq_n !== 1'b1) report_error("irq_n low after the drop bits were cleared");
+
+    // a write clears a drop counter, whatever its data
+    spi_write(ADDRESS_DROP_COUNT_A, 32'hFFFF_FFFF);
+    spi_write(ADDRESS_DROP_COUNT_B, 32'h0000_0001);
+    spi_expect(ADDRESS_DROP_COUNT_A, 32'h0, "DROP_COUNT_A after a write");
+    spi_expect(ADDRESS_DROP_COUNT_B, 32'h0, "DROP_COUNT_B after a write");
   endtask
 
   // a pass-through packet that waited 14 packet times from its sync byte in to its sync byte out had at
@@ -994,7 +1000,8 @@ module similaun_tr_tb;
     case_dir = {"tests/cases/", case_name};
     if (test_name != "workload" && test_name != "basic" && test_name != "beyond" && test_name != "faults"
         && test_name != "resets" && test_name != "soft_reset" && test_name != "slow_stop" && test_name != "toggles"
-        && test_name != "full" && test_name != "reserve" && test_name != "reset_sending") begin
+        && test_name != "full" && test_name != "reserve" && test_name != "reset_sending"
+        && test_name != "state") begin
       $display("error: unknown test %s", test_name);
       $display("BENCH FAIL");
       $finish;
