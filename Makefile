@@ -6,7 +6,7 @@ SHELL := bash
 export TMPDIR := /tmp
 
 LEVELS := slice_engine similaun_tr
-.PHONY: all ci clean check check-bad bench early pictures FORCE $(LEVELS)
+.PHONY: all ci clean cases check check-bad bench early pictures FORCE $(LEVELS)
 design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
 all: similaun_tr
@@ -43,12 +43,12 @@ build/$(1)/1_synth.v: build/$(1)/1_synth.key
 $(1): build/$(1)/6_detail.odb
 endef
 
-# the engine's views for the top level
+# the engine's views after its clock tree, for the top's layout
 BLOCKS_similaun_tr := build/slice_engine/7_abstract.key
 
-build/slice_engine/7_abstract.key: build/slice_engine/6_detail.key flow/abstract.tcl FORCE
+build/slice_engine/7_abstract.key: build/slice_engine/6_1_cts.key flow/abstract.tcl flow/open_pins.tcl FORCE
 	$(key)
-build/slice_engine/7_abstract.stamp: build/slice_engine/7_abstract.key build/slice_engine/6_detail.odb
+build/slice_engine/7_abstract.stamp: build/slice_engine/7_abstract.key build/slice_engine/6_1_cts.odb
 	for corner in slow typ fast; do \
 	  CORNER=$$corner LEVEL=slice_engine BUILD=build/slice_engine openroad -no_init -exit flow/abstract.tcl \
 	    > build/slice_engine/abstract_$$corner.log 2>&1 || { tail -40 build/slice_engine/abstract_$$corner.log; exit 1; }; \
@@ -67,6 +67,9 @@ build/similaun_tr/2_floorplan.odb: build/slice_engine/7_abstract.stamp
 
 # clock tree, routing, GDS and views of the engine
 include flow/backend.mk
+
+# the project's own checks beside the sign-off command
+include flow/signoff.mk
 
 # floorplan and scan targets on each placed level
 check: $(addprefix check-,$(LEVELS))
@@ -93,17 +96,33 @@ pictures: $(foreach level,$(LEVELS),runs/$(level)_placed.png)
 runs/%_placed.png: build/%/6_detail.odb scripts/layout_picture.py
 	openroad -no_init -exit <(echo "read_db $<; write_def build/$*/6_detail.def") > build/$*/picture.log 2>&1
 	klayout -zz -r scripts/layout_picture.py -rd def_file=build/$*/6_detail.def -rd png=$@ -rd size=600 \
-	  -rd blocks="$(if $(filter similaun_tr,$*),build/slice_engine/slice_engine.lef)"
+	  -rd blocks="$(if $(filter similaun_tr,$*),build/slice_engine/abstract/slice_engine.lef)"
 
-# sign-off of the sources with mutants, and the early run on each level's constraints
+# test streams and expected outputs from the model
+cases:
+	python3 model/make_cases.py
+
+# sign-off of the sources with mutants and coverage, and the early run on each level's constraints
 bench:
-	for level in $(LEVELS); do signoff run signoff/$$level.toml -j 3 --only lock,design,bench,mutants; done
+	for level in $(LEVELS); do signoff run signoff/$$level.toml -j 3 --only lock,design,bench,mutants,coverage; done
 
 early: build/slice_engine/5_place.odb build/similaun_tr/5_place.odb
 	signoff run signoff/slice_engine.toml -j 3 --early build/slice_engine/5_place.odb
 	signoff run signoff/similaun_tr.toml -j 3 --early build/similaun_tr/5_place.odb
 
 ci: bench early check-bad check
+
+# every level to GDS, then the sign-off command on each and the project's own checks; a level that fails does
+# not stop the others, and the target fails at the end
+signoff: build/slice_engine/6_final.gds build/slice_engine/7_views.stamp build/similaun_tr/6_final.gds
+	status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j 4 > build/signoff_$$level.log 2>&1 || status=1; \
+	  tail -1 build/signoff_$$level.log; \
+	done; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+.PHONY: signoff
 
 clean:
 	rm -rf $(addprefix build/,$(LEVELS))

@@ -14,7 +14,7 @@
     "rtl/ts_output.sv",
     "rtl/spi_slave.sv",
     "rtl/host_regs.sv",
-    "rtl/clock_mux.sv",
+    "rtl/clock_mux.sv", "rtl/clock_forward.sv",
     "rtl/reset_sync.sv",
     "rtl/sync_cell.sv",
     "rtl/sram_256x48.sv",

@@ -89,29 +89,38 @@ planned size.
      - orientation
      - pins facing
    * - ``u_engine0``
-     - 380.0, 1,366.76
+     - 380.16, 1,367.10
      - R0
      - south, the top's logic below
    * - ``u_engine1``
-     - 1,729.68, 560.0
+     - 1,729.92, 560.28
      - R0
      - south, the strip
-   * - ``u_packet_fifo``
+   * - ``u_contexts``
      - 380.0, 380.0
      - MX
-     - north, the channel between the two SRAMs
-   * - ``u_contexts``
-     - 380.0, 916.46
-     - R0
-     - south, the same channel
+     - north, the context arbiter
+   * - ``u_packet_fifo``
+     - 1,056.48, 380.0
+     - MX
+     - north, the packet FIFO's ports
 
-Engine 0 ends 40 um below the box's north edge and engine 1 30 um inside its
-east edge. The two top SRAMs face a 200 um channel that holds the context
-arbiter and the packet FIFO's ports. Above ``u_contexts`` and below engine 0
-there are 251 um of rows for engine 0's top-side port registers. The channel
-between the columns is 349 um wide between the engines (269 um of rows inside
-their halos). It carries the north pads' nets and holds the host interface.
-The strip carries engine 1's top-side port registers, the output stage and the
+The engines' origins lie on the routing tracks (multiples of 0.48 um in x and
+0.42 um in y), so that their pins do too. At 380.0, 1,366.76 the router found
+no access point for the first pin of either engine. Engine 0 ends 40 um below
+the box's north edge and engine 1 30 um inside its east edge.
+
+The two top SRAMs stand side by side on the south edge, 80 um apart, with
+their pins facing north. The southwest cell above them is free of SRAMs up to
+engine 0, so that the nets between the top's logic and engine 0's pins run
+straight. When ``u_contexts`` stood below engine 0, those nets had to pass
+around it, and global routing of the top took the pad ring as a detour. The
+input B pads' nets pass the SRAMs at their ends or through the gap between
+them. The channel between the columns is 349 um wide between the engines
+(269 um of rows inside their halos). It carries the north pads' nets and holds
+the host interface. Its arm beside the notch reaches only to the north and the
+south, so a partial blockage holds placement there below 30% density. The
+strip carries engine 1's top-side port registers, the output stage and the
 stream to the east pads.
 
 Every macro keeps a halo of 40 um: the rows end 40 um from its outline, and a
@@ -121,11 +130,15 @@ Signals cross an SRAM only on Metal5, since the SRAMs block Metal1 to Metal4.
 Inside the engine
 -----------------
 
-The engine's pins lie on the western half of its south edge, from 20 to 480 um,
-on Metal2 and Metal4, over a corner that holds the port registers and no SRAM.
-Its supply pins are the TopMetal1 straps. The four SRAMs keep their Metal4
-supply pins upright, so none is turned by 90 degrees. An SRAM's pins lie on
-its south edge in R0 and on its north edge in MX.
+The engine's four SRAMs stand in its four corners, with their pins facing the
+band of logic across the middle of the block. Vertical routes therefore cross
+the block on its full width, and only the two 167 um channels between the
+upper and the lower pair of SRAMs are narrow. The signal pins lie on the south
+edge in the lower channel, from 424 to 576 um, on Metal2 and Metal4 at a
+spacing of at least 1 um, above the rows that hold the port registers. The
+supply pins are the TopMetal1 straps. The four SRAMs keep their Metal4 supply
+pins upright, so none is turned by 90 degrees. An SRAM's pins lie on its
+south edge in R0 and on its north edge in MX.
 
 .. list-table::
    :header-rows: 1
@@ -143,23 +156,29 @@ its south edge in R0 and on its north edge in MX.
      - R0
      - south, the requantizer
    * - ``u_code_table``
-     - 583.68, 536.46
+     - 0.0, 0.0
      - MX
-     - north, the requantizer and encoder
+     - north, the encoder
    * - ``u_output_buffer``
      - 583.68, 0.0
      - MX
      - north, the packer
 
-Data flows from the input buffer in the northwest through the decoder in the
-west half, the requantizer between the matrix and the code table, and the
-encoder beside the code table, to the packer and the output buffer in the
-southeast, whose reads return to the pins in the southwest. The SRAMs of the
-east column stand 200 um apart below the code table and 289 um apart above it.
-The region from 503.68, 872.92 to 1,000.32, 1,161.90, between the matrix and
-the code table, is held below 60% density for the late change. A partial
-blockage steers global placement there, and the floorplan check measures the
-density after placement (36% in run engine_block_5).
+Data flows from the pins up the lower channel to the input buffer in the
+northwest, through the decoder in the west of the middle band, the
+requantizer below the matrix, and the encoder above the code table, to the
+packer and the output buffer in the southeast, whose reads return to the pins
+through the lower channel. The middle band is 600 um tall between the SRAMs'
+halos. The region from 500.0, 800.0 to 1,000.32, 1,121.90, below the matrix
+and on the requantizer's side of the code table, is held below 60% density for
+the late change. A partial blockage steers global placement there, and the
+floorplan check measures the density after placement.
+
+A first arrangement with the code table in the middle of an east column left
+a west column of 543 um as the only way between the block's north and south
+halves. 1,923 nets crossed it, global routing overflowed at the kit's usual
+layer adjustments, and detailed routing ended at 37,950 violations
+(runs/engine_backend_route.rst).
 
 Pads
 ----

@@ -8,37 +8,27 @@ source flow/$level/settings.tcl
 set_thread_count 4
 
 # one corner a session, or every view would get the slow corner's clock-to-output
-read_db $build/6_detail.odb
+# the view comes from the built tree, so that the top's tree can allow for the block's latency
+read_db $build/6_1_cts.odb
 read_liberty $platform/lib/[dict get $corner_views $corner cells].lib
 foreach master $macro_masters {
   read_liberty $sram_views/lib/${master}_[dict get $corner_views $corner sram].lib
 }
+set ::clock_tree_built 1
 read_sdc constraints/$level/func.sdc
+set_case_analysis 0 [get_ports test_mode]
 # an ideal clock driver, or write_timing_model adds the clock port's driving cell to every arc
 set_drive 0 [get_ports clk]
 source $platform/setRC.tcl
 estimate_parasitics -placement
 
-write_timing_model -library_name ${level}_$corner $build/${level}_$corner.lib
+file mkdir $build/abstract
+write_timing_model -library_name ${level}_$corner $build/abstract/${level}_$corner.lib
 
-# before the block's clock tree is built, its clock port drives every sink through one unbuffered net, and the
-# view's clock tree paths (5 to 8 ns) are that net's wire delay. They are dropped, so that the top times the
-# ports against ideal clocks, as the view's own arcs already are.
-set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
-if {[llength [$clock_net getITerms]] > 64} {
-  set file [open $build/${level}_$corner.lib]
-  set view [read $file]
-  close $file
-  set tree_path {timing\(\) \{[^{}]*timing_type : (min|max)_clock_tree_path;[^{}]*(\{[^{}]*\}[^{}]*)*\}}
-  if {[regsub -all $tree_path $view {} view] != 2} {
-    error "the view of $level has no clock tree paths to drop"
-  }
-  set file [open $build/${level}_$corner.lib w]
-  puts -nonewline $file $view
-  close $file
-}
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build/$level.lef
+  write_abstract_lef -bloat_occupied_layers $build/abstract/$level.lef
+  source flow/open_pins.tcl
+  open_pins $build/abstract/$level.lef
 
   # cells and memories inside the block, for the outline's utilization at the top
   set area 0.0
@@ -48,7 +38,7 @@ if {$corner eq "slow"} {
       set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     }
   }
-  set file [open $build/$level.area w]
+  set file [open $build/abstract/$level.area w]
   puts $file [format %.1f $area]
   close $file
 }

@@ -10,18 +10,40 @@ $(eval $(call stage,$(1),6_3_route,route,6_2_grt,flow/backend_settings.tcl flow/
 $(eval $(call stage,$(1),6_final,finish,6_3_route,flow/backend_settings.tcl))
 
 # stream from the DEF, with the kit's cells and memories
-build/$(1)/6_final.gds: build/$(1)/6_final.odb scripts/gds.py
+build/$(1)/$(STREAM_$(1)): build/$(1)/6_final.odb scripts/gds.py $(CELLS_$(1))
 	klayout -zz -r scripts/gds.py -rd def_file=build/$(1)/6_final.def -rd gds_file=$$@ -rd top=$(1) \
 	  -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
-	  -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(call macro_masters,$(1)),$(SRAM_DIR)/lef/$(m).lef)" \
-	  -rd cells="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(call macro_masters,$(1)),$(SRAM_DIR)/gds/$(m).gds)" \
+	  -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(call macro_masters,$(1)),$(SRAM_DIR)/lef/$(m).lef) $(LEFS_$(1))" \
+	  -rd cells="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(call macro_masters,$(1)),$(SRAM_DIR)/gds/$(m).gds) $(CELLS_$(1))" \
 	  > build/$(1)/gds.log 2>&1 || { tail -20 build/$(1)/gds.log; exit 1; }
 endef
 
+# the chip's pads, bond pads and engines come from their own views
+LEFS_similaun_tr = $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef build/slice_engine/slice_engine.lef
+CELLS_similaun_tr = $(PLATFORM_DIR)/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds build/slice_engine/6_final.gds
+
+STREAM_slice_engine = 6_final.gds
+STREAM_similaun_tr = 6_streamed.gds
+
 $(eval $(call backend,slice_engine))
+$(eval $(call backend,similaun_tr))
+
+# the chip's seal ring on the die's edge, then metal fill from the kit's scripts
+# Activ and GatPoly fill are left out, since that step does not end in reasonable time on a die of this size
+KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+die_size = $(shell sed -n 's/^set die_area {0 0 \([0-9.]*\) .*/\1/p' flow/similaun_tr/settings.tcl)
+
+build/similaun_tr/6_sealed.gds: build/similaun_tr/6_streamed.gds
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	  -rd width=$(die_size) -rd height=$(die_size) -rd input=$< -rd output=$@ > build/similaun_tr/sealring.log 2>&1 \
+	  || { tail -20 build/similaun_tr/sealring.log; exit 1; }
+
+build/similaun_tr/6_final.gds: build/similaun_tr/6_sealed.gds
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/filler.py \
+	  -rd output_file=$@ -rd no_activ $< > build/similaun_tr/fill.log 2>&1 || { tail -20 build/similaun_tr/fill.log; exit 1; }
 
 # the engine's views for the top, one corner a session
-build/slice_engine/7_views.key: build/slice_engine/6_final.key flow/views.tcl FORCE
+build/slice_engine/7_views.key: build/slice_engine/6_final.key flow/views.tcl flow/open_pins.tcl FORCE
 	$(key)
 build/slice_engine/7_views.stamp: build/slice_engine/7_views.key build/slice_engine/6_final.odb
 	for corner in slow typ fast; do \

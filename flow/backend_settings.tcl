@@ -7,16 +7,23 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer sg13g2_buf_16
 set cts_split_buffer sg13g2_buf_8
 set memory_clock_pin A_CLK
+# the engine's tree starts at its port, the chip's at the clock pad's core side
+set clock_root [dict get {slice_engine clk similaun_tr u_pad_west_core_clk/p2c} $level]
 
 # global route
-# the adjustments are low because every net between the block's north and south halves runs up the
-# west column beside the code table, where 0.3 on every layer left 12,000 overflows
-set layer_adjustments {Metal2 0.1 Metal3 0.1 Metal4 0.0 Metal5 0.0}
+# the router fills Metal2 first, where the cells' pins are, so Metal2 and Metal3 are derated to move vertical
+# demand to Metal4. In the engine, 0.5 and 0.3 route without overflow after 4 extra iterations and leave a
+# quarter less demand on Metal2 than 0.3 and 0.2; the kit's usual 0.65 and 0.5 with 0.15 above still
+# overflowed after 17 extra iterations.
+set layer_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.0 Metal5 0.0}
 set antenna_iterations 5
 set antenna_margin 10
 
 # detailed route
-set route_end_iteration 20
+# the router's results repeat only at one thread count, so it is fixed here as for every other stage
+set route_threads 8
+# the chip's first passes take most of an hour, so its router stops earlier and leaves what remains to the ECO
+set route_end_iteration [dict get {slice_engine 20 similaun_tr 8} $level]
 set antenna_rounds 1
 
 # decap and fill

@@ -52,7 +52,11 @@ foreach inst [$block getInsts] {
 
 # leaf nets of the free-running tree, found from the clock port through its buffers
 # nets that feed clock gates are skipped, since the builder clocks the gates early
-set clock_net [[$block findBTerm clk] getNet]
+if {[string match */* $clock_root]} {
+  set clock_net [[$block findITerm $clock_root] getNet]
+} else {
+  set clock_net [[$block findBTerm $clock_root] getNet]
+}
 set leaves {}
 set open [list $clock_net]
 while {[llength $open]} {

@@ -2,7 +2,7 @@ source flow/common.tcl
 load_stage 4_pdn {}
 source flow/routing.tcl
 
-global_placement -density $place_density -pad_left 1 -pad_right 1
+global_placement -density $place_density -pad_left 1 -pad_right 1 {*}[expr {$routability_driven ? {-routability_driven} : {}}]
 source flow/stitch.tcl
 
 estimate_parasitics -placement

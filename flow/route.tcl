@@ -3,6 +3,7 @@ source flow/backend_settings.tcl
 set ::clock_tree_built 1
 load_stage 6_2_grt
 source flow/routing.tcl
+set_thread_count $route_threads
 
 # decap where the static drop is worst, placed before routing so that the router sees its Metal1
 set_pdnsim_net_voltage -net VDD -voltage $supply_voltage

@@ -23,6 +23,7 @@ set core_clock core_clk
 
 # placement
 set place_density 0.60
+set routability_driven 0
 # repair buffers on long nets can land over a block, a full block width from the nearest row
 set max_displacement {2500 400}
 set hold_margin 0.05

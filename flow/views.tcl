@@ -25,6 +25,8 @@ report_worst_slack -min
 write_timing_model -library_name ${level}_$corner $build/${level}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/$level.lef
+  source flow/open_pins.tcl
+  open_pins $build/$level.lef
   file copy -force $build/6_final.v $build/$level.v
   file copy -force $build/6_final.spef $build/$level.spef
 

@@ -116,7 +116,10 @@ module ts_output (
   );
 
   // the pin is the inverse, so it falls on the edge that launches the data
-  assign ts_out_clk = !output_clk;
+  clock_forward u_clock_pin (
+    .clk(output_clk),
+    .pin_clk(ts_out_clk)
+  );
 
   // slot reads, word 47 first, then words 0 to 46 into a two-word buffer
   assign read_slot = fetch_slot;

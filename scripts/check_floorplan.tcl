@@ -168,7 +168,7 @@ if {[info exists sparse_region]} {
   }
 }
 
-# pins of the engine: signals on the western half of the south edge, supplies on TopMetal1
+# pins of the engine: signals on the south edge within their span, supplies on TopMetal1
 if {[info exists pin_span]} {
   lassign $pin_span from to
   foreach bterm [$block getBTerms] {

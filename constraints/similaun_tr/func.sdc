@@ -16,6 +16,12 @@ create_generated_clock -name ts_out_clk -source [get_ports core_clk] -divide_by 
 create_generated_clock -name ts_out_pin -source [get_pins u_core.u_output.u_clock_out.u_cell/X] -combinational -invert \
   [get_ports ts_out_clk]
 
+# the forwarded clock and its data leave through equal pads, so the layout flow propagates both clocks before the
+# tree is built too; ideal, the data would carry the pad's delay and the clock none
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_propagated_clock [get_clocks {ts_out_clk ts_out_pin}]
+}
+
 source constraints/variation.sdc
 
 # test controls

@@ -77,3 +77,13 @@ foreach row [$block getRows] {
     odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites [$site getWidth]
   }
 }
+
+# little logic in the channel's narrow arm
+create_blockage -region $narrow_region -max_density $narrow_density
+
+# the data pads rise about 3 ns slower than the clock's pad falls into the board load, so a chain of delay cells
+# holds the forwarded clock back and centres the data on the window around its falling edge
+set pin_net [get_nets -of_objects [get_pins u_core.u_output.u_clock_pin.u_invert/Y]]
+for {set index 0} {$index < $forward_delay_cells} {incr index} {
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $pin_net -buffer_name forward_delay_$index -net_name forward_delay_$index
+}

@@ -4,19 +4,25 @@ set blackboxes {slice_engine}
 
 # floorplan
 set io_ring 1
-set block_views {build/slice_engine/slice_engine}
+# the engine's views after its clock tree, written by flow/abstract.tcl
+set block_views {build/slice_engine/abstract/slice_engine}
 set die_area {0 0 3110 3110}
 # the L's bounding box is 350 to 2760, its outer 30 um hold the ring, and the rows lie on the site grid
 set outline_box {350 350 2760 2760}
 set core_area {379.68 378.0 2730.24 2729.16}
 set notch {1555 1956.67 2760 2760}
 set macro_masters {RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
+# the top's memories stand on the south edge, so that nothing blocks the way from the logic up to engine 0's pins
+# the engines' origins lie on the routing tracks (0.48 by 0.42 um), so that their pins do too
 set macro_places {
-  u_engine0     380.0   1366.76 R0
-  u_engine1     1729.68 560.0   R0
-  u_packet_fifo 380.0  380.0   MX
-  u_contexts    380.0  916.46  R0
+  u_engine0     380.16  1367.10 R0
+  u_engine1     1729.92 560.28  R0
+  u_contexts    380.0   380.0   MX
+  u_packet_fifo 1056.48 380.0   MX
 }
+# the channel's arm beside the notch connects only to the north and the south
+set narrow_region {1420.0 1956.67 1555.0 2729.16}
+set narrow_density 30
 
 # pad ring, 140 um from the die edge (bond pad and seal ring)
 set pad_offset 140
@@ -94,6 +100,10 @@ set pads {
 set supply_masters {
   vdd sg13g2_IOPadVdd vss sg13g2_IOPadVss iovdd sg13g2_IOPadIOVdd iovss sg13g2_IOPadIOVss
 }
+
+# forwarded byte clock
+# each delay cell holds it back 0.25 to 0.47 ns at the slow corner; two left the stream outputs 1.0 ns short
+set forward_delay_cells 6
 
 # power grid
 set ring_width 10.0

@@ -1,0 +1,80 @@
+Engine floorplan for routing
+============================
+
+With the code table in the middle of an east column, the engine's global route
+overflowed at the kit's usual layer adjustments and its detailed route ended
+at 37,950 violations after two iterations (runs/engine_backend_congestion.rst,
+runs/engine_backend_route.rst). 1,923 nets crossed the 543 um west column,
+the only way between the block's north and south halves.
+
+The SRAMs now stand in the block's four corners, their pins facing a band of
+logic 600 um tall across the middle (doc/floorplan.rst, section Inside the
+engine). The code table moved from 583.68, 536.46 to 0.0, 0.0, and the pins
+moved into the 167 um channel between the two lower SRAMs. The placed picture
+(runs/slice_engine_placed.png) shows the cells in the middle band and in the
+two channels.
+
+Global route
+------------
+
+The same clock-tree database was routed globally with four sets of layer
+adjustments (Metal2, Metal3, Metal4, Metal5). The first two were stopped while
+still iterating on overflow::
+
+   [INFO GRT-0101] Running extra iterations to remove overflow.
+   [INFO GRT-0102] Start extra iteration 17/50
+
+.. list-table::
+   :header-rows: 1
+
+   * - adjustments
+     - result
+     - Metal2 demand
+     - Metal4 demand
+     - Metal5 demand
+   * - 0.65, 0.5, 0.15, 0.15
+     - stopped after 9 extra iterations, overflowing
+     -
+     -
+     -
+   * - 0.5, 0.3, 0.15, 0.15
+     - stopped after 17 extra iterations, overflowing
+     -
+     -
+     -
+   * - 0.1, 0.1, 0, 0
+     - no overflow
+     - 118,736
+     - 72,933
+     - 1,915
+   * - 0.3, 0.2, 0, 0
+     - no overflow after 2 extra iterations
+     - 96,903
+     - 94,608
+     - 6,112
+
+Detailed routing from the 0.3, 0.2 route started at 17,632 violations and
+fell only to 11,203 in its third pass, 6,859 of them Metal2 shorts::
+
+   Viol/Layer        Via1 Metal2 Metal3 Metal4 Metal5
+   Metal Spacing        0   3367     92    114      3
+   Short                0   6859    401    352     14
+
+That run was stopped, and three changes went into the next one:
+
+* The pins were placed by script, one every 0.96 um, alternately on Metal2
+  and Metal4. place_pins had stacked a Metal4 pin over a Metal2 pin
+  (``scan_out[1]`` over ``chunk_command[0]``), and the top's router found no
+  access point for the lower one (DRT-0073). No pin lies under a TopMetal1
+  strap, because its via stack down to the bottom rail would cross it
+  (PDN-0179 otherwise).
+* Global placement targets a density of 0.50 instead of 0.60 and is
+  routability driven. The cells fill under half of the rows that the SRAMs
+  leave, and at 0.60 they packed into three quarters of them.
+* Global routing uses 0.5 on Metal2 and 0.3 on Metal3. On the new placement it
+  needed 4 extra iterations and then had no overflow, with Metal2 demand at
+  73,330, Metal4 at 117,489 and Metal5 at 15,733.
+
+The incremental global route during repair stopped once with an edge usage of
+65535 (GRT-0228), so repair now runs on the first route and the design is
+routed again from scratch afterwards.
