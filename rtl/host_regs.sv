@@ -95,7 +95,14 @@ module host_regs (
   assign program_index = request_address[3:0];
   assign program_write_data = request_data;
 
-  assign irq_n = (irq_status & irq_enable) == 9'd0;
+  // registered, so that the pad is driven from a flop and not from the status logic
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      irq_n <= 1'b1;
+    end else begin
+      irq_n <= (irq_status & irq_enable) == 9'd0;
+    end
+  end
 
   // local registers
   always_ff @(posedge clk or negedge rst_n) begin

@@ -78,3 +78,32 @@ That run was stopped, and three changes went into the next one:
 The incremental global route during repair stopped once with an edge usage of
 65535 (GRT-0228), so repair now runs on the first route and the design is
 routed again from scratch afterwards.
+
+Detailed route
+--------------
+
+On the new placement the router started at 17,940 violations in its first
+pass and ended the stage with none, after one round of antenna repair. The
+log of this run was written into the same file as that of the earlier run,
+whose router had not stopped, so only the first and last counts are given
+here; the stage's marker file (``6_3_route_drc.rpt``) is empty.
+
+Sign-off of the routed engine
+-----------------------------
+
+The first whole sign-off run of the engine (on ``6_3_route`` through
+``finish.tcl``) passed routing, DRC, LVS, the gate-level benches, equivalence,
+crossings, the grid and IR drop. It failed on timing and on a few items that
+the next stage addresses::
+
+   fail setup/func/slow_1p08V_125C: -1.4903 ns, packer_context[175]$_DFFE_PN0P_/Q to u_packer.record_data[14]$_DFF_P_/D
+   fail recovery/func/slow_1p08V_125C: -0.21838 ns, rst_n to u_packer.release_pointer[60]$_DFFE_PN0P_/RESET_B
+   fail hold/func/fast_1p32V_m40C: -0.029646 ns, matrix_write_data[31]$_DFF_P_/Q to u_matrix.u_macro/A_DIN[31]
+   fail nets: 6 nets break an antenna rule: u_encoder.clear_count[9] on Metal4 (ratio 415.98, at most 200.00)
+   fail capacitance/func/slow_1p08V_125C: 27 pins over; worst ring_read_data[30]$_DFFE_PN0P_/Q 377.4 fF (at most 300)
+
+The worst setup path ends in a ``sg13g2_nand3_1`` and a ``sg13g2_o21ai_1``
+driving 118 and 79 fF of wire, 2.6 ns together. Repair at global route had
+left -0.509 ns, and OpenROAD's own extraction of the routed engine read
+-0.851 ns, 0.64 ns better than sign-off, which raises the slow corner's
+capacitance by 12%.
