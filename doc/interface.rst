@@ -297,7 +297,8 @@ The host reaches 32-bit registers over SPI. Addresses are word addresses.
    * - 0x0003
      - ``IRQ_ENABLE``
      - RW
-     - ``irq_n`` is low while any enabled status bit is set
+     - ``irq_n`` is low while any enabled status bit is set, one core cycle
+       after the bit changes
    * - 0x0004
      - ``DROP_COUNT_A``
      - R
@@ -357,7 +358,9 @@ A write to ``PROGRAM[p]`` that sets enable, or changes the PID or the input
 of an enabled program, sets its resynchronize flag. The dispatcher applies
 the new entry at the next packet of the old or new PID with
 payload_unit_start_indicator set, after a flush chunk has closed the program's
-ring; the first chunk after it carries the initialize mark.
+ring; the first chunk after it carries the initialize mark. When the new entry
+does not take that packet (a program disabled, or moved to another PID or
+input), the packet passes through unchanged.
 
 SPI frames
 ~~~~~~~~~~
@@ -472,18 +475,23 @@ Core resources
      - a switch of the other engine, then its own write and read of the
        excess
 
-Each input holds, besides the slot of its pass-through packet, one slot in
-which it collects a loaded quantiser matrix until the matrix chunk is sent.
-Such a slot counts as used when the multiplexer asks for a slot.
+Each input holds, besides the slot of its pass-through packet, one slot for
+every program of its own that is collecting a loaded quantiser matrix. The
+slot is taken at the first weight and freed when the program's next region
+starts, at a flush of the program on that input, or at a soft reset. Such
+slots count as used when the multiplexer asks for a slot. A matrix that finds
+no free slot is not collected, and its program keeps its previous matrices.
 
 The waits at ``u_contexts`` follow from the access pattern of each client.
-Each input reads three words at byte 3 of a packet of a program and writes
-two at the packet's end, each switch of the rate controller writes and reads
-one word, and the multiplexer reads and writes one word for each packet that
-it builds. The waits at the packet FIFO include the read-out of one matrix
-slot by each input, in 16 consecutive cycles for each matrix. At the ports
-these waits are seen only as timing, in the credits, ring reads and answers
-of the engines and in the null packets of the output.
+Each input reads three words at byte 3 of a packet of a program and writes two
+at the packet's end. For the flush of a program that moved to the other input,
+the old input reads one word, and only once its last two writes are done. Each
+switch of the rate controller writes and reads one word, and the multiplexer
+reads and writes one word for each packet that it builds. The waits at the
+packet FIFO include the read-out of one matrix slot by each input, in 16
+consecutive cycles for each matrix. At the ports these waits are seen only as
+timing, in the credits, ring reads and answers of the engines and in the null
+packets of the output.
 
 Engine resources
 ~~~~~~~~~~~~~~~~

@@ -90,8 +90,11 @@ region; otherwise they are released into the current region before that
 byte. A PES header that arrives while bytes are held closes the open chunk
 but keeps the bytes held, so that a start code split by a PES header stays
 whole and begins its region after the PES start chunk. A flush releases the
-held bytes into the current region. More than two consecutive zero bytes are
-stuffing, and the extra ones stay in the region that they follow.
+held bytes into the current region. When a program moves to the other input,
+its flush is sent through the old input's engine between two packets of that
+input, and it releases the bytes that the program's last packet there left
+held. More than two consecutive zero bytes are stuffing, and the extra ones
+stay in the region that they follow.
 
 A region's chunks are at most 184 bytes long. The picture parameters and
 matrix chunks of a region are sent when the region ends. Every sequence
@@ -187,7 +190,9 @@ word with the first byte in bits 31 to 24. The last word is padded with zeros.
      - none. The program's ring is closed before a program table change
 
 The configuration field of a table write chunk carries the table address
-instead of the configuration word, and its program field is zero.
+instead of the configuration word, and its program field is zero. The flush
+of a program that moved to the other input, and the continuation chunk that
+releases its held bytes, carry a configuration field of zero.
 
 Queue and credit
 ~~~~~~~~~~~~~~~~
@@ -492,9 +497,11 @@ Context memory
 
 The 256x48 context memory ``u_contexts`` holds 16 words for each program, at
 word addresses 16p to 16p+15. Word 0 is the host configuration word. Words 1
-and 2 hold the dispatcher's parse state, word 6 the rate controller's excess,
-and words 7 and 8 the multiplexer's state for the program on engine 0 and on
-engine 1. The remaining words are unused.
+and 2 hold the parse state that the dispatcher keeps for the program on input
+A, and words 3 and 4 the state for input B, so that the flush of a program
+that moved to the other input never reads what the new input saved. Word 6
+holds the rate controller's excess, and words 7 and 8 the multiplexer's state
+for the program on engine 0 and on engine 1. The remaining words are unused.
 
 One port serves five clients at fixed priorities: the dispatcher's parsers of
 input A and of input B, the rate controller, the multiplexer and the host. The

@@ -64,7 +64,8 @@ module dispatcher (
   logic [15:0] break_pending;
   logic [15:0] break_reported;
   logic [15:0] flush_pending [2];
-  logic [15:0] stale;
+  // by input: the program's parse words on that input were saved before its soft reset
+  logic [15:0] stale [2];
 
   logic        slot_owner;
   logic [1:0]  match_request;
@@ -191,7 +192,7 @@ module dispatcher (
       match_apply[stage_input] <= stage_apply_allowed && stage_changing[hit_program];
       match_new_here[stage_input] <= stage_new_hit[hit_program];
       match_old_here[stage_input] <= active_enable[hit_program] && active_input[hit_program] == stage_input;
-      match_stale[stage_input] <= stale[hit_program];
+      match_stale[stage_input] <= stale[stage_input][hit_program];
       match_resync[stage_input] <= resync[hit_program];
       match_break[stage_input] <= break_pending[hit_program];
       match_break_reported[stage_input] <= break_reported[hit_program];
@@ -302,7 +303,8 @@ module dispatcher (
       break_reported <= 16'd0;
       flush_pending[0] <= 16'd0;
       flush_pending[1] <= 16'd0;
-      stale <= 16'd0;
+      stale[0] <= 16'd0;
+      stale[1] <= 16'd0;
     end else begin
       for (int index = 0; index < 16; index++) begin
         for (int parser = 0; parser < 2; parser++) begin
@@ -318,12 +320,13 @@ module dispatcher (
                 break_reported[index] <= 1'b1;
               end
             end
-            // an old entry on the other input has its ring closed by a flush through that engine
+            // an old entry on the other input has its ring closed by a flush through that engine. Its stale
+            // flag there stays, so that the flush leaves out held bytes saved before a soft reset
             if (table_apply[parser]) begin
               resync[index] <= 1'b0;
               break_pending[index] <= 1'b0;
               break_reported[index] <= 1'b0;
-              stale[index] <= 1'b0;
+              stale[parser][index] <= 1'b0;
               if (active_enable[index] && active_input[index] != parser[0]) begin
                 flush_pending[active_input[index]][index] <= 1'b1;
               end
@@ -345,7 +348,7 @@ module dispatcher (
           resync[index] <= 1'b1;
           break_pending[index] <= 1'b0;
           break_reported[index] <= 1'b0;
-          stale[index] <= 1'b1;
+          stale[active_input[index]][index] <= 1'b1;
         end
       end
       for (int parser = 0; parser < 2; parser++) begin
@@ -365,7 +368,9 @@ module dispatcher (
   end
 
   for (genvar parser = 0; parser < 2; parser++) begin : g_parser
-    input_parser u_parser (
+    input_parser #(
+      .INPUT_INDEX(parser)
+    ) u_parser (
       .clk(clk),
       .rst_n(rst_n),
       .busy(input_busy[parser]),
@@ -393,6 +398,7 @@ module dispatcher (
       .table_clear_break(table_clear_break_step[parser]),
       .table_program(table_program_step[parser*4 +: 4]),
       .flush_pending(flush_pending[parser]),
+      .program_stale(stale[parser]),
       .flush_sent(flush_sent_step[parser]),
       .flush_program(flush_program_step[parser*4 +: 4]),
       .context_request(context_request[parser]),

@@ -1,4 +1,6 @@
-module input_parser (
+module input_parser #(
+  parameter int INPUT_INDEX = 0
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        busy,
@@ -28,6 +30,7 @@ module input_parser (
   output logic        table_clear_break,
   output logic [3:0]  table_program,
   input  logic [15:0] flush_pending,
+  input  logic [15:0] program_stale,
   output logic        flush_sent,
   output logic [3:0]  flush_program,
 
@@ -99,6 +102,7 @@ module input_parser (
   localparam logic [3:0] STATE_DROP = 4'd8;
   localparam logic [3:0] STATE_END = 4'd9;
   localparam logic [3:0] STATE_EMIT = 4'd10;
+  localparam logic [3:0] STATE_MOVED = 4'd11;
 
   localparam logic [2:0] HEADER_NONE = 3'd0;
   localparam logic [2:0] HEADER_SEQUENCE = 3'd1;
@@ -115,6 +119,11 @@ module input_parser (
   localparam logic [9:0] PACKET_CREDITS = 10'd96;
   localparam logic [9:0] QUEUE_WORDS = 10'd896;
   localparam logic [7:0] LARGEST_CHUNK = 8'd184;
+
+  // each input keeps its own parse words of a program, so that a flush on the old input never reads the new one's
+  localparam logic [3:0] PARSE_WORD = INPUT_INDEX == 0 ? 4'd1 : 4'd3;
+  // saved slot number of a program that holds no matrix slot
+  localparam logic [4:0] NO_SLOT = 5'd31;
 
   // byte taken from the input FIFO
   logic        byte_valid;
@@ -177,10 +186,16 @@ module input_parser (
   logic [4:0]  picture_flags;
   logic [23:0] matrix_word;
 
-  // matrix assembly slot of this input: intra weights in words 0 to 15, non-intra in 16 to 31
+  // matrix assembly slot of the packet's program: intra weights in words 0 to 15, non-intra in 16 to 31. Its
+  // number is saved with the program's parse words, and matrix_owned marks the slots of this input's programs
   logic        matrix_slot_valid;
   logic [4:0]  matrix_slot;
-  logic [3:0]  matrix_owner;
+  logic [20:0] matrix_owned;
+  logic        matrix_claim;
+  logic        matrix_release;
+  logic [4:0]  owned_first;
+  logic [4:0]  saved_slot;
+  logic        saved_owned;
 
   // matrix and parameter chunks at a region's end
   logic        emit_opened;
@@ -244,13 +259,15 @@ module input_parser (
 
   assign context_request = save_count != 2'd0 || load_count != 2'd0;
   assign context_write = save_count != 2'd0;
-  assign context_address = save_count != 2'd0 ? {save_program, save_count == 2'd2 ? 4'd1 : 4'd2}
-                                              : {packet_program, 2'd0, 2'd3 - load_count};
+  assign context_address = save_count != 2'd0 ? {save_program, save_count == 2'd2 ? PARSE_WORD : PARSE_WORD + 4'd1}
+                          : load_count == 2'd3 ? {packet_program, 4'd0}
+                          : load_count == 2'd2 || state == STATE_MOVED ? {packet_program, PARSE_WORD}
+                          : {packet_program, PARSE_WORD + 4'd1};
   assign context_write_data = save_count == 2'd2 ? save_word1 : save_word2;
 
-  assign save_word1 = {5'd0, emit_parameters, emit_non_intra, emit_intra, picture_type, sequence_seen,
-                       previous_byte, matrix_shift, matrix_index, matrix_intra, matrix_active, header_index,
-                       header_kind, held_one, held_zeros, cc_valid, cc_last};
+  assign save_word1 = {matrix_slot_valid ? matrix_slot : NO_SLOT, emit_parameters, emit_non_intra, emit_intra,
+                       picture_type, sequence_seen, previous_byte, matrix_shift, matrix_index, matrix_intra,
+                       matrix_active, header_index, header_kind, held_one, held_zeros, cc_valid, cc_last};
   assign save_word2 = {1'b0, matrix_word, picture_flags, picture_structure, f_codes};
 
   // next state
@@ -307,7 +324,6 @@ module input_parser (
   logic [23:0] matrix_word_next;
   logic        matrix_slot_valid_next;
   logic [4:0]  matrix_slot_next;
-  logic [3:0]  matrix_owner_next;
   logic        emit_opened_next;
   logic [4:0]  emit_count_next;
   logic [4:0]  emit_reads_next;
@@ -327,7 +343,6 @@ module input_parser (
   logic        region_request;
   logic [7:0]  region_value;
   logic        close_request;
-  logic        flush_request;
   logic        cut_request;
   logic        fresh_request;
   logic        pass_request;
@@ -339,7 +354,6 @@ module input_parser (
   logic        program_packet;
   logic [7:0]  pes_value;
   logic        pes_last;
-  logic        slot_owned;
 
   // matrix and parameter chunk being sent: the intra matrix first, then the non-intra one, then parameters
   logic        emit_is_intra;
@@ -361,7 +375,25 @@ module input_parser (
     end
   end
 
-  assign slot_owned = matrix_slot_valid && matrix_owner == packet_program;
+  always_comb begin
+    owned_first = 5'd0;
+    for (int index = 20; index >= 0; index--) begin
+      if (matrix_owned[index]) begin
+        owned_first = 5'(index);
+      end
+    end
+  end
+
+  assign saved_slot = context_read_data[47:43];
+
+  always_comb begin
+    saved_owned = 1'b0;
+    for (int index = 0; index < 21; index++) begin
+      if (saved_slot == 5'(index) && matrix_owned[index]) begin
+        saved_owned = 1'b1;
+      end
+    end
+  end
 
   // PES header bytes are counted: PES_packet_length is zeroed, PES_header_data_length gives the end
   assign pes_value = pes_count == 4'd4 || pes_count == 4'd5 ? 8'h00 : byte_value;
@@ -371,8 +403,8 @@ module input_parser (
     emit_is_intra = emit_intra != MATRIX_NONE;
     emit_is_non_intra = !emit_is_intra && emit_non_intra != MATRIX_NONE;
     emit_from_slot = (emit_is_intra && emit_intra == MATRIX_SLOT) || (emit_is_non_intra && emit_non_intra == MATRIX_SLOT);
-    // a matrix whose slot went to another program of this input is not sent
-    emit_skip = emit_from_slot && !slot_owned;
+    // a matrix flag loaded from a context word that the host wrote has no slot behind it
+    emit_skip = emit_from_slot && !matrix_slot_valid;
     emit_kind = emit_is_intra || emit_is_non_intra ? CHUNK_MATRIX : CHUNK_PARAMETERS;
     emit_words = emit_kind == CHUNK_PARAMETERS ? 5'd1 : 5'd16;
     emit_bytes = emit_kind == CHUNK_PARAMETERS ? 8'd4 : emit_is_intra ? 8'd65 : 8'd64;
@@ -408,7 +440,6 @@ module input_parser (
     region_request = 1'b0;
     region_value = byte_value;
     close_request = 1'b0;
-    flush_request = 1'b0;
     cut_request = 1'b0;
     fresh_request = 1'b0;
     pass_request = 1'b0;
@@ -470,7 +501,8 @@ module input_parser (
     matrix_word_next = matrix_word;
     matrix_slot_valid_next = matrix_slot_valid;
     matrix_slot_next = matrix_slot;
-    matrix_owner_next = matrix_owner;
+    matrix_claim = 1'b0;
+    matrix_release = 1'b0;
     emit_opened_next = emit_opened;
     emit_count_next = emit_count;
     emit_reads_next = emit_reads;
@@ -498,7 +530,10 @@ module input_parser (
       load_returns_next = load_returns - 2'd1;
       if (load_returns == 2'd3) begin
         configuration_next = context_read_data[14:0];
-      end else if (load_returns == 2'd2 && !initialize) begin
+      end else if ((load_returns == 2'd2 || state == STATE_MOVED) && !initialize) begin
+        // a slot that this input does not own comes from before a soft reset or from a host write
+        matrix_slot_valid_next = saved_owned && !flush_stale;
+        matrix_slot_next = saved_slot;
         cc_last_next = context_read_data[3:0];
         cc_valid_next = context_read_data[4];
         held_zeros_next = context_read_data[6:5];
@@ -515,7 +550,7 @@ module input_parser (
         emit_intra_next = context_read_data[39:38];
         emit_non_intra_next = context_read_data[41:40];
         emit_parameters_next = context_read_data[42];
-      end else if (load_returns == 2'd1 && !initialize) begin
+      end else if (load_returns == 2'd1 && state != STATE_MOVED && !initialize) begin
         f_codes_next = context_read_data[15:0];
         picture_structure_next = context_read_data[17:16];
         picture_flags_next = context_read_data[22:18];
@@ -541,11 +576,11 @@ module input_parser (
         free_request = 1'b1;
         free_slot = pass_slot;
         pass_slot_valid_next = 1'b0;
-      end else if (matrix_slot_valid) begin
+      end else if (matrix_owned != 21'd0) begin
         free_request = 1'b1;
-        free_slot = matrix_slot;
-        matrix_slot_valid_next = 1'b0;
+        free_slot = owned_first;
       end
+      matrix_slot_valid_next = 1'b0;
 
     end else if (state == STATE_EMIT) begin
       // a region ended: its matrices and picture parameters go out a command a cycle
@@ -601,8 +636,21 @@ module input_parser (
             push_first = {COMMAND_CLOSE, CHUNK_TABLE, 4'd0, 8'd4, 6'd0, table_write_address};
             table_close_next = 1'b0;
             table_write_taken = 1'b1;
-          end else if (flush_pending != 16'd0) begin
-            flush_request = 1'b1;
+          end else if (flush_pending != 16'd0 && state == STATE_IDLE && save_count != 2'd0) begin
+            // the last packet's state is still being saved from the working registers
+          end else if (flush_pending != 16'd0 && state == STATE_IDLE) begin
+            // a program that moved to the other input: its first parse word here gives the bytes held at the
+            // end of its last packet and its matrix slot. Only that word is read, so that this input's
+            // accesses next to its save stay within the three of a packet's load
+            flush_sent = 1'b1;
+            packet_program_next = flushed_program;
+            configuration_next = 15'd0;
+            initialize_next = 1'b0;
+            flush_stale_next = program_stale[flushed_program];
+            matrix_slot_valid_next = 1'b0;
+            load_count_next = 2'd1;
+            load_returns_next = 2'd1;
+            state_next = STATE_MOVED;
           end else if (table_write_pending && state == STATE_IDLE) begin
             push_number = 2'd2;
             push_words = 2'd2;
@@ -646,6 +694,7 @@ module input_parser (
               pes_state_next = 2'd0;
               pcr_finish_next = 1'b0;
               packet_program_next = match_program;
+              matrix_slot_valid_next = 1'b0;
               initialize_next = 1'b0;
               break_now_next = 1'b0;
               break_reported_next = match_break_reported;
@@ -668,9 +717,11 @@ module input_parser (
                 table_set_break = !match_apply;
                 table_break_reported = 1'b0;
               end else if (match_hit && match_apply && match_old_here) begin
-                // the old entry's ring is closed through this engine first
+                // the old entry's ring is closed through this engine first. The header word waits in
+                // write_data, because the released held bytes are packed in pack
                 table_apply = 1'b1;
                 flush_here_next = 1'b1;
+                write_data_next = {pack[31:8], byte_value};
                 state_next = STATE_LOAD;
                 load_count_next = 2'd3;
                 load_returns_next = 2'd3;
@@ -692,8 +743,10 @@ module input_parser (
           end
         end
 
-        STATE_FLUSH: begin
-          if (!flush_stale && (held_zeros != 2'd0 || held_one)) begin
+        STATE_FLUSH, STATE_MOVED: begin
+          if (load_count != 2'd0 || load_returns != 2'd0) begin
+            // the moved program's word is still on its way
+          end else if (!flush_stale && (held_zeros != 2'd0 || held_one)) begin
             // a flush releases the held bytes into the current region
             region_request = 1'b1;
             region_value = held_zeros != 2'd0 ? 8'h00 : 8'h01;
@@ -710,7 +763,15 @@ module input_parser (
             push_first = {COMMAND_OPEN, 32'd0};
             push_second = {COMMAND_CLOSE, CHUNK_FLUSH, packet_program, 8'd0, 1'b0, configuration};
             flush_here_next = 1'b0;
-            if (program_after_flush) begin
+            if (matrix_slot_valid) begin
+              free_request = 1'b1;
+              free_slot = matrix_slot;
+              matrix_release = 1'b1;
+              matrix_slot_valid_next = 1'b0;
+            end
+            if (state == STATE_MOVED) begin
+              state_next = STATE_IDLE;
+            end else if (program_after_flush) begin
               fresh_request = 1'b1;
               initialize_next = 1'b1;
               state_next = STATE_PRE;
@@ -725,27 +786,23 @@ module input_parser (
         end
 
         STATE_PRE: begin
-          if (flush_pending != 16'd0) begin
-            flush_request = 1'b1;
-          end else begin
-            if (break_now && !initialize) begin
-              push_number = 2'd2;
-              push_words = 2'd1;
-              push_first = {COMMAND_OPEN, 32'd0};
-              push_second = {COMMAND_CLOSE, CHUNK_BREAK, packet_program, 8'd0, 1'b0, configuration};
-              held_zeros_next = 2'd0;
-              held_one_next = 1'b0;
-              header_kind_next = HEADER_NONE;
-              matrix_active_next = 1'b0;
-              emit_intra_next = MATRIX_NONE;
-              emit_non_intra_next = MATRIX_NONE;
-              emit_parameters_next = 1'b0;
-              table_clear_break = 1'b1;
-              event_break = break_reported;
-            end
-            break_now_next = 1'b0;
-            state_next = STATE_BODY;
+          if (break_now && !initialize) begin
+            push_number = 2'd2;
+            push_words = 2'd1;
+            push_first = {COMMAND_OPEN, 32'd0};
+            push_second = {COMMAND_CLOSE, CHUNK_BREAK, packet_program, 8'd0, 1'b0, configuration};
+            held_zeros_next = 2'd0;
+            held_one_next = 1'b0;
+            header_kind_next = HEADER_NONE;
+            matrix_active_next = 1'b0;
+            emit_intra_next = MATRIX_NONE;
+            emit_non_intra_next = MATRIX_NONE;
+            emit_parameters_next = 1'b0;
+            table_clear_break = 1'b1;
+            event_break = break_reported;
           end
+          break_now_next = 1'b0;
+          state_next = STATE_BODY;
         end
 
         STATE_BODY, STATE_END: begin
@@ -888,9 +945,10 @@ module input_parser (
                     8'h00:   header_kind_next = HEADER_PICTURE;
                     default: header_kind_next = HEADER_NONE;
                   endcase
-                  if (slot_owned) begin
+                  if (matrix_slot_valid) begin
                     free_request = 1'b1;
                     free_slot = matrix_slot;
+                    matrix_release = 1'b1;
                     matrix_slot_valid_next = 1'b0;
                   end
                 end
@@ -989,15 +1047,6 @@ module input_parser (
       end
     end
 
-    // flush for a program that left this engine
-    if (flush_request) begin
-      push_number = 2'd2;
-      push_words = 2'd1;
-      push_first = {COMMAND_OPEN, 32'd0};
-      push_second = {COMMAND_CLOSE, CHUNK_FLUSH, flushed_program, 8'd0, 16'd0};
-      flush_sent = 1'b1;
-    end
-
     // a packet ended early: a pass-through slot is returned, a program gets a break
     if (cut_request) begin
       consume = byte_kind != ENTRY_START && byte_kind != ENTRY_START_AFTER_OVERFLOW;
@@ -1027,7 +1076,9 @@ module input_parser (
         write_complete_next = 1'b0;
         write_slot_next = alloc_slot;
         write_word_next = 6'd0;
-        write_data_next = state == STATE_FLUSH ? pack : {pack[31:8], byte_value};
+        if (state != STATE_FLUSH) begin
+          write_data_next = {pack[31:8], byte_value};
+        end
       end else begin
         state_next = STATE_DROP;
         event_drop = 1'b1;
@@ -1103,10 +1154,10 @@ module input_parser (
       header_index_next = header_index == 4'd15 ? 4'd15 : header_index + 4'd1;
       previous_byte_next = region_value;
 
-      if (state == STATE_FLUSH) begin
+      if (state == STATE_FLUSH || state == STATE_MOVED) begin
         // bytes released by a flush belong to a region that is not parsed further
-      end else if (matrix_active && !slot_owned) begin
-        // another program of this input took the assembly slot
+      end else if (matrix_active && !matrix_slot_valid) begin
+        // state from a host write of the context words: no slot to collect into
         matrix_active_next = 1'b0;
       end else if (matrix_active) begin
         weight = 8'(({previous_byte, region_value} >> matrix_shift));
@@ -1191,15 +1242,15 @@ module input_parser (
       end
     end
 
-    // a matrix starts: its weights are collected in a packet FIFO slot of this input
+    // a matrix starts: its weights are collected in a packet FIFO slot of the program
     if (matrix_request) begin
       alloc_request = !matrix_slot_valid;
+      matrix_claim = !matrix_slot_valid && alloc_grant;
       if (matrix_slot_valid || alloc_grant) begin
         matrix_active_next = 1'b1;
         matrix_intra_next = matrix_request_intra;
         matrix_index_next = 6'd0;
         matrix_shift_next = matrix_request_shift;
-        matrix_owner_next = packet_program;
         if (!matrix_slot_valid) begin
           matrix_slot_valid_next = 1'b1;
           matrix_slot_next = alloc_slot;
@@ -1266,7 +1317,6 @@ module input_parser (
       matrix_word <= 24'd0;
       matrix_slot_valid <= 1'b0;
       matrix_slot <= 5'd0;
-      matrix_owner <= 4'd0;
       emit_opened <= 1'b0;
       emit_count <= 5'd0;
       emit_reads <= 5'd0;
@@ -1348,7 +1398,6 @@ module input_parser (
       matrix_word <= matrix_word_next;
       matrix_slot_valid <= matrix_slot_valid_next;
       matrix_slot <= matrix_slot_next;
-      matrix_owner <= matrix_owner_next;
       emit_opened <= emit_opened_next;
       emit_count <= emit_count_next;
       emit_reads <= emit_reads_next;
@@ -1393,6 +1442,25 @@ module input_parser (
         endcase
         queue_count <= queue_count - {1'b0, queue_count != 2'd0} + push_number;
         credits <= credits - {8'd0, push_words} + {9'd0, chunk_credit};
+      end
+    end
+  end
+
+  // matrix slots of this input's programs, returned one a cycle in a soft reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      matrix_owned <= 21'd0;
+    end else begin
+      for (int index = 0; index < 21; index++) begin
+        if (busy && !pass_slot_valid && owned_first == 5'(index)) begin
+          matrix_owned[index] <= 1'b0;
+        end
+        if (matrix_claim && alloc_slot == 5'(index)) begin
+          matrix_owned[index] <= 1'b1;
+        end
+        if (matrix_release && matrix_slot == 5'(index)) begin
+          matrix_owned[index] <= 1'b0;
+        end
       end
     end
   end
