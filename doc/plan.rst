@@ -700,12 +700,50 @@ Levels
      - pads, ``similaun_core`` with the shared units, ``u_contexts``,
        ``u_packet_fifo``, and ``u_engine0`` (input A) and ``u_engine1``
        (input B)
-     - 34,101 own
+     - 35,396 own
    * - ``slice_engine``
      - ``slice_engine``
      - one engine with its four SRAMs
-     - 21,268
+     - 21,256
 
-The counts are those of the synthesized netlists, with the SRAMs, pads and
-engines as single cells (runs/synthesis.rst). The chip holds 76,637 cells, where
-the first estimate was 32,000.
+The counts are those of the synthesized netlists of the frozen RTL, with the
+SRAMs, pads and engines as single cells (runs/synthesis.rst has the first
+synthesis). The chip holds 77,908 cells, where the first estimate was 32,000.
+
+Outline at RTL freeze
+---------------------
+
+The outline follows from a starting utilization of 52% of the L, counting the
+standard cells and SRAMs of both levels at the start of placement, that is in
+the databases after scan replacement and the power grid (``4_pdn.odb``) of
+the frozen RTL. The engine is counted twice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - cells
+     - area (um2)
+   * - standard cells of one engine
+     - 22,564
+     - 348,319
+   * - SRAMs of one engine (three 1024x32, one 512x32)
+     - 4
+     - 500,268
+   * - standard cells of the top's own logic
+     - 33,569
+     - 612,699
+   * - SRAMs of the top (1024x32, 256x48)
+     - 2
+     - 211,033
+   * - total, both engines
+     -
+     - 2,520,907
+
+At 52% the L covers 4,847,898 um2. The L is five sixths of its square box, so
+the box covers 5,817,477 um2 and its side is 2,411.95 um, which is rounded up
+to 2,412 um. With the 350 um from the box to the die's edge on every side
+(doc/floorplan.rst, section Outline), the die is 3,112 um square, and the L
+starts at 51.99%. The notch is the box's east half above two thirds of its
+height. The layouts made before the freeze use a box of 2,410 um, where the L
+starts at 52.08%; the next layout of the chip is made on the frozen outline.

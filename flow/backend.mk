@@ -2,13 +2,14 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 macro_masters = $(shell sed -n 's/^set macro_masters {\(.*\)}/\1/p' flow/$(1)/settings.tcl)
 
-# clock tree, global route, detailed route, repair on the routed wires and the final database, each from the one before
+# clock tree, global route, detailed route and the final database, each from the one before
 define backend
 $(eval $(call stage,$(1),6_1_cts,cts,6_detail,flow/backend_settings.tcl flow/routing.tcl))
 $(eval $(call stage,$(1),6_2_grt,$(GRT_SCRIPT_$(1)),6_1_cts,flow/backend_settings.tcl flow/routing.tcl))
 $(eval $(call stage,$(1),6_3_route,route,6_2_grt,flow/backend_settings.tcl flow/routing.tcl))
+$(eval $(call stage,$(1),6_final,finish,6_3_route,flow/backend_settings.tcl))
+# repair on the routed wires, not part of the final database (runs/engine_floorplan.rst)
 $(eval $(call stage,$(1),6_4_eco,eco,6_3_route,flow/backend_settings.tcl flow/routing.tcl flow/extract.tcl))
-$(eval $(call stage,$(1),6_final,finish,$(FINAL_FROM_$(1)),flow/backend_settings.tcl))
 
 # stream from the DEF, with the kit's cells and memories
 build/$(1)/$(STREAM_$(1)): build/$(1)/6_final.odb scripts/gds.py $(CELLS_$(1))
@@ -23,12 +24,9 @@ endef
 LEFS_similaun_tr = $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef build/slice_engine/slice_engine.lef
 CELLS_similaun_tr = $(PLATFORM_DIR)/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds build/slice_engine/6_final.gds
 
-# the chip's final database comes straight from routing, the engine's from the repair on its routed wires
-FINAL_FROM_slice_engine = 6_4_eco
 # the chip's global route stage leaves out repair (flow/global_route_chip.tcl)
 GRT_SCRIPT_slice_engine = global_route
 GRT_SCRIPT_similaun_tr = global_route_chip
-FINAL_FROM_similaun_tr = 6_3_route
 STREAM_slice_engine = 6_final.gds
 STREAM_similaun_tr = 6_streamed.gds
 

@@ -1,8 +1,7 @@
 source flow/common.tcl
 source flow/backend_settings.tcl
 set ::clock_tree_built 1
-# the chip has no repair stage on its routed wires yet
-load_stage [dict get {slice_engine 6_4_eco similaun_tr 6_3_route} $level] {test_mode scan_en}
+load_stage 6_3_route {test_mode scan_en}
 
 # database and DEF first, since extraction drops the router's patches
 save_stage 6_final

@@ -107,3 +107,78 @@ driving 118 and 79 fF of wire, 2.6 ns together. Repair at global route had
 left -0.509 ns, and OpenROAD's own extraction of the routed engine read
 -0.851 ns, 0.64 ns better than sign-off, which raises the slow corner's
 capacitance by 12%.
+
+Repair on the routed wires
+--------------------------
+
+The stage ``flow/eco.tcl`` reads the routed engine's parasitics (extracted in a
+session of its own, since extraction drops the router's patches from the
+database in memory), repairs design rules and timing with a setup margin of
+0.65 ns and a load margin of 15% for the difference to sign-off's slow corner,
+gives the reset tree larger buffers, and routes again every net of a new,
+resized or moved cell. Three attempts failed before the stage ran through:
+
+* Taking the reset tree out with ``remove_buffers`` inside the incremental
+  global route stopped the router (GRT-0703, no segment connects to the pin
+  position). The tree's 131 buffers are now resized to ``sg13g2_buf_8`` in
+  place.
+* The diode round after the router stopped on guides that the diodes had made
+  stale (DRT-0352, input route guides are congested). Diodes now go in inside
+  an incremental global route, and their nets lose their wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (OpenROAD's extraction, slow corner)
+     - routed
+     - after repair, before routing again
+     - final database
+   * - setup, core clock (ns)
+     - -0.851
+     - +0.454
+     - -1.187, a path into ``u_input_buffer`` whose nets were routed again
+   * - recovery from ``rst_n`` (ns)
+     - -1.758
+     -
+     - -0.567
+   * - hold (ns)
+     - -0.011
+     - +0.054
+     - +0.065
+   * - nets routed again
+     -
+     - 1,316
+     -
+   * - router violations
+     - 0
+     -
+     - 0
+
+Repair saw the routes of the changed nets only as the global router's
+estimate, so the routed result fell back on the paths whose nets were routed
+again. Sign-off of the repaired engine was worse than that of the routed one,
+so the final database is made from routing (``6_3_route``) and the repair
+stage stays out of the chain until it converges. A second round of the same
+repair was not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - routed (``6_3_route``)
+     - repaired (``6_4_eco``)
+   * - setup, slow (ns)
+     - -1.490, 161 endpoints
+     - -2.092, 71 endpoints
+   * - recovery, slow (ns)
+     - -0.218, 16 endpoints
+     - -0.920, 203 endpoints
+   * - hold, fast (ns)
+     - -0.030
+     - met
+   * - antenna nets
+     - 6
+     - 1
+   * - pins over the capacitance limit, slow
+     - 27
+     - 29, and 57 over the slew limit
