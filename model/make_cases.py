@@ -471,6 +471,13 @@ def faults():
     early = pick(packets_a, 0x0101, 0.85)
     packets_a[early] = ts.cut(packets_a[early], 2)
     ts.mark_error(packets_b[pick(packets_b, 0x0200, 0.4)])
+
+    # a copy of a video packet with transport_error_indicator set, ahead of the intact packet. The
+    # continuity counters show no gap, so only the pending break makes the engine discard the data
+    # up to the next region start
+    repeated = pick(packets_b, 0x0200, 0.7)
+    packets_b.insert(repeated, ts.TsPacket(packets_b[repeated].data))
+    ts.mark_error(packets_b[repeated])
     nulls = [index for index, packet in enumerate(packets_b) if packet.pid == ts.NULL_PID]
     ts.break_sync(packets_b[nulls[len(nulls) // 2]], 0x00)
 

@@ -93,6 +93,7 @@ def soft_reset_sending():
         case.program(1, 0x0110, 0, base.config_word(150))
         case.program(2, 0x0200, 1, base.config_word(64))
         case.program(3, 0x0210, 1, base.config_word(64))
+        case.program(4, 0x0120, 0, base.config_word(24))
         video, es = base.video_source(case, 0x0100, 6000, 1.0, 111, width=8, height=4,
                                       pictures=('I', 'P', 'B', 'B', 'P'))
         sources = [
@@ -108,14 +109,30 @@ def soft_reset_sending():
         if not base.in_slice(es, offset) or not following or following[0].data[1] & 0x40:
             continue
 
-        # the reset comes 22 us after the burst, beyond the 20 us by which the host timing may move
+        # program 4 sends sequences of one macroblock, each loading both matrices in its first packet,
+        # at three points of the burst while the packet FIFO fills. A matrix slot goes to another
+        # packet as soon as the matrix has been read out, and input A holds back the last load by 100
+        # byte times, so that the packet that takes its slot is still queued at the reset. After the
+        # reset the next sequence header of program 4 loads both matrices again
         audio = ts.AudioSource(0x0102, 1.0, case.rng)
-        packets += ts.interleave([sources[2], audio, sources[3]], burst)
-        reset = len(packets) * ts.PACKET_BYTES + 600
-        packets += [ts.null_packet() for _ in range(quiet)]
-        packets += ts.interleave(sources, 24)
-        case.lines[0] = ts.write_lines(packets, pcr_origin=21 << 28)
+        tail = ts.interleave([sources[2], audio, sources[3]], burst)
+        matrices = ts.video_packets(base.elementary_stream(115, 1800, width=1, height=1, pictures=('I',),
+                                                           matrices='sequence'), 0x0120, case.rng, 0)
+        for distance in (16, 9, 3):
+            position = len(tail) - distance
+            tail[position:position] = matrices[:2]
+            del matrices[:2]
+        pause = {len(packets) + position: 100}
+        packets += tail
 
+        # the reset comes 22 us after the burst, beyond the 20 us by which the host timing may move
+        reset = len(packets) * ts.PACKET_BYTES + 100 + 600
+        packets += [ts.null_packet() for _ in range(quiet)]
+        packets += ts.interleave(sources + [ts.Source(matrices, 1.0)], 24)
+        case.lines[0] = ts.write_lines(packets, pcr_origin=21 << 28, idle_before=pause)
+
+        # input B sends audio at the full rate just after the reset, so that the slots that the reset
+        # frees are given out again while the packets ahead of them still wait
         sources_b = [
             base.video_source(case, 0x0200, 9000, 1.0, 113, width=22, height=2, pictures=('I', 'B', 'B', 'P'),
                               design_point=True, quantiser_scale_codes=(1, 12))[0],
@@ -123,7 +140,11 @@ def soft_reset_sending():
                               design_point=True, quantiser_scale_codes=(1, 12))[0],
             ts.SectionSource(0x1010, ts.program_map_section(3, 0x0200, [(2, 0x0200), (2, 0x0210)]), 0.03),
         ]
-        case.lines[1] = ts.write_lines(ts.interleave(sources_b, len(packets)), pcr_origin=22 << 28)
+        packets_b = ts.interleave(sources_b, len(packets))
+        audio_b = ts.AudioSource(0x0202, 1.0, case.rng)
+        after = -(-(reset + 200) // ts.PACKET_BYTES)
+        packets_b[after:after] = [audio_b.take() for _ in range(6)]
+        case.lines[1] = ts.write_lines(packets_b, pcr_origin=22 << 28)
 
         case.at(reset, base.OP_WRITE, base.REGISTER_CONTROL, 1)
         case.at(reset + 80, base.OP_WRITE, base.REGISTER_CONTROL, 0)
@@ -136,9 +157,9 @@ def soft_reset_sending():
         # the bench holds the reset back by up to 15 us, until a packet of input A is leaving
         model = case.run_model()[1]
         resumed = {pid for line, pid in model.timeline if line > reset}
-        if case.run_model(30)[1].output == model.output and {0x0100, 0x0110} <= resumed:
+        if case.run_model(30)[1].output == model.output and {0x0100, 0x0110, 0x0120} <= resumed:
             return case
-    raise RuntimeError('soft_reset_sending: no lead-in stops program 0 inside a slice and resumes both')
+    raise RuntimeError('soft_reset_sending: no lead-in stops program 0 inside a slice and resumes every program')
 
 
 def program_state():
@@ -167,7 +188,7 @@ def program_state():
 
     options = dict(width=6, height=2, pictures=('I', 'P', 'P'), matrices='sequence')
     header = len(ts.pes_packet(ts.VIDEO_STREAM_ID, b'', 90000))
-    cut = split(0x0110, base.elementary_stream(131, 800, **options), header + 40)
+    cut = split(0x0110, base.elementary_stream(131, 800, **options) + b'\x00\x00\x01', header + 40)
     whole = split(0x0130, base.elementary_stream(132, 800, **options), ts.PAYLOAD_BYTES)
 
     es = base.elementary_stream(121, 1000, width=6, height=2, pictures=('I', 'P')) + bytes(2)
@@ -190,11 +211,29 @@ def program_state():
     if any(packet.pid == 0x0200 for packet in packets_b[moved - 8:]):
         raise RuntimeError('program_state: the old PID of program 1 still runs when it moves')
 
-    case.lines[0] = ts.write_lines(packets_a, pcr_origin=23 << 28)
+    # program 2 leaves input A for a new PID on input B while a null packet crawls in on input A, one
+    # byte every 16 lines. A code table write for engine 0 lands inside that packet too, so input A
+    # finds the flush and the write both waiting when the packet ends. The flush must release the
+    # start code prefix that ends the program's stream
+    crawl = len(packets_a)
+    crawl_line = crawl * ts.PACKET_BYTES
+    packets_a += [ts.null_packet() for _ in range(3)]
+    departure = ts.video_packets(base.elementary_stream(124, 400, width=4, height=2, pictures=('I', 'P')),
+                                 0x0140, rng, 2)
+    arrival_b = -(-(crawl_line + 800) // ts.PACKET_BYTES)
+    packets_b += [ts.null_packet() for _ in range(arrival_b - len(packets_b))] + departure
+
+    case.lines[0] = ts.write_lines(packets_a, pcr_origin=23 << 28, slow=(crawl, crawl, 16))
     case.lines[1] = ts.write_lines(packets_b, pcr_origin=24 << 28)
     starts = ts.packet_starts(case.lines[0])
     case.at(starts[disabled], base.OP_WRITE, base.REGISTER_PROGRAM, 0x0100)
     case.at(starts[moved], base.OP_WRITE, base.REGISTER_PROGRAM + 1, base.PROGRAM_ENABLE | 0x0120)
+
+    # the table entry is written again with its own value, so the output does not depend on when it lands
+    address, data = next(write for write in case.writes if write[0] >= base.REGISTER_CODE_TABLE_BOTH)
+    case.at(crawl_line + 60, base.OP_WRITE, base.REGISTER_PROGRAM + 2,
+            base.PROGRAM_ENABLE | base.PROGRAM_INPUT | 0x0140)
+    case.at(crawl_line + 1400, base.OP_WRITE, base.REGISTER_CODE_TABLE0 + (address & 0x3FF), data)
     return case
 
 

@@ -334,8 +334,9 @@ foreach chain $scan_chains {
 if {[dict size $visited] != [llength $flops]} {
   fail "[expr {[llength $flops] - [dict size $visited]}] scan flops are on no chain"
 }
-if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 2} {
-  fail "chain lengths $lengths differ by more than two"
+# chains are cut to one length and the last takes what remains, so lengths differ by less than their number
+if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] >= [llength $lengths]} {
+  fail "chain lengths $lengths differ by [llength $lengths] or more"
 }
 foreach inst $flops {
   set net [[$inst findITerm SCE] getNet]
