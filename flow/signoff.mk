@@ -33,11 +33,11 @@ OWN_CHECKS = ir_sum $(foreach level,slice_engine similaun_tr,scan_shift.$(level)
 OWN_CHECKS_BAD = flat_timing clock_tree scan_shift four_state utilization ir_sum current_density
 
 # every check runs even when another one fails, and the target fails at the end
-.PHONY: own-checks own-checks-bad $(addprefix own-check-bad-,$(OWN_CHECKS_BAD))
+.PHONY: own-checks own-checks-bad $(addprefix own-check-bad-,$(OWN_CHECKS_BAD)) own-check-falling_edges
 own-checks:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k $(foreach check,$(OWN_CHECKS),$(OWN)/$(check).pass)
 own-checks-bad:
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k $(addprefix own-check-bad-,$(OWN_CHECKS_BAD))
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k $(addprefix own-check-bad-,$(OWN_CHECKS_BAD)) own-check-falling_edges
 
 # timing across both levels, and the clock tree down to the engines' registers, one corner a session
 OWN_ENGINE_ENV = LEVEL=slice_engine BUILD=$(OWN_ENGINE) OUT=$(OWN)
@@ -111,10 +111,21 @@ own-check-bad-clock_tree: $(OWN_ENGINE)/6_final.odb
 	  $(OWN_STA) scripts/clock_tree.tcl)
 
 own-check-bad-scan_shift: $(OWN_ENGINE)/6_final.odb
-	@mkdir -p $(OWN_BAD)
+	@mkdir -p $(OWN_BAD)/broken_chain $(OWN_BAD)/shift_rule
 	@$(OWN_DAMAGE) break_chain $(OWN_ENGINE)/6_final.v $(OWN_BAD)/broken_chain.v
 	$(call own_check_bad,scan_shift,python3 scripts/scan_shift.py --level slice_engine \
-	  --netlist $(OWN_BAD)/broken_chain.v --chains $(OWN_ENGINE)/scan_chains.rpt --work $(OWN_BAD))
+	  --netlist $(OWN_BAD)/broken_chain.v --chains $(OWN_ENGINE)/scan_chains.rpt --work $(OWN_BAD)/broken_chain)
+	@$(OWN_DAMAGE) shift_rule $(OWN_ENGINE)/6_final.v $(OWN_BAD)/shift_rule.v --chains $(OWN_ENGINE)/scan_chains.rpt
+	$(call own_check_bad,scan_shift_rule,python3 scripts/scan_shift.py --level slice_engine \
+	  --netlist $(OWN_BAD)/shift_rule.v --chains $(OWN_ENGINE)/scan_chains.rpt --work $(OWN_BAD)/shift_rule)
+
+# the same falling-edge flops without the damage, which the edge rule has to pass
+own-check-falling_edges: $(OWN_ENGINE)/6_final.odb
+	@mkdir -p $(OWN_BAD)/falling_edges
+	@$(OWN_DAMAGE) falling_edges $(OWN_ENGINE)/6_final.v $(OWN_BAD)/falling_edges.v \
+	  --chains $(OWN_ENGINE)/scan_chains.rpt
+	$(call own_check,falling_edges,python3 scripts/scan_shift.py --level slice_engine \
+	  --netlist $(OWN_BAD)/falling_edges.v --chains $(OWN_ENGINE)/scan_chains.rpt --work $(OWN_BAD)/falling_edges)
 
 own-check-bad-four_state: $(OWN_ENGINE)/6_final.odb
 	@mkdir -p $(OWN_BAD)
