@@ -319,9 +319,14 @@ Clocks
      - 40.0
      - func
    * - ``ts_out_clk``
-     - generated on output port ``ts_out_clk``, ``core_clk`` divided by 4
+     - generated on the clock mux after the divider in ``ts_output``,
+       ``core_clk`` divided by 4
      - 37.036
      - func
+   * - ``ts_out_pin``
+     - ``ts_out_clk`` inverted, generated on output port ``ts_out_clk``
+     - 37.036
+     - func, shift
    * - ``scan_clk``
      - port ``core_clk``
      - 40.0
@@ -352,12 +357,12 @@ The pads are timed at their pins against the clock at its own pin.
      - 2.0, 29.037
      - 
    * - ``ts_out_data*``, ``ts_out_valid``, ``ts_out_start``
-     - falling ``ts_out_clk``
+     - falling ``ts_out_pin``, on the launching edge
      - 3.0, -3.0
      - 10 pF
    * - ``ts_out_clk``
-     - ``core_clk``
-     - 0.0, 0.0
+     - a clock source, no path ends there
+     -
      - 10 pF
    * - ``spi_mosi``
      - falling ``spi_sclk``
@@ -381,18 +386,23 @@ period: inputs 0.2 to 4.6295 ns and outputs 0 to 4.6295 ns outside, against the
 mean clock arrival at the engine's registers, with an ``sg13g2_buf_4`` driver
 and a 20 fF load. In mode ``shift`` every port gets half of the 40 ns.
 
-The interrupt is a level that the host samples on its own clock, and the scan
-outputs carry nothing in mode ``func``, so in that mode both only have to
-settle within one core period. A 4 mA pad alone takes about 4 ns into 2 pF at
-the slow corner, and engine 0's scan outputs leave its south edge, about
-1.5 mm from their pads.
+The interrupt is a level that the host samples on its own clock, and it leaves
+a flop, so it only has to settle within one core period. A 4 mA pad alone
+takes about 4 ns into 2 pF at the slow corner. The scan outputs are held low
+by ``scan_en`` in mode ``func``, so no functional path reaches their pads.
 
 The 16 mA output pads drive 10 pF, beyond their Liberty capacitance limit of
 about 2 pF but within their tables, so sign-off lists their pins as macro
-pins. The timer takes every core edge as a launch of the stream output, while
-the data change only on the edge that makes ``ts_out_clk`` fall. The hold check
-against that same edge gives the lower bound of the 3 ns window exactly, and
-the setup check bounds the data one core period later than the window does.
+pins. The stream output registers are clocked by ``ts_out_clk``, and the pin
+``ts_out_clk`` carries the same clock inverted, so the data and the forwarded
+clock are compared on the launching edge (a multicycle of 0 for setup and -1
+for hold). A 16 mA pad rises into 10 pF about 3 ns slower than it falls, and
+the data rise while the clock falls, so six ``sg13g2_dlygate4sd3_1`` between
+the inverter and the pad hold the clock back by about 1.7 ns at the slow
+corner. They are inserted at the chip's floorplan, after the removal of
+synthesis buffers. The layout flow propagates both clocks from placement on,
+and drops hold checks into ``ts_out_clk``, whose latency it mixes between the
+corners; sign-off checks them one corner at a time.
 
 Crossings
 ---------

@@ -43,3 +43,11 @@ engine_backend_grt_2,slice_engine,engine rtl first synthesis,6_2_grt (0.3 on eve
 engine_backend_grt_3,slice_engine,engine rtl second synthesis,6_2_grt,-0.150,-0.904,0.054,0,,894484,26199,engine_backend_congestion.rst
 engine_backend_route_1,slice_engine,engine rtl second synthesis,6_3_route (stopped in iteration 2),,,,0,40298,,,engine_backend_route.rst
 engine_backend_route_2,slice_engine,engine rtl second synthesis,6_final (2 iterations),-1.350,-254.4,0.045,0,37950,894484,98516,engine_backend_route.rst
+engine_corners_placed,slice_engine,rtl (frozen),6_detail,-0.196,-0.196,-0.290,,,868250,25122,engine_floorplan.rst
+engine_corners_1,slice_engine,rtl (frozen),6_3_route (stopped in the fourth pass),,,,0,11203,,,engine_floorplan.rst
+engine_corners_2,slice_engine,rtl (frozen),6_final (sign-off),-1.490,-32.82,-0.030,0,0,397870,26424,engine_floorplan.rst
+engine_eco_1,slice_engine,rtl (frozen),6_4_eco (sign-off; not used),-2.092,-64.67,0.000,0,0,,,engine_floorplan.rst
+top_first_pass_placed,similaun_tr,rtl of 22:06,6_detail,-0.510,-3.448,-4.610,,,3573560,38921,top_backend.rst
+top_frozen_placed,similaun_tr,rtl (e054d46),6_detail,-0.347,-1.688,-4.466,,,3572838,38876,top_backend.rst
+top_first_pass_grt,similaun_tr,rtl of 22:06,6_2_grt,-17.222,-2609.268,-4.704,0,,3644269,41997,top_backend.rst
+top_first_pass,similaun_tr,rtl of 22:06,6_final (sign-off),-16.009,-4413,-5.692,0,38,727094,41925,top_backend.rst

@@ -2,10 +2,19 @@ include = ["signoff/similaun_tr.limits.toml", "signoff/similaun_tr.coverage.toml
 design = "designs/similaun_tr.json"
 patience = 4
 
+[vars]
+gds = "build/similaun_tr/6_final.gds"
+
 [files]
 synth = "build/similaun_tr/1_synth.v"
 odb = "build/similaun_tr/6_final.odb"
-gds = "build/similaun_tr/6_final.gds"
+gds = "$gds"
+
+# the core supply pads feed the ring, whose outer band is VDD and inner band VSS; each feed point lies on the
+# ring's side in front of its pad
+[power]
+sources.VDD = [["TopMetal1", 358.68, 490.0], ["TopMetal1", 358.68, 2400.0], ["TopMetal2", 430.0, 357.0], ["TopMetal2", 2050.0, 357.0], ["TopMetal2", 2560.0, 357.0], ["TopMetal1", 2751.24, 490.0]]
+sources.VSS = [["TopMetal1", 370.68, 400.0], ["TopMetal1", 370.68, 2490.0], ["TopMetal2", 520.0, 369.0], ["TopMetal2", 2140.0, 369.0], ["TopMetal2", 2650.0, 369.0], ["TopMetal1", 2739.24, 400.0]]
 
 # the kit's corners, with the pad cells' views beside the standard cells'
 [[corner]]
@@ -101,16 +110,23 @@ stage = "layout"
 reason = "the flow swaps every flip-flop for its scan twin and stitches the chains after global placement"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["core_spi_miso", "*u_spi.*"]
+reason = "the SPI slave's registers are reset by rst_n alone and released while SCLK is idle, since SCLK runs only during frames"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "the chip reset is asserted at once and released through reset_sync in every domain with a running clock"
 
+
 [[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["*request_toggle*", "*held_*"]
-reason = "the SPI request toggle and held words are reset by rst_n alone and released while SCLK is idle, since SCLK runs only during frames"
+scheme = "reset"
+from = ["u_core.soft_reset"]
+modes = ["func"]
+reason = "an input's soft reset is asserted at once and released through reset_sync in its byte clock domain"
 
 [[crossing]]
 scheme = "other"
@@ -125,10 +141,10 @@ reason = "chip select holds the SPI bit counter and shift register while high, a
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*write_gray*", "*read_gray*", "*request_toggle*", "*answer_toggle*"]
-reason = "Gray pointers of the input FIFOs and the SPI request and answer toggles, each through a sync_cell"
+from = ["*_pointer_sync.d", "*request_toggle*", "*answer_toggle*"]
+reason = "Gray pointers of the input FIFOs (registered at the synchroniser's input, d) and the SPI request and answer toggles, each through a sync_cell"
 
 [[crossing]]
 scheme = "qualified"
-from = ["*storage*", "*held_*", "*answer_data*"]
+from = ["*stored*", "*held_*", "*answer_data*"]
 reason = "FIFO words and the SPI request and answer words stay still while the pointer or toggle that announces them is synchronised"

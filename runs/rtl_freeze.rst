@@ -1,0 +1,44 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit e054d46. Every file under ``rtl/`` stands as it
+was committed there, and a later change needs a reason from a report, a
+review or a failing test, named in its commit.
+
+The last changes before the freeze, each with the line that called for it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - called for by
+   * - stream output registers on the divided clock, the forwarded clock
+       from the same mux through an inverter cell (``clock_forward``)
+     - the stream output's budget checked one core period loose with the
+       default relation (runs/top_stream_output.rst)
+   * - chain outputs gated by ``scan_en``
+     - ``-2.861 slack (VIOLATED)`` on ``scan_out[3]``, from engine 1 through
+       the north pad, after the chip's clock tree
+   * - ``irq_n`` from a flop
+     - ``-1.195 slack (VIOLATED)`` on ``irq_n`` after the chip's clock tree
+   * - a matrix slot for every collecting program, the first word of a
+       pass-through packet kept after a flush, held bytes released by the
+       old input of a moved program
+     - the chip bench's run ``test=state``:
+       ``PID 00000110 packet 1`` and ``PID 00000200`` mismatches
+       (runs/dispatcher_faults.rst)
+
+The outline at the freeze is a box of 2,412 um and a die of 3,112 um
+(doc/plan.rst, section Outline at RTL freeze). The synthesized netlists of the
+frozen RTL hold 21,256 cells in the engine and 35,396 in the top's own logic.
+After detailed placement at the slow corner the engine's worst setup slack is
+-0.196 ns (engine_corners_placed) and the top's -0.277 ns on the core clock
+and -0.347 ns on the stream outputs (top_frozen_placed), both within 5% of the
+period.
+
+What the freeze leaves open:
+
+* The chip's first routed pass was made from the RTL of 22:06, before the
+  last change to ``rtl/input_parser.sv``, so its final netlist is not the
+  frozen RTL (runs/top_backend.rst).
+* The engine's routed timing misses (runs/engine_floorplan.rst).
