@@ -245,3 +245,34 @@ the chip need its netlist and SPEF, and ``scan_shift``, ``four_state`` and
 ``current_density.similaun_tr`` need the chip's sign-off run, which comes
 after its final database. The reading of the engine's SPEF under both engine
 instances is therefore not yet shown on a routed chip.
+
+Chip, final database of the first pass
+---------------------------------------
+
+The chip's own checks ran on its final database of 00:19 (the RTL of 22:06),
+with the drop analysis of its sign-off run of 00:34 (the supply fed at the
+pads), through ``make -f flow/signoff.mk own-checks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result line
+   * - ``ir_sum``
+     - ``PASS ir_sum VDD=12.79mV,VSS=13.55mV limit 32.4 mV``
+   * - ``scan_shift.similaun_tr``
+     - ``PASS chain0=2877,chain1=2876,chain2=2876,chain3=2873,falling=0/0/1/0``
+   * - ``four_state.similaun_tr``
+     - ``PASS 0/15 outputs unknown over 1000 cycles after reset``
+   * - ``utilization.similaun_tr``
+     - ``FAIL start=52.09%,placed=53.65%,final=56.50% start outside 51.57% to 52%``
+   * - ``current_density.similaun_tr``
+     - ``FAIL - 3136 segments lie on no supply shape of the database``
+   * - ``flat_timing.similaun_tr``, ``clock_tree.similaun_tr``
+     - ``FAIL - core_clk drives loads and has no full parasitics``
+
+Flat timing and the clock tree check stop, as they must, on the pad net
+``core_clk``, which the chip's SPEF leaves out. The current density check
+does not find 3,136 of the drop analysis's segments among the database's
+supply shapes, the first on Metal2 in the top's southern memory row, so it
+judges nothing; the cause was not traced.

@@ -11,90 +11,91 @@ SRAMs, an SPI host interface and 68 pads.
 
 ![placed chip: engine 0 west, engine 1 east over the strip, the empty notch to the northeast](runs/similaun_tr_placed.png)
 
-**Status: not signed off.** Both levels are synthesized at full size and placed
-on the designed floorplan at 108 MHz, and both testbenches pass. Clock trees,
-routing, GDS, DRC, LVS, IR drop and the whole sign-off run are not finished
-(the engine's first routed layout is far from clean), and every check that
-needs them stands in `signoff/pending`. The figures below
-come from commit 3771f48 and the runs named with them (records in `runs/`).
+**Status: not signed off. RTL frozen at commit e054d46.** Both levels have
+been taken from RTL through clock tree and routing to a GDS, and `signoff run`
+has been run on each in both modes. The engine routes without a violation and
+passes DRC, LVS, the gate-level benches, equivalence and IR drop, but misses
+setup, recovery, hold, pin capacitance and six antenna nets. The chip's first
+pass was laid out from the RTL of 22:06 before the last dispatcher
+correction, has no timing repair after its clock tree, and routes with 102 router violations and misses setup by up to 16 ns.
+Every miss stands in `signoff/pending` with its figure. Figures below come
+from the runs named with them (records in `runs/`).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, setup | 9.259 ns, 0.3 ns uncertainty, 5% OCV | engine +0.008 ns, top -0.111 ns worst slack after detailed placement, ideal clocks (within 5% of the period) | engine_block_6, top_outline_7 |
-| hold, slow and fast | 50 ps uncertainty | not repaired before the clock tree (engine -0.357 ns, top -0.631 ns at placement) | engine_block_6, top_outline_7 |
-| engine decode rate | 108 M codes/s | 108.0 (extra codes over extra cycles); 103.7 over all cycles of 60-bit macroblocks, chunk switches included | engine bench `+test=throughput`, `+test=short_mb` |
+| core clock, slow corner, setup, after placement | within 5% of 9.259 ns (0.46 ns), 0.3 ns uncertainty, 5% OCV | engine -0.196 ns, chip -0.277 (core clock) and -0.347 (stream outputs) ns (ideal core clock) | engine_corners_2, top_frozen_placed |
+| core clock, slow corner, setup, routed | 9.259 ns | engine -1.490 ns (161 endpoints), chip -16.009 ns (1,667 endpoints; no repair after the clock tree) | sign-off of engine_corners_2, top_first_pass |
+| recovery, slow | met | engine -0.218 ns from `rst_n` | sign-off of engine_corners_2 |
+| hold, slow and fast | 50 ps uncertainty | engine -0.030 ns at the fast corner (one endpoint), chip -5.692 ns (slow) and -1.275 ns (fast) from the staging registers into the stream output registers | sign-off |
+| engine decode rate | 108 M codes/s | 108.0 (extra codes over extra cycles); 103.7 over all cycles of 60-bit macroblocks | engine bench `+test=throughput`, `+test=short_mb` |
 | both inputs at 27 MHz | 432 Mbit/s carried, no loss | 432.0 | chip bench `+test=workload` |
 | code to packer latency | 16 cycles | 12 cycles, RTL assertion | engine bench, every run |
 | macroblock count to rate controller | 20 cycles | at most 17, RTL assertion | engine bench, every run |
-| stream input budget | 8 ns setup, 2 ns hold at the pins | constrained (early sign-off passes); not timed on a routed layout | CI `--early` |
-| stream output | within 3 ns of the falling edge of `ts_out_clk`, 10 pF | constrained with the default relation, whose setup side is one core period looser than the window; not timed on a routed layout | runs/top_stream_output.rst |
-| SPI | MISO valid 15 ns after SCLK falls, 10 pF | constrained; not timed on a routed layout | CI `--early` |
-| starting utilization of the L | 52% | 51.8% (box 2,410 um, die 3,110 um) | doc/floorplan.rst |
-| notch, keep-outs, pin sides, macro orientation, chains, layers | as specified | pass | `make check` in CI |
-| cells | about 32,000 (plan) | 76,637 after synthesis (engine 21,268, top's own 34,101) | runs/synthesis.rst |
-| static IR drop | 3% a rail (top 2%, engine 1%) | not run | |
-| DC electromigration of the grid | technology LEF limits | not run | |
-| DRC, LVS | clean | not run (no GDS) | |
-| mutants | 26 of 30, 14 of 20 | engine 28 of 30 and 19 of 20; chip 26 of 30 and 19 of 20 | runs/engine_mutants.rst, runs/chip_mutants.rst |
-| top global route, strip under engine 1 | no overflow | strip clear; 68,988 overflow elsewhere, mostly over the engines' abstracts | top_strip_route |
+| stream output | within 3 ns of the falling edge of `ts_out_clk`, 10 pF | checked on one edge (multicycle 0/-1) against the forwarded clock; +0.034 ns after placement; after routing, output hold -1.257 ns and the registers feeding the outputs miss hold (first pass) | runs/top_stream_output.rst, top_first_pass |
+| stream input, SPI | 8 ns setup and 2 ns hold; MISO 15 ns after SCLK falls | stream inputs and MISO met in mode func after routing; in mode shift MISO misses its 20 ns budget by 12.078 ns | top_first_pass |
+| starting utilization of the L | 52% | box of 2,412 um at RTL freeze (51.99%); the first pass used 2,410 um (52.08%) | doc/plan.rst, section Outline at RTL freeze |
+| routing | no violation | engine 0; chip 38 in sign-off's check (the router ended at 102 markers after nine passes and a diode round) | engine_corners_2, top_first_pass |
+| DRC, LVS | clean | engine clean; chip not finished (signoff/pending) | sign-off |
+| static IR drop | 3% a rail, shared by the levels | engine 0.13% (1.59 mV); chip 1.07% (12.9 mV, fed at the supply pads); both levels added 13.55 mV against 32.4 mV, pass | sign-off, `ir_sum` |
+| DC electromigration of the grid | technology LEF limits | engine 0.099 of the limit at worst; chip not judged: the check finds 3,136 segments of the drop analysis on no supply shape of the database | `current_density` |
+| cells | about 32,000 (plan) | 77,908 after synthesis of the frozen RTL (engine 21,256, top's own 35,396) | doc/plan.rst, section Levels |
+| line and branch coverage | 90% | engine 99.94% and 99.78%; chip 99.00% and 98.41% | runs/coverage.rst |
+| mutants | 26 of 30, 14 of 20 | engine 28 of 30 and 19 of 20; chip 27 of 30 and 19 of 20 | runs/engine_mutants.rst, runs/chip_mutants.rst |
 
 ## Open items
 
-- The engine does not route yet. Its clock tree, routing, GDS and view
-  stages exist (`make engine_layout`), and global routing reaches zero
-  overflow only at low layer adjustments; detailed routing left 37,950
-  violations, because 1,923 nets between the block's halves share the west
-  column beside the code table (runs/engine_backend_route.rst). The
-  floorplan needs a second north-south channel. The top has no clock tree
-  or routing yet, and neither level has a clean GDS, DRC, LVS, IR drop or
-  whole sign-off run.
-- The stream output's budget is checked with the default relation, whose
-  setup side is one core period looser than the 3 ns window
-  (runs/top_stream_output.rst); an exact check needs the output registers on
-  a divided clock.
-- The top's global route overflows where nets would cross the engines, whose
-  abstracts obstruct Metal1 to Metal5 (runs/top_strip_route.rst).
-- A loaded quantiser matrix is collected in a packet FIFO slot outside the
-  pass-through reserve; with no free slot, or with two programs of one input
-  loading matrices at once, the matrices are not sent.
+- Timing is not closed at either level. The engine misses setup by 1.49 ns
+  on long nets driven by small cells after routing; a repair stage on the
+  routed wires (`flow/eco.tcl`) made it worse and is kept out of the final
+  database (runs/engine_floorplan.rst). The chip's global-route stage has no
+  repair, because repair there had not finished a pass in 15 minutes, so its
+  nets around the engines keep placement's drivers (runs/top_backend.rst).
+- The chip's layout comes from the RTL before the last dispatcher
+  correction and from a box of 2,410 um; the next pass uses the frozen RTL
+  and the 2,412 um box.
+- The chip's clock tree spreads its registers' arrivals by about 2.5 ns, with
+  the rate controller's gated registers last.
 - A rate controller request or switch that finds its queue full is dropped,
   and a switch can wait longer than the 12 cycles stated in the interface.
-- `irq_n` is driven from logic, not from a register, into its pad.
-- Coverage is not yet measured in CI.
+- No video output packet reaches the 184 payload bytes that the
+  specification allows, because 48 ring words carry at most 172 bytes.
 
 ## Repository
 
 | folder | content |
 |---|---|
-| `doc/` | specification (`plan.rst`), floorplan and clocking (`floorplan.rst`), ports and registers (`interface.rst`), design review (`design_review.rst`) |
+| `doc/` | specification (`plan.rst`), floorplan and clocking (`floorplan.rst`), ports and registers (`interface.rst`), integration notes (`integration.rst`), design review (`design_review.rst`) |
 | `model/` | bit-exact reference model and stream generators (Python 3, standard library) |
-| `rtl/` | SystemVerilog RTL, one module per file; SRAMs, clock gates, clock muxes and synchronizers behind wrappers |
+| `rtl/` | SystemVerilog RTL, one module per file; SRAMs, clock gates, clock muxes, synchronizers and the forwarded clock's inverter behind wrappers |
 | `tb/` | chip and engine testbenches |
-| `tests/cases/` | generated test streams and expected outputs (`make cases`) |
+| `tests/cases/` | generated test streams and expected outputs (`make cases`), and bad inputs of the project's own checks |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, with per-level settings |
 | `designs/`, `signoff/` | design descriptions and sign-off configuration; `signoff/pending` lists what is not met |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks, the GDS stream and the layout picture |
 | `runs/` | run table, run records, layout pictures |
 
 ## Use
 
 The project needs Yosys (with its built-in `read_slang`), OpenROAD, OpenSTA,
-Verilator, KLayout, Python 3 and the IHP SG13G2 PDK under `$PDK_ROOT`, and the
-`signoff` command, which is the project's sign-off: only its SIGNOFF PASS
-counts as signed off.
+Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 PDK under
+`$PDK_ROOT`, and the `signoff` command, which is the project's sign-off: only
+its SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of sources, benches and mutants at both levels, early sign-off of each level's constraints on its placed database, both levels' flow through detailed placement, and the floorplan and scan check on both |
+| `make ci` | the test command: sign-off of sources, benches, coverage and mutants at both levels, early sign-off of each level's constraints on its placed database, the flow through placement at both levels, and the floorplan and scan check on both |
 | `make cases` | regenerates `tests/cases/` from the model |
-| `make slice_engine`, `make similaun_tr` | each level's flow, stage by stage; a stage reruns only when its inputs' content changes |
+| `make slice_engine`, `make similaun_tr` | each level's flow through detailed placement; a stage reruns only when its inputs' content changes |
 | `make check` | floorplan and scan check of both placed levels |
 | `make engine_layout` | the engine's clock tree, routing, final database, GDS and views |
+| `make signoff` | every level to its GDS, then `signoff run` on each and the project's own checks (`own-checks`); takes hours |
+| `make own-checks-bad` | shows each of the project's own checks failing on its bad input |
 
-`signoff/pending` lists every check that does not pass yet, with its figure or
-reason. Coverage is not yet part of CI. No package named by the requirements
-was missing: the protocol model checker is not needed, because no coherence or
-link protocol is a main job of this design.
+The project's own checks cover what the sign-off command does not measure:
+flat timing across both levels, a scan shift through every chain, a
+four-state simulation after reset, the utilization of the L, clock skew and
+insertion delay, the IR drop of both levels added together, and the grid's
+current density against the technology LEF (runs/own_checks.rst).
