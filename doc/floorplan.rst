@@ -43,7 +43,9 @@ top_outline_4 hold them (runs/synthesis.rst).
 
 At 52% the L covers 4,824,925 um2. The L is five sixths of its box, so the box
 covers 5,789,910 um2 and its side is 2,406.2 um, rounded up to 2,410 um. The L
-then starts at 51.8%.
+then starts at 51.8%. At RTL freeze the same rule gives a box of 2,412 um
+(doc/plan.rst, section Outline at RTL freeze); the coordinates below are
+those of the 2,410 um box.
 
 Around the box, each side has a 30 um gap to the pads, the 180 um pad cells,
 the 70 um bond pads and 70 um to the seal ring, so the die is 2,410 + 2 x 350 =
