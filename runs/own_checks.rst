@@ -249,7 +249,7 @@ instances is therefore not yet shown on a routed chip.
 Chip, final database of the first pass
 ---------------------------------------
 
-The chip's own checks ran on its final database of 00:19 (the RTL of 22:06),
+The chip's own checks ran on its final database of 00:19 (an RTL before commit e054d46),
 with the drop analysis of its sign-off run of 00:34 (the supply fed at the
 pads), through ``make -f flow/signoff.mk own-checks``.
 

@@ -38,7 +38,7 @@ period.
 
 What the freeze leaves open:
 
-* The chip's first routed pass was made from the RTL of 22:06, before the
-  last change to ``rtl/input_parser.sv``, so its final netlist is not the
+* The chip's first routed pass was made from an intermediate state of the
+  last change to ``rtl/input_parser.sv``, before this commit, so its final netlist is not the
   frozen RTL (runs/top_backend.rst).
 * The engine's routed timing misses (runs/engine_floorplan.rst).

@@ -47,7 +47,7 @@ engine_corners_placed,slice_engine,rtl (frozen),6_detail,-0.196,-0.196,-0.290,,,
 engine_corners_1,slice_engine,rtl (frozen),6_3_route (stopped in the fourth pass),,,,0,11203,,,engine_floorplan.rst
 engine_corners_2,slice_engine,rtl (frozen),6_final (sign-off),-1.490,-32.82,-0.030,0,0,397870,26424,engine_floorplan.rst
 engine_eco_1,slice_engine,rtl (frozen),6_4_eco (sign-off; not used),-2.092,-64.67,0.000,0,0,,,engine_floorplan.rst
-top_first_pass_placed,similaun_tr,rtl of 22:06,6_detail,-0.510,-3.448,-4.610,,,3573560,38921,top_backend.rst
+top_first_pass_placed,similaun_tr,rtl before e054d46,6_detail,-0.510,-3.448,-4.610,,,3573560,38921,top_backend.rst
 top_frozen_placed,similaun_tr,rtl (e054d46),6_detail,-0.347,-1.688,-4.466,,,3572838,38876,top_backend.rst
-top_first_pass_grt,similaun_tr,rtl of 22:06,6_2_grt,-17.222,-2609.268,-4.704,0,,3644269,41997,top_backend.rst
-top_first_pass,similaun_tr,rtl of 22:06,6_final (sign-off),-16.009,-4413,-5.692,0,38,727094,41925,top_backend.rst
+top_first_pass_grt,similaun_tr,rtl before e054d46,6_2_grt,-17.222,-2609.268,-4.704,0,,3644269,41997,top_backend.rst
+top_first_pass,similaun_tr,rtl before e054d46,6_final (sign-off),-16.009,-4413,-5.692,0,38,727094,41925,top_backend.rst

@@ -1,9 +1,10 @@
 Chip clock tree and routing
 ===========================
 
-The chip's first pass from placement to GDS ran on the RTL as it stood at
-22:06, with the dispatcher's corrected state handling in an earlier form than
-the frozen RTL (``rtl/input_parser.sv`` changed again at 22:22). The engines
+The chip's first pass from placement to GDS ran on an intermediate state of
+the RTL, with the dispatcher's corrected state handling in an earlier form
+than the frozen RTL of commit e054d46 (``rtl/input_parser.sv`` changed again
+after the pass had started). The engines
 are the hardened block's views after its clock tree
 (``build/slice_engine/abstract/``), with windows in their obstructions over
 the pins.
@@ -99,7 +100,7 @@ their two clocks propagated and the six delay cells in the forwarded clock.
      - stream outputs (ns)
      - TNS (ns)
      - cells
-   * - 22:06 (first pass)
+   * - before e054d46 (first pass)
      - -0.510
      - -0.094
      - -3.448

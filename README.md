@@ -16,8 +16,8 @@ been taken from RTL through clock tree and routing to a GDS, and `signoff run`
 has been run on each in both modes. The engine routes without a violation and
 passes DRC, LVS, the gate-level benches, equivalence and IR drop, but misses
 setup, recovery, hold, pin capacitance and six antenna nets. The chip's first
-pass was laid out from the RTL of 22:06 before the last dispatcher
-correction, has no timing repair after its clock tree, and routes with 102 router violations and misses setup by up to 16 ns.
+pass was laid out from an intermediate state of the last dispatcher
+correction, before commit e054d46, has no timing repair after its clock tree, and routes with 102 router violations and misses setup by up to 16 ns.
 Every miss stands in `signoff/pending` with its figure. Figures below come
 from the runs named with them (records in `runs/`).
 
@@ -25,7 +25,7 @@ from the runs named with them (records in `runs/`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, setup, after placement | within 5% of 9.259 ns (0.46 ns), 0.3 ns uncertainty, 5% OCV | engine -0.196 ns, chip -0.277 (core clock) and -0.347 (stream outputs) ns (ideal core clock) | engine_corners_2, top_frozen_placed |
+| core clock, slow corner, setup, after placement | within 5% of 9.259 ns (0.46 ns), 0.3 ns uncertainty, 5% OCV | engine -0.196 ns, chip -0.277 ns (core clock) and -0.347 ns (stream outputs), ideal core clock | engine_corners_placed, top_frozen_placed |
 | core clock, slow corner, setup, routed | 9.259 ns | engine -1.490 ns (161 endpoints), chip -16.009 ns (1,667 endpoints; no repair after the clock tree) | sign-off of engine_corners_2, top_first_pass |
 | recovery, slow | met | engine -0.218 ns from `rst_n` | sign-off of engine_corners_2 |
 | hold, slow and fast | 50 ps uncertainty | engine -0.030 ns at the fast corner (one endpoint), chip -5.692 ns (slow) and -1.275 ns (fast) from the staging registers into the stream output registers | sign-off |
@@ -33,7 +33,7 @@ from the runs named with them (records in `runs/`).
 | both inputs at 27 MHz | 432 Mbit/s carried, no loss | 432.0 | chip bench `+test=workload` |
 | code to packer latency | 16 cycles | 12 cycles, RTL assertion | engine bench, every run |
 | macroblock count to rate controller | 20 cycles | at most 17, RTL assertion | engine bench, every run |
-| stream output | within 3 ns of the falling edge of `ts_out_clk`, 10 pF | checked on one edge (multicycle 0/-1) against the forwarded clock; +0.034 ns after placement; after routing, output hold -1.257 ns and the registers feeding the outputs miss hold (first pass) | runs/top_stream_output.rst, top_first_pass |
+| stream output | within 3 ns of the falling edge of `ts_out_clk`, 10 pF | checked on one edge (multicycle 0/-1) against the forwarded clock; -0.347 ns after placement of the frozen RTL; after routing, output hold -1.257 ns and the registers feeding the outputs miss hold (first pass) | runs/top_stream_output.rst, top_first_pass |
 | stream input, SPI | 8 ns setup and 2 ns hold; MISO 15 ns after SCLK falls | stream inputs and MISO met in mode func after routing; in mode shift MISO misses its 20 ns budget by 12.078 ns | top_first_pass |
 | starting utilization of the L | 52% | box of 2,412 um at RTL freeze (51.99%); the first pass used 2,410 um (52.08%) | doc/plan.rst, section Outline at RTL freeze |
 | routing | no violation | engine 0; chip 38 in sign-off's check (the router ended at 102 markers after nine passes and a diode round) | engine_corners_2, top_first_pass |
@@ -53,7 +53,7 @@ from the runs named with them (records in `runs/`).
   repair, because repair there had not finished a pass in 15 minutes, so its
   nets around the engines keep placement's drivers (runs/top_backend.rst).
 - The chip's layout comes from the RTL before the last dispatcher
-  correction and from a box of 2,410 um; the next pass uses the frozen RTL
+  correction was complete and from a box of 2,410 um; the next pass uses the frozen RTL
   and the 2,412 um box.
 - The chip's clock tree spreads its registers' arrivals by about 2.5 ns, with
   the rate controller's gated registers last.
