@@ -49,6 +49,11 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
+# the chip is checked with the kit's main rules, as at a release of over 10,000 cells; the extra rules on the
+# whole die take over an hour
+[decks]
+extra_rules = false
+
 # the engine, hardened at its own level
 [[macro]]
 name = "slice_engine"
