@@ -178,3 +178,11 @@ has no repair. The hold misses into the stream output registers are real at
 every corner: ``ts_out_clk`` leaves a divider register at a leaf of the core
 tree and passes the clock mux and a tree of its own, so it arrives about 3 ns
 after the core clock at the staging registers.
+
+LVS of the filled GDS passed 23 of 25 items: Magic's extraction finds 5
+shorts, where the router left its markers, and the engine inside is not taken
+as clean, because the engine's own run marked its drc and lvs checks failed on
+stale rows of ``signoff/pending`` although every rule and comparison passed.
+DRC with the kit's main rules was started on the filled GDS; a first run with
+the extra rules too was stopped, since on a die of this size they take over an
+hour.

@@ -37,7 +37,7 @@ from the runs named with them (records in `runs/`).
 | stream input, SPI | 8 ns setup and 2 ns hold; MISO 15 ns after SCLK falls | stream inputs and MISO met in mode func after routing; in mode shift MISO misses its 20 ns budget by 12.078 ns | top_first_pass |
 | starting utilization of the L | 52% | box of 2,412 um at RTL freeze (51.99%); the first pass used 2,410 um (52.08%) | doc/plan.rst, section Outline at RTL freeze |
 | routing | no violation | engine 0; chip 38 in sign-off's check (the router ended at 102 markers after nine passes and a diode round) | engine_corners_2, top_first_pass |
-| DRC, LVS | clean | engine clean; chip not finished (signoff/pending) | sign-off |
+| DRC, LVS | clean | engine clean; chip LVS 5 shorts where the router left markers, DRC not finished (signoff/pending) | sign-off |
 | static IR drop | 3% a rail, shared by the levels | engine 0.13% (1.59 mV); chip 1.07% (12.9 mV, fed at the supply pads); both levels added 13.55 mV against 32.4 mV, pass | sign-off, `ir_sum` |
 | DC electromigration of the grid | technology LEF limits | engine 0.099 of the limit at worst; chip not judged: the check finds 3,136 segments of the drop analysis on no supply shape of the database | `current_density` |
 | cells | about 32,000 (plan) | 77,908 after synthesis of the frozen RTL (engine 21,256, top's own 35,396) | doc/plan.rst, section Levels |
