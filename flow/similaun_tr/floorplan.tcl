@@ -88,3 +88,95 @@ set pin_net [get_nets -of_objects [get_pins u_core.u_output.u_clock_pin.u_invert
 for {set index 0} {$index < $forward_delay_cells} {incr index} {
   insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $pin_net -buffer_name forward_delay_$index -net_name forward_delay_$index
 }
+
+# The output stage's pin side stands at the south strip's east end, below engine 1 and beside its halo, so that
+# the stream's pad nets run north in the gap between the core and the east pads: the routed engine's view closes
+# Metal2 to Metal5 over engine 1, and from the channel the nets crossed it (runs/top_frozen_pass.rst). Each pad net
+# gets a strong driver there and is kept from repair, which would buffer it along a line across the engine. The
+# group holds the drivers, the registers or delay cells before them, the divided clock's register, its clock mux
+# and the forwarded clock's inverter and delay cells. They are placed here on a sparse grid and held FIRM, since
+# the global placer's regions count every fixed cell of the core into the region's area and diverge (GPL-0304).
+set stream_group {}
+foreach port $stream_ports {
+  set pad [port_pad $port]
+  set pad_net NULL
+  foreach iterm [$pad getITerms] {
+    if {[[$iterm getMTerm] getName] eq "c2p"} {
+      set pad_net [$iterm getNet]
+    }
+  }
+  if {$pad_net eq "NULL"} {
+    error "pad [$pad getName] of $port has no core-side net"
+  }
+  set name [$pad_net getName]
+  set driver_name [string map {[ _ ] _} stream_driver_$port]
+  insert_buffer -buffer_cell $stream_driver_cell -net [get_nets $name] -buffer_name $driver_name -net_name ${driver_name}_in
+  set driver NULL
+  foreach iterm [$pad_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL" || [[$driver getMaster] getName] ne $stream_driver_cell} {
+    error "no driver was inserted for $port"
+  }
+  lappend stream_group $driver
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal]} {
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          lappend stream_group [$other getInst]
+        }
+      }
+    }
+  }
+  set_dont_touch [get_nets $name]
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match forward_delay_* $name] || [string match u_core.u_output.u_clock_out.* $name] ||
+      [string match u_core.u_output.u_clock_pin.* $name] || [string match u_core.u_output.divided_clk* $name]} {
+    lappend stream_group $inst
+  }
+}
+set stream_group [lsort -unique $stream_group]
+# every other row, with a gap of stream_gap between cells, so that scan twins and upsizing still fit
+lassign [lmap value $stream_region {ord::microns_to_dbu $value}] region_x1 region_y1 region_x2 region_y2
+set gap [ord::microns_to_dbu $stream_gap]
+set stream_rows {}
+foreach row [$block getRows] {
+  set bounds [$row getBBox]
+  if {[$bounds yMin] >= $region_y1 && [$bounds yMax] <= $region_y2 && [$bounds xMin] <= $region_x1 && [$bounds xMax] >= $region_x2} {
+    lappend stream_rows [list [$bounds yMin] $row]
+  }
+}
+set stream_rows [lsort -integer -index 0 $stream_rows]
+set placed 0
+set row_index 0
+set rest $stream_group
+foreach entry $stream_rows {
+  lassign $entry row_y row
+  if {[incr row_index] % 2 == 0 || ![llength $rest]} {
+    continue
+  }
+  set site_width [[$row getSite] getWidth]
+  set row_x [[$row getBBox] xMin]
+  set x [expr {$row_x + (($region_x1 - $row_x + $site_width - 1) / $site_width) * $site_width}]
+  while {[llength $rest]} {
+    set inst [lindex $rest 0]
+    set width [[$inst getMaster] getWidth]
+    if {$x + $width > $region_x2} {
+      break
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $row_y
+    $inst setPlacementStatus FIRM
+    incr placed
+    set rest [lrange $rest 1 end]
+    set x [expr {$x + $width + (($gap + $site_width - 1) / $site_width) * $site_width}]
+  }
+}
+if {[llength $rest]} {
+  error "[llength $rest] of the stream output's cells find no place in $stream_region"
+}
+puts "stream output: $placed cells placed in $stream_region"

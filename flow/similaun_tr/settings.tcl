@@ -111,6 +111,13 @@ set supply_masters {
 # six delay cells centred the data after placement, but after the clock tree, timed one corner at a time, the
 # clock came 1.6 ns too late at the slow corner; one cell leaves about 1.5 ns of margin at each end of the window
 set forward_delay_cells 1
+# the stream output's pin side: a box at the south strip's east end, below engine 1's halo, and the drivers of
+# its pad nets (flow/similaun_tr/floorplan.tcl)
+set stream_region {2540.0 385.0 2725.0 515.0}
+set stream_gap 8.0
+set stream_driver_cell sg13g2_buf_16
+set stream_ports {ts_out_data[0] ts_out_data[1] ts_out_data[2] ts_out_data[3] ts_out_data[4] ts_out_data[5]
+  ts_out_data[6] ts_out_data[7] ts_out_valid ts_out_start ts_out_clk}
 
 # power grid
 set ring_width 10.0
