@@ -109,10 +109,10 @@ name = ["*ts_out*/pad", "*spi_miso*/pad"]
 reason = "the 16 mA output pads drive the 10 pF board load of the specification, beyond the Liberty capacitance limit and within its tables"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "*u_engine*/scan_in*" = 0 }
 ports = ["scan_out*"]
 stage = "layout"
-reason = "the flow swaps every flip-flop for its scan twin and stitches the chains after global placement"
+reason = "the flow swaps every flip-flop for its scan twin and stitches the chains after global placement; each engine's scan inputs, which the RTL joins to the scan input pads, are then fed by the top's segment of their chains, and are read only while scan_en is high"
 
 # lockup latches where a scan chain passes from one clock tree to another (flow/stitch.tcl)
 [[allow]]
