@@ -61,3 +61,5 @@ top_frozen_grt_adjust,similaun_tr,rtl (e054d46),6_2_grt (three extra iterations;
 top_frozen_waist_cts,similaun_tr,rtl (e054d46),6_1_cts (waist blockage; one corner at a time),-1.238,-171.24,0.040,,,3692670,43705,top_frozen_pass.rst
 top_frozen_waist_grt,similaun_tr,rtl (e054d46),6_2_grt (waist blockage; three extra iterations),,,,1251,,,,top_frozen_pass.rst
 top_frozen_waist_adjust,similaun_tr,rtl (e054d46),6_2_grt (waist blockage; Metal2 0.3 and Metal3 0.15; three extra iterations),,,,1251,,,,top_frozen_pass.rst
+top_frozen_stream_cts,similaun_tr,rtl (e054d46),6_1_cts (stream output beside the east pads; one corner at a time),-0.958,-134.64,0.030,,,3695123,43728,top_frozen_pass.rst
+top_frozen_stream_grt,similaun_tr,rtl (e054d46),6_2_grt (stream output beside the east pads; one corner at a time),-1.74,-482.90,-0.03,0,,3696658,44010,top_frozen_pass.rst

@@ -214,6 +214,53 @@ further from the engine pins. The blockage stays in the floorplan
 (``waist_region`` and ``waist_density`` in the chip's settings), since a
 global route that converges comes before timing; its density was not tuned.
 
+The stream output beside the east pads
+--------------------------------------
+
+The architecture's strip under engine 1 carries the output stream to the east
+pads, but placement had put the output stage in the channel west of engine 1,
+and its pad nets' repeaters (``repair_design`` at a maximum wire length of
+500 um) stood on the engine's west edge, from where the nets could only cross
+it. The floorplan now places the stream output's pin side at the south strip's
+east end (``stream_region``, x 2,540 to 2,725 um, y 385 to 515 um, below
+engine 1's halo): a ``sg13g2_buf_16`` driver on each of the eleven pad nets,
+the output registers or the delay cell before each driver, the divided
+clock's register, its clock mux and the forwarded clock's inverter, 25 cells
+on every other row with 8 um between them, held FIRM. A region for the global
+placer was tried first; it counts every fixed cell of the core into the
+region's area and diverges (GPL-0304). The pad nets are kept from repair
+(``set_dont_touch``), so that each runs from its driver east into the gap
+between the core and the pad ring and north to its pad.
+
+Run top_frozen_stream, floorplan to global route, the waist blockage kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - output window at 6_detail, one corner at a time (placement parasitics)
+     - setup +1.596 ns (slow) and +1.689 ns (fast), hold +1.951 ns and
+       +2.471 ns; with both corners loaded the flow reads -1.412 ns at
+       ``ts_out_start``, the divided clock's mixed latency
+   * - after the tree, one corner at a time (placement parasitics)
+     - setup -0.958 ns (TNS -134.6 ns) at the slow corner, worst
+       ``u_core.engine_ready[1]`` to ``u_core.chunk_data[48]``, a path of
+       about 40 cells through the dispatcher's selection into the chunk
+       register; hold +0.10 ns (slow) and +0.03 ns (fast)
+   * - global route
+     - no overflow after 1 min 34 s of routing; 313 antenna violations, none
+       after five rounds of jumpers and diodes
+   * - after global route, one corner at a time (global-route parasitics)
+     - setup -1.74 ns (TNS -482.9 ns) at the slow corner, hold +0.13 ns (slow)
+       and -0.03 ns (fast); the stage has no repair (flow/global_route_chip.tcl)
+
+The detail stage's repair again strung rebuffers: on the worst path of
+6_detail (``u_core.engine_ready[0]`` to ``u_core.chunk_data[29]``) 32
+``sg13g2_buf_1`` rebuffers in a row take 3.5 ns. The stage removes such chains
+once and repairs again, and the second repair built this one. The worst path
+after the tree (above) has no rebuffer on it.
+
 For the next pass
 -----------------
 
