@@ -41,10 +41,11 @@ report_worst_slack -min
 write_timing_model -library_name ${level}_$corner $build/${level}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/$level.lef
-  source flow/open_pins.tcl
-  open_pins $build/$level.lef
-  # a partition's pins get the antenna values of what they reach inside; the chip's pins are its pads' own
+  # a partition's pins get windows in its obstructions, for the router of the level above, and the antenna
+  # values of what they reach inside; the chip's pins are its bond pads on the die's edge
   if {!$io_ring} {
+    source flow/open_pins.tcl
+    open_pins $build/$level.lef
     source flow/pin_antennas.tcl
     pin_antennas $build/$level.lef [list $platform/lef/sg13g2_stdcell.lef \
       {*}[lmap master $macro_masters {string cat $sram_views/lef/$master.lef}]]
