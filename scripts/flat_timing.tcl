@@ -91,8 +91,9 @@ if {[catch {read_spef [spef_of $build/6_final.spef $level]} message]} {
 }
 if {$level eq "similaun_tr"} {
   foreach copy {u_engine0 u_engine1} {
-    set found [get_cells -quiet -hierarchical *$copy]
-    if {[llength $found] != 1 || [get_property $found ref_name] ne "slice_engine"} {
+    # the engine's clock buffer at the top (clkblock_u_core.u_engine0) ends in the same name
+    set found [get_cells -quiet -hierarchical -filter "ref_name == slice_engine" *$copy]
+    if {[llength $found] != 1} {
       fail - "[llength $found] instances of slice_engine match $copy"
     }
     set path [get_full_name $found]
