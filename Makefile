@@ -107,6 +107,11 @@ runs/similaun_tr_congestion.png: build/similaun_tr/6_1_cts.odb scripts/grt_conge
 	klayout -zz -r scripts/layout_picture.py -rd def_file=build/similaun_tr/congestion/grt.def -rd png=$@ -rd size=600 \
 	  -rd blocks=build/slice_engine/slice_engine.lef -rd congestion=build/similaun_tr/congestion/congestion.rpt
 
+# the routed chip from its final GDS, the metal fill (datatype 22) left out
+runs/similaun_tr_routed.png: build/similaun_tr/6_final.gds scripts/gds_picture.py
+	klayout -zz -r scripts/gds_picture.py -rd gds=$< -rd png=$@ -rd size=1000 \
+	  -rd hide="1/22 5/22 8/22 10/22 30/22 50/22 67/22 126/22 134/22"
+
 # test streams and expected outputs from the model
 cases:
 	python3 model/make_cases.py
