@@ -129,7 +129,14 @@ between the southwest cell and the arm passes the channel's waist between the
 engines; a second partial blockage holds the waist below 30% density too
 (runs/top_frozen_pass.rst). The
 strip carries engine 1's top-side port registers, the output stage and the
-stream to the east pads.
+stream to the east pads. The output stage's pin side (a ``sg13g2_buf_16``
+driver on each of the eleven pad nets, the output registers, the divided
+clock's register, its clock mux and the forwarded clock's inverter and delay
+cell) is placed by the floorplan at the strip's east end, below engine 1's
+halo (``stream_region`` in the chip's settings), and held there. The pad nets
+are kept from repair: each runs east into the gap between the core and the
+pad ring and north to its pad, since a repeater on the straight line would
+stand on the engine.
 
 Every macro keeps a halo of 40 um: the rows end 40 um from its outline, and a
 placement blockage covers the halo so that global placement keeps out too.

@@ -312,3 +312,49 @@ again; the chip's lines above are those of the first pass. Only the scan shift
 check ran on the frozen pass's clock-tree netlist, with the lockup latches in
 the chains, and passed with the same chain lengths as the first pass. The bad
 inputs were not run again in this rebuild.
+
+Chip on the frozen RTL (top_frozen_stream)
+------------------------------------------
+
+The chip's own checks ran on the final database of run top_frozen_stream
+(routed against the routed engine's views) and on the drop analysis of its
+sign-off run (the run of the layout, timing and project checks, whose folder
+stands in for the chip's in ``build/signoff``). The engine's lines are those
+above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result line
+   * - ``flat_timing.similaun_tr.slow``
+     - ``FAIL setup_wns=-2.222ns,setup_tns=-622.290ns,hold_wns=-0.157ns,hold_tns=-0.157ns``
+   * - ``flat_timing.similaun_tr.fast``
+     - ``FAIL setup_wns=2.231ns,setup_tns=0.000ns,hold_wns=-0.044ns,hold_tns=-0.418ns``
+   * - ``clock_tree.similaun_tr.slow``
+     - ``FAIL core_clk_skew=1.501ns,core_clk_insertion=3.703ns,ts_a_clk_skew=1.177ns,...`` (skew of core_clk,
+       ts_a_clk, ts_b_clk and spi_sclk above 0.3 ns)
+   * - ``clock_tree.similaun_tr.fast``
+     - ``PASS core_clk_skew=0.692ns,core_clk_insertion=1.687ns,...`` (the check bounds skew at the slow corner)
+   * - ``scan_shift.similaun_tr``
+     - ``PASS chain0=2877,chain1=2875,chain2=2877,chain3=2873,falling=0/1/0/0``
+   * - ``four_state.similaun_tr``
+     - ``PASS 0/15 outputs unknown over 1000 cycles after reset``
+   * - ``utilization.similaun_tr``
+     - ``FAIL start=52.01%,placed=53.58%,final=57.49% start outside 51.57% to 52%``
+   * - ``ir_sum``
+     - ``PASS VDD=12.79mV,VSS=13.35mV limit 32.4 mV``
+   * - ``current_density.similaun_tr``
+     - ``PASS 0.327 of the limit at worst, on Metal1``
+
+Flat timing and the clock tree check take the 50 port nets from a port to its
+pad cell without parasitics and print them; every other loaded driver has
+them. Both first stopped on this netlist with ``2 instances of slice_engine
+match u_engine0``: the top's clock buffer for engine 0,
+``clkblock_u_core.u_engine0``, ends in the same name. They now keep only
+instances of ``slice_engine``. The bad inputs of flat timing and the clock
+tree check (the engine's views with a dropped parasitic net and a loaded clock
+leaf) were run again after that change and still fail; no bad input exercises
+the chip's search for its engines. The utilization check's start figure now
+counts the eleven stream output pad drivers that the floorplan inserts.
+

@@ -63,3 +63,4 @@ top_frozen_waist_grt,similaun_tr,rtl (e054d46),6_2_grt (waist blockage; three ex
 top_frozen_waist_adjust,similaun_tr,rtl (e054d46),6_2_grt (waist blockage; Metal2 0.3 and Metal3 0.15; three extra iterations),,,,1251,,,,top_frozen_pass.rst
 top_frozen_stream_cts,similaun_tr,rtl (e054d46),6_1_cts (stream output beside the east pads; one corner at a time),-0.958,-134.64,0.030,,,3695123,43728,top_frozen_pass.rst
 top_frozen_stream_grt,similaun_tr,rtl (e054d46),6_2_grt (stream output beside the east pads; one corner at a time),-1.74,-482.90,-0.03,0,,3696658,44010,top_frozen_pass.rst
+top_frozen_stream,similaun_tr,rtl (e054d46),6_final (sign-off),-3.072,-1131,-0.031,0,22,779720,44275,top_frozen_pass.rst

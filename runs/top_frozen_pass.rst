@@ -261,14 +261,131 @@ The detail stage's repair again strung rebuffers: on the worst path of
 once and repairs again, and the second repair built this one. The worst path
 after the tree (above) has no rebuffer on it.
 
+Detailed route, final database and GDS
+--------------------------------------
+
+The route stage (12 threads, nine passes, then one round of antenna repair
+and nine passes again) ran from 10:48 to 12:42 on this machine. The first
+routing ended at 87 violations; the antenna check then found 251 nets, and
+265 diodes went in; the second routing ended at 126 markers (78 Metal2
+spacing, 36 Metal2 shorts, 5 Metal3 spacing, 6 Metal3 shorts, 1 Metal4
+short). Wire length 4,638,702 um, 365,806 vias. The final database has
+44,275 instances without fill and decap. The GDS was streamed with the pads',
+bond pads' and engines' layouts (313 cells, no error), given the kit's seal
+ring and its metal fill (Metal1 to Metal5; Activ and GatPoly fill left out as
+on the first pass). The chip's views were written one corner a session; the
+view step first stopped in ``open_pins``, which is for a partition's pins on
+its south edge, and now runs only for partitions.
+
+.. image:: similaun_tr_routed.png
+
+(``make runs/similaun_tr_routed.png``: the final GDS with the kit's layer
+colours, fill left out.)
+
+Sign-off of the frozen pass
+---------------------------
+
+``signoff run`` ran on the chip as five parallel runs with ``--only``, each
+with its own folder: the function checks; the logic checks; the layout,
+timing and project checks; drc; lvs. The stale rows of ``signoff/pending``
+that these runs reported (equiv, rtl, gatesim, clocks) were removed, and
+equiv, rtl, gatesim and clocks were run again without them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result (run top_frozen_stream)
+   * - lock, design, bench, coverage, placement, macros, grid, power, ir,
+       parasitics, corners, sdc, constrained, exceptions, crossings,
+       structure
+     - pass
+   * - equiv, rtl, gatesim
+     - pass; equivalence now holds the engines' scan inputs at 0
+       (``[[inserted]]``), and the first pass's gate-level and RTL misses
+       are gone with its intermediate RTL
+   * - clocks
+     - pass
+   * - setup, slow corner, mode func
+     - -3.072 ns, 995 endpoints, -1,131 ns in all, worst
+       ``u_core.context_address[31]`` to
+       ``u_core.u_packet_fifo_control.free_map[20]`` (-16.009 ns on the first
+       pass)
+   * - hold, mode func
+     - -0.031 ns at the fast corner (9 endpoints), -0.012 ns at the typical
+       one, into scan data pins; the stream output registers' hold misses of
+       the first pass are gone
+   * - mode shift
+     - output setup -11.291 ns at ``spi_miso`` (slow), recovery -0.345 ns,
+       removal -2.251 ns from ``rst_n`` into the SPI slave (136 endpoints),
+       input hold -3.212 ns from ``ts_b_start`` (32 endpoints); not analysed
+   * - electrical
+     - 37 pins over the slew limit at the slow corner: 5 pad pins of
+       scan_out and irq_n, whose 2 pF board load is beyond their Liberty
+       limit, and 32 pins of 16 long nets inside the core (worst 4.14 ns
+       against 2.51 ns), which keep placement's drivers since the global
+       route stage has no repair; one register output at 329.3 fF
+   * - routing
+     - 12 Metal2 spacing, 7 Metal2 shorts, 3 Metal3 shorts with VDD, 7 shorts
+       in the trace; 50 port nets on TopMetal2 at the bond pads
+   * - antenna
+     - 6 nets, worst ratio 390.73 on Metal4
+   * - static IR drop
+     - VSS 1.056% (12.7 mV), VDD 0.937% (11.2 mV), both worst over engine 1,
+       fed at the supply pads
+   * - power at the workload
+     - 97.25 mW, each engine counted with its own run's 30.14 mW
+   * - size
+     - 30,725 cells over the locked bound of 30,000 (pending)
+   * - levels, record
+     - open: the engine's run is OPEN; no whole run with ``--record``
+   * - goals
+     - not judged here: the goal's figure comes from the bench, which ran in
+       another of the parallel runs (it passes in a run with the bench)
+   * - drc, lvs
+     - not judged: both runs on the filled GDS had not ended when this was written
+
+Own checks on the final databases (``make own-checks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan_shift.similaun_tr
+     - PASS: chains of 2,877, 2,875, 2,877 and 2,873 cycles
+   * - four_state.similaun_tr
+     - PASS: no control output unknown over 1,000 cycles after reset
+   * - flat_timing.similaun_tr
+     - FAIL: setup -2.222 ns (TNS -622.3 ns) and hold -0.157 ns at the slow
+       corner; hold -0.044 ns at the fast corner, setup +2.231 ns
+   * - clock_tree.similaun_tr
+     - FAIL at the slow corner: the core clock's sinks spread 1.501 ns (2.202
+       to 3.703 ns, the latest a lockup latch); PASS at the fast corner, which
+       the check does not bound
+   * - utilization.similaun_tr
+     - FAIL: start 52.01% (bound 51.57% to 52%), placed 53.58%, final 57.49%;
+       the eleven stream output drivers are counted from the floorplan on
+   * - ir_sum
+     - PASS: VDD 12.79 mV and VSS 13.35 mV with the engine's own drop, against
+       32.4 mV
+   * - current_density.similaun_tr
+     - PASS: 0.327 of the limit at worst, on Metal1
+
+The chip's flat timing and clock tree checks first stopped on the new
+netlist: the engine's clock buffer at the top, ``clkblock_u_core.u_engine0``,
+also ends in the engine's instance name. The checks now take only instances
+of ``slice_engine``.
+
 For the next pass
 -----------------
 
-* Take the stream output pad nets round engine 1: place the output stage's
-  last registers and repeaters in the strip under engine 1, near the east
-  pads, or give the router a path along the east edge, and check that the
-  router then leaves engine 1.
+* Repair timing on the routed chip by a scripted ECO stage on the routed
+  database (setup -3.072 ns; the global route stage has none), and remove the
+  rebuffer chains that the detail stage's repair builds again.
+* List the scan_out and irq_n pads' 2 pF load as macro pins, as the stream
+  output pads are.
+* Analyse the shift mode's misses (``spi_miso``, the SPI slave's reset, the
+  stream inputs' hold).
 * Tune the waist's density between 30% and the rows' natural fill, judged at
   global route and after the tree, against the chunk interface's setup.
-* Run the route, the final database, the GDS and the chip's sign-off on that
-  pass; the chip's first-pass figures in ``signoff/pending`` stand until then.
