@@ -342,8 +342,21 @@ equiv, rtl, gatesim and clocks were run again without them.
    * - goals
      - not judged here: the goal's figure comes from the bench, which ran in
        another of the parallel runs (it passes in a run with the bench)
-   * - drc, lvs
-     - not judged: both runs on the filled GDS had not ended when this was written
+   * - lvs
+     - 22 of 25 items: the 5 shorts where the router left markers, and 2,837
+       and 4,085 faults at the edges of the top's two memories, where the
+       grid's Metal1 rails touch their inner Metal1 (see below)
+   * - drc
+     - not judged: the run on the filled GDS (the kit's main rules, density included) had not ended when this was written
+
+The memories' faults come from the floorplan's new step. The rows that carry
+the stream output's FIRM cells (``ROW_2``, ``ROW_4`` and ``ROW_6``, y 385.56
+to 404.46 um) are not cut at the memories by ``cut_rows``, which runs after
+the chip's own floorplan script, while every other row there starts at
+1,513.44 um. Those rows span the core's whole width, and the grid's Metal1
+rails that follow them (y 389.34 and 400.68 um, read from the final DEF) run
+across ``u_contexts`` and ``u_packet_fifo``. The stream output's cells have to
+be placed after the rows are cut; this pass was not laid out again.
 
 Own checks on the final databases (``make own-checks``):
 
@@ -379,6 +392,9 @@ of ``slice_engine``.
 
 For the next pass
 -----------------
+
+* Place the stream output's cells after ``cut_rows``, so that the rows under
+  the top's memories are cut and the Metal1 rails stay off them (lvs).
 
 * Repair timing on the routed chip by a scripted ECO stage on the routed
   database (setup -3.072 ns; the global route stage has none), and remove the

@@ -26,7 +26,9 @@ comparisons, crossings, clocks, the grid, power and IR drop, but misses setup
 by 3.07 ns and hold by 0.03 ns after routing (the chip's global route stage
 has no repair), has 22 routing rule errors and 7 shorts where the router left
 markers, 6 antenna nets, and misses in mode shift at the SPI and stream
-inputs (runs/top_frozen_pass.rst).
+inputs. LVS also finds the grid's Metal1 rails across the top's two memories:
+the three rows that carry the stream output's placed cells were left uncut
+(runs/top_frozen_pass.rst).
 Every miss stands in `signoff/pending` with its figure. Figures below come
 from the runs named with them (records in `runs/`).
 
@@ -47,7 +49,7 @@ from the runs named with them (records in `runs/`).
 | stream input, SPI | 8 ns setup and 2 ns hold; MISO 15 ns after SCLK falls | met in mode func after routing; in mode shift MISO misses its budget by 11.291 ns and the stream inputs miss hold by up to 3.212 ns | top_frozen_stream |
 | starting utilization of the L | 52% | 52.01% with the stream output's eleven pad drivers (box of 2,412 um); 51.99% without them at RTL freeze | `utilization`, doc/plan.rst, section Outline at RTL freeze |
 | routing | no violation | engine 0; chip 22 rule errors and 7 shorts in sign-off's check (the router ended at 126 markers after nine passes and a diode round); the chip's global route has no overflow | engine_corners_2, top_frozen_stream |
-| DRC, LVS | clean | engine clean; chip not judged on run top_frozen_stream: both runs on its filled GDS had not ended when this was written | sign-off |
+| DRC, LVS | clean | engine clean; chip LVS 22 of 25 items, with 5 shorts where the router left markers and the grid's Metal1 rails of three uncut rows across the top's two memories; DRC not judged: its run on the filled GDS had not ended when this was written | sign-off |
 | static IR drop | 3% a rail, shared by the levels | engine 0.13% (1.59 mV); chip 1.06% (12.7 mV, fed at the supply pads); both levels added 13.35 mV against 32.4 mV, pass | sign-off of engine_corners_2 and top_frozen_stream, `ir_sum` |
 | DC electromigration of the grid | technology LEF limits | engine 0.099 of the limit at worst; chip 0.327, on Metal1 | `current_density` |
 | cells | about 32,000 (plan) | 77,908 after synthesis of the frozen RTL (engine 21,256, top's own 35,396) | doc/plan.rst, section Levels |
@@ -62,6 +64,10 @@ from the runs named with them (records in `runs/`).
   database (runs/engine_floorplan.rst). The chip's global-route stage has no
   repair, because repair there had not finished a pass in 15 minutes, so its
   nets around the engines keep placement's drivers (runs/top_backend.rst).
+- The chip's floorplan places the stream output's cells before the rows are
+  cut at the macros, so three rows under the top's two memories stay whole
+  and their Metal1 rails cross the memories (LVS); the placement has to move
+  after `cut_rows` (runs/top_frozen_pass.rst).
 - The chip's routed pass has no timing repair after its clock tree and
   misses setup by 3.07 ns; a repair stage on its routed wires, as an ECO, is
   the next step (runs/top_frozen_pass.rst).
