@@ -347,7 +347,12 @@ equiv, rtl, gatesim and clocks were run again without them.
        and 4,085 faults at the edges of the top's two memories, where the
        grid's Metal1 rails touch their inner Metal1 (see below)
    * - drc
-     - not judged: the run on the filled GDS (the kit's main rules, density included) had not ended when this was written
+     - 10 of 13 items fail, in 5,513 s: 5,820 M1.b and 1,760 M1.e (Metal1
+       spacing) and 3 NW.b1 at y 388 to 404 um beside the memories, on the
+       uncut rows (see below); 11 M2.b at the router's markers; Activ and
+       GatPoly density (their fill is left out) and Metal2, Metal3 and Metal5
+       coverage under 25% in 16, 10 and 9 windows of 800 um; 805 markers
+       where a bond pad meets its pad cell are not counted by the check
 
 The memories' faults come from the floorplan's new step. The rows that carry
 the stream output's FIRM cells (``ROW_2``, ``ROW_4`` and ``ROW_6``, y 385.56

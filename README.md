@@ -12,23 +12,25 @@ SRAMs, an SPI host interface and 68 pads.
 ![routed chip (run top_frozen_stream, final GDS without fill): engine 0 west, engine 1 east over the strip, the empty notch to the northeast](runs/similaun_tr_routed.png)
 
 **Status: not signed off. RTL frozen at commit e054d46.** Both levels have
-been taken from the frozen RTL through clock tree and routing to a GDS with
-seal ring and metal fill, and `signoff run` has been run on each in both
-modes (on the chip as five parallel runs of some checks each). The engine routes without a violation and passes DRC, LVS, the
-gate-level benches, equivalence and IR drop, but misses setup, recovery,
-hold, pin capacitance and six antenna nets (engine_rebuild, the same figures
-as engine_corners_2). The chip (run top_frozen_stream) routes against the
-routed engine's views after two floorplan changes: a partial blockage over
-the channel's waist between the engines, and the stream output's pin side
-placed beside the east pads, so that its pad nets no longer cross engine 1.
-Its sign-off passes the benches, coverage, equivalence, the RTL and gate-level
+been taken from the frozen RTL through clock tree and routing to a GDS (the
+chip's with the kit's seal ring and metal fill), and `signoff run` has been
+run on each in both modes (on the chip as five parallel runs of some checks
+each). The engine routes without a violation and passes DRC, LVS, the gate-
+level benches, equivalence and IR drop, but misses setup, recovery, hold, pin
+capacitance and six antenna nets (engine_rebuild, the same figures as
+engine_corners_2). The chip (run top_frozen_stream) routes against the routed
+engine's views after two floorplan changes: a partial blockage over the
+channel's waist between the engines, and the stream output's pin side placed
+beside the east pads, so that its pad nets no longer cross engine 1. Its sign-
+off passes the benches, coverage, equivalence, the RTL and gate-level
 comparisons, crossings, clocks, the grid, power and IR drop, but misses setup
 by 3.07 ns and hold by 0.03 ns after routing (the chip's global route stage
 has no repair), has 22 routing rule errors and 7 shorts where the router left
 markers, 6 antenna nets, and misses in mode shift at the SPI and stream
 inputs. LVS also finds the grid's Metal1 rails across the top's two memories:
-the three rows that carry the stream output's placed cells were left uncut
-(runs/top_frozen_pass.rst).
+the three rows that carry the stream output's placed cells were left uncut,
+and DRC finds Metal1 spacing errors there, besides density under the kit's
+minimum (runs/top_frozen_pass.rst).
 Every miss stands in `signoff/pending` with its figure. Figures below come
 from the runs named with them (records in `runs/`).
 
@@ -49,7 +51,7 @@ from the runs named with them (records in `runs/`).
 | stream input, SPI | 8 ns setup and 2 ns hold; MISO 15 ns after SCLK falls | met in mode func after routing; in mode shift MISO misses its budget by 11.291 ns and the stream inputs miss hold by up to 3.212 ns | top_frozen_stream |
 | starting utilization of the L | 52% | 52.01% with the stream output's eleven pad drivers (box of 2,412 um); 51.99% without them at RTL freeze | `utilization`, doc/plan.rst, section Outline at RTL freeze |
 | routing | no violation | engine 0; chip 22 rule errors and 7 shorts in sign-off's check (the router ended at 126 markers after nine passes and a diode round); the chip's global route has no overflow | engine_corners_2, top_frozen_stream |
-| DRC, LVS | clean | engine clean; chip LVS 22 of 25 items, with 5 shorts where the router left markers and the grid's Metal1 rails of three uncut rows across the top's two memories; DRC not judged: its run on the filled GDS had not ended when this was written | sign-off |
+| DRC, LVS | clean | engine clean; chip LVS 22 of 25 items, with 5 shorts where the router left markers and the grid's Metal1 rails of three uncut rows across the top's two memories; DRC: Metal1 spacing errors on the same rows, 11 Metal2 spacing errors at the router's markers, and Activ, GatPoly, Metal2, Metal3 and Metal5 density under the kit's minimum (Activ and GatPoly fill left out) | sign-off |
 | static IR drop | 3% a rail, shared by the levels | engine 0.13% (1.59 mV); chip 1.06% (12.7 mV, fed at the supply pads); both levels added 13.35 mV against 32.4 mV, pass | sign-off of engine_corners_2 and top_frozen_stream, `ir_sum` |
 | DC electromigration of the grid | technology LEF limits | engine 0.099 of the limit at worst; chip 0.327, on Metal1 | `current_density` |
 | cells | about 32,000 (plan) | 77,908 after synthesis of the frozen RTL (engine 21,256, top's own 35,396) | doc/plan.rst, section Levels |
