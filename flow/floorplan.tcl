@@ -59,5 +59,9 @@ foreach inst [$block getInsts] {
   }
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+# cells that a level places by hand go on the rows as cut, never on whole rows under a macro
+if {[info procs place_after_rows] ne ""} {
+  place_after_rows
+}
 
 save_stage 2_floorplan

@@ -63,6 +63,16 @@ foreach macro $macros {
   }
 }
 
+# rows: none runs under a macro, since each row carries the grid's Metal1 rails
+foreach macro $macros {
+  set box [$macro getBBox]
+  foreach row [$block getRows] {
+    if {[overlaps [$row getBBox] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]} {
+      fail "row [$row getName] runs under [$macro getName]"
+    }
+  }
+}
+
 # the notch holds no cell, no supply shape and no wire
 if {[info exists notch]} {
   lassign $notch x1 y1 x2 y2

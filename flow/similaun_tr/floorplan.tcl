@@ -140,43 +140,49 @@ foreach inst [$block getInsts] {
   }
 }
 set stream_group [lsort -unique $stream_group]
-# every other row, with a gap of stream_gap between cells, so that scan twins and upsizing still fit
-lassign [lmap value $stream_region {ord::microns_to_dbu $value}] region_x1 region_y1 region_x2 region_y2
-set gap [ord::microns_to_dbu $stream_gap]
-set stream_rows {}
-foreach row [$block getRows] {
-  set bounds [$row getBBox]
-  if {[$bounds yMin] >= $region_y1 && [$bounds yMax] <= $region_y2 && [$bounds xMin] <= $region_x1 && [$bounds xMax] >= $region_x2} {
-    lappend stream_rows [list [$bounds yMin] $row]
-  }
-}
-set stream_rows [lsort -integer -index 0 $stream_rows]
-set placed 0
-set row_index 0
-set rest $stream_group
-foreach entry $stream_rows {
-  lassign $entry row_y row
-  if {[incr row_index] % 2 == 0 || ![llength $rest]} {
-    continue
-  }
-  set site_width [[$row getSite] getWidth]
-  set row_x [[$row getBBox] xMin]
-  set x [expr {$row_x + (($region_x1 - $row_x + $site_width - 1) / $site_width) * $site_width}]
-  while {[llength $rest]} {
-    set inst [lindex $rest 0]
-    set width [[$inst getMaster] getWidth]
-    if {$x + $width > $region_x2} {
-      break
+
+# Every other row, with a gap of stream_gap between cells, so that scan twins and upsizing still fit. The generic
+# floorplan calls this after cut_rows: placed FIRM before it, the cells kept their rows whole, and those rows' Metal1
+# rails then crossed the two memories at the top's south edge (runs/top_frozen_pass.rst).
+proc place_after_rows {} {
+  global block stream_region stream_gap stream_group
+  lassign [lmap value $stream_region {ord::microns_to_dbu $value}] region_x1 region_y1 region_x2 region_y2
+  set gap [ord::microns_to_dbu $stream_gap]
+  set stream_rows {}
+  foreach row [$block getRows] {
+    set bounds [$row getBBox]
+    if {[$bounds yMin] >= $region_y1 && [$bounds yMax] <= $region_y2 && [$bounds xMin] <= $region_x1 && [$bounds xMax] >= $region_x2} {
+      lappend stream_rows [list [$bounds yMin] $row]
     }
-    $inst setOrient [$row getOrient]
-    $inst setLocation $x $row_y
-    $inst setPlacementStatus FIRM
-    incr placed
-    set rest [lrange $rest 1 end]
-    set x [expr {$x + $width + (($gap + $site_width - 1) / $site_width) * $site_width}]
   }
+  set stream_rows [lsort -integer -index 0 $stream_rows]
+  set placed 0
+  set row_index 0
+  set rest $stream_group
+  foreach entry $stream_rows {
+    lassign $entry row_y row
+    if {[incr row_index] % 2 == 0 || ![llength $rest]} {
+      continue
+    }
+    set site_width [[$row getSite] getWidth]
+    set row_x [[$row getBBox] xMin]
+    set x [expr {$row_x + (($region_x1 - $row_x + $site_width - 1) / $site_width) * $site_width}]
+    while {[llength $rest]} {
+      set inst [lindex $rest 0]
+      set width [[$inst getMaster] getWidth]
+      if {$x + $width > $region_x2} {
+        break
+      }
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x $row_y
+      $inst setPlacementStatus FIRM
+      incr placed
+      set rest [lrange $rest 1 end]
+      set x [expr {$x + $width + (($gap + $site_width - 1) / $site_width) * $site_width}]
+    }
+  }
+  if {[llength $rest]} {
+    error "[llength $rest] of the stream output's cells find no place in $stream_region"
+  }
+  puts "stream output: $placed cells placed in $stream_region"
 }
-if {[llength $rest]} {
-  error "[llength $rest] of the stream output's cells find no place in $stream_region"
-}
-puts "stream output: $placed cells placed in $stream_region"

@@ -1,5 +1,5 @@
-# a placed chip with two lockup faults the floorplan check must find:
-# the first latch bypassed, and the second clocked from another tree
+# a placed chip with three faults the floorplan check must find: the first lockup latch bypassed, the second
+# clocked from another tree, and a row laid across the first macro
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 
@@ -33,5 +33,15 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+set macro [lindex [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] isBlock] ? $inst : [continue]}
+}] 0]
+set row [lindex [$block getRows] 0]
+set site [$row getSite]
+set box [$macro getBBox]
+set sites [expr {[$box dx] / [$site getWidth]}]
+odb::dbRow_create $block ROW_ACROSS_MACRO $site [$box xMin] [$box yMin] R0 HORIZONTAL $sites [$site getWidth]
+puts "row ROW_ACROSS_MACRO laid across [$macro getName]"
 
 write_db $::env(DAMAGED)
