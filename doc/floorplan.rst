@@ -133,7 +133,9 @@ stream to the east pads. The output stage's pin side (a ``sg13g2_buf_16``
 driver on each of the eleven pad nets, the output registers, the divided
 clock's register, its clock mux and the forwarded clock's inverter and delay
 cell) is placed by the floorplan at the strip's east end, below engine 1's
-halo (``stream_region`` in the chip's settings), and held there. The pad nets
+halo (``stream_region`` in the chip's settings), once the rows are cut at the
+macros, and held there. Placed before the cut, its cells kept three rows whole
+under the top's two memories, whose Metal1 rails then crossed the memories. The pad nets
 are kept from repair: each runs east into the gap between the core and the
 pad ring and north to its pad, since a repeater on the straight line would
 stand on the engine.

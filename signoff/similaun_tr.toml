@@ -108,6 +108,10 @@ driver = "sg13g2_buf_4"
 name = ["*ts_out*/pad", "*spi_miso*/pad"]
 reason = "the 16 mA output pads drive the 10 pF board load of the specification, beyond the Liberty capacitance limit and within its tables"
 
+[[timing.macro_pin]]
+name = ["u_pad_north_irq_n/pad", "u_pad_north_scan_out*/pad"]
+reason = "the 4 mA output pads of the interrupt and the scan outputs drive the 2 pF board load of the specification, beyond their Liberty capacitance limit of 661 fF at the slow corner and within their tables; the interrupt settles within one core period and the scan outputs switch only in mode shift"
+
 [[inserted]]
 hold = { scan_en = 0, "*u_engine*/scan_in*" = 0 }
 ports = ["scan_out*"]
