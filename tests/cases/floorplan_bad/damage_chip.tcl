@@ -40,7 +40,7 @@ set macro [lindex [lmap inst [$block getInsts] {
 set row [lindex [$block getRows] 0]
 set site [$row getSite]
 set box [$macro getBBox]
-set sites [expr {[$box dx] / [$site getWidth]}]
+set sites [expr {[$box getDX] / [$site getWidth]}]
 odb::dbRow_create $block ROW_ACROSS_MACRO $site [$box xMin] [$box yMin] R0 HORIZONTAL $sites [$site getWidth]
 puts "row ROW_ACROSS_MACRO laid across [$macro getName]"
 
