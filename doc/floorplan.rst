@@ -398,6 +398,14 @@ The pads are timed at their pins against the clock at its own pin.
      - 0.0, 0.0
      - 2 pF
 
+In mode ``shift`` the chip's pads follow the tester's timing on the 40 ns
+``scan_clk``. Every input is driven 10 ns after the rising edge, and every
+output is strobed 5 ns before the next one, with the loads above. The SPI
+output register launches on the falling edge, and a 10 pF load takes its pad
+about 8 ns at the slow corner, so a strobe at half the period could never be
+met. Inputs held from the edge itself would miss hold by the 3 ns or so of the
+scan clock's latency into the stream input and SPI domains.
+
 The engine's ports are registered on both sides, so each side gets half the
 period: inputs 0.2 to 4.6295 ns and outputs 0 to 4.6295 ns outside, against the
 mean clock arrival at the engine's registers, with an ``sg13g2_buf_4`` driver

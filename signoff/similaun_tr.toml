@@ -83,11 +83,12 @@ modes = ["func"]
 input_ns = [0.0, 5.0]
 
 # scan shift at 25 MHz, half the period outside
+# the tester drives inputs 10 ns into the scan clock's cycle and strobes outputs 5 ns before its end
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 20.0]
-output_ns = [0.0, 20.0]
+input_ns = [10.0, 10.0]
+output_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = ["ts_out*", "spi_miso"]

@@ -11,10 +11,10 @@ set_case_analysis 1 [get_ports {test_mode scan_en}]
 
 source constraints/similaun_tr/board.sdc
 
-# every pin on the scan clock, with half the period outside
+# tester timing: inputs driven 10 ns after the scan clock's edge, outputs strobed 5 ns before the next
 set inputs [delete_from_list [all_inputs] [get_ports core_clk]]
-set_input_delay -clock scan_clk -max 20.0 $inputs
-set_input_delay -clock scan_clk -min 0.0 $inputs
+set_input_delay -clock scan_clk -max 10.0 $inputs
+set_input_delay -clock scan_clk -min 10.0 $inputs
 set outputs [delete_from_list [all_outputs] [get_ports ts_out_clk]]
-set_output_delay -clock scan_clk -max 20.0 $outputs
+set_output_delay -clock scan_clk -max 5.0 $outputs
 set_output_delay -clock scan_clk -min 0.0 $outputs
