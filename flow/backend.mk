@@ -33,8 +33,8 @@ STREAM_similaun_tr = 6_streamed.gds
 $(eval $(call backend,slice_engine))
 $(eval $(call backend,similaun_tr))
 
-# the chip's seal ring on the die's edge, then metal fill from the kit's scripts
-# Activ and GatPoly fill are left out, since that step does not end in reasonable time on a die of this size
+# the chip's seal ring on the die's edge and metal fill from the kit's scripts, then Activ and GatPoly fill from
+# scripts/fill.py, since the kit's own step for them does not end in reasonable time on a die of this size
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 die_size = $(shell sed -n 's/^set die_area {0 0 \([0-9.]*\) .*/\1/p' flow/similaun_tr/settings.tcl)
 
@@ -43,9 +43,18 @@ build/similaun_tr/6_sealed.gds: build/similaun_tr/6_streamed.gds
 	  -rd width=$(die_size) -rd height=$(die_size) -rd input=$< -rd output=$@ > build/similaun_tr/sealring.log 2>&1 \
 	  || { tail -20 build/similaun_tr/sealring.log; exit 1; }
 
-build/similaun_tr/6_final.gds: build/similaun_tr/6_sealed.gds
+build/similaun_tr/6_metal_fill.gds: build/similaun_tr/6_sealed.gds
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/filler.py \
 	  -rd output_file=$@ -rd no_activ $< > build/similaun_tr/fill.log 2>&1 || { tail -20 build/similaun_tr/fill.log; exit 1; }
+
+# Metal2, Metal3 and Metal5 also get finer fill than the kit's, because some windows stay under 25% with the kit's
+# fill alone. The engines get no fill from the top, since their own sign-off is of their GDS as it stands.
+CHIP_FILL_LAYERS = Activ,GatPoly,Metal2,Metal3,Metal5
+CHIP_FILL_MACROS = RM_IHPSG13_\w+|sg13g2_(IOPad|Filler|Corner)\w*|bondpad\w*|slice_engine
+build/similaun_tr/6_final.gds: build/similaun_tr/6_metal_fill.gds scripts/fill.py
+	klayout -zz -r scripts/fill.py -rd input=$< -rd output=$@ -rd top=similaun_tr -rd layers=$(CHIP_FILL_LAYERS) \
+	  -rd macros='$(CHIP_FILL_MACROS)' \
+	  > build/similaun_tr/fill_final.log 2>&1 || { tail -20 build/similaun_tr/fill_final.log; exit 1; }
 
 # each level's views, one corner a session, from the final database; the engine's views come from its placed
 # database where the chip is laid out only through placement (make ci), since routing the engine takes an hour
