@@ -64,3 +64,6 @@ top_frozen_waist_adjust,similaun_tr,rtl (e054d46),6_2_grt (waist blockage; Metal
 top_frozen_stream_cts,similaun_tr,rtl (e054d46),6_1_cts (stream output beside the east pads; one corner at a time),-0.958,-134.64,0.030,,,3695123,43728,top_frozen_pass.rst
 top_frozen_stream_grt,similaun_tr,rtl (e054d46),6_2_grt (stream output beside the east pads; one corner at a time),-1.74,-482.90,-0.03,0,,3696658,44010,top_frozen_pass.rst
 top_frozen_stream,similaun_tr,rtl (e054d46),6_final (sign-off),-3.072,-1131,-0.031,0,22,779720,44275,top_frozen_pass.rst
+top_rows_cts,similaun_tr,rtl (e054d46),6_1_cts (rows cut under the memories; one corner at a time),-0.96,-134.73,0.05,,,3695123,43728,top_rows_pass.rst
+top_rows_grt,similaun_tr,rtl (e054d46),6_2_grt (rows cut under the memories; one corner at a time),-1.97,-462.65,-0.07,0,,3696598,43999,top_rows_pass.rst
+top_rows,similaun_tr,rtl (e054d46),6_final (sign-off),-2.891,-1108,-0.033,0,12,779620,43959,top_rows_pass.rst
