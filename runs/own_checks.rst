@@ -358,3 +358,50 @@ leaf) were run again after that change and still fail; no bad input exercises
 the chip's search for its engines. The utilization check's start figure now
 counts the eleven stream output pad drivers that the floorplan inserts.
 
+
+Chip with the rows cut under the memories (top_rows)
+----------------------------------------------------
+
+The chip's checks ran again on the final database of run top_rows and on the
+drop analysis of its layout, timing and project run. The engine's lines are
+those above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result line
+   * - ``flat_timing.similaun_tr.slow``
+     - ``FAIL setup_wns=-2.191ns,setup_tns=-592.933ns,hold_wns=-0.198ns,hold_tns=-0.231ns``
+   * - ``flat_timing.similaun_tr.fast``
+     - ``FAIL setup_wns=2.235ns,setup_tns=0.000ns,hold_wns=-0.069ns,hold_tns=-0.633ns``
+   * - ``clock_tree.similaun_tr.slow``
+     - ``FAIL core_clk_skew=1.502ns,core_clk_insertion=3.698ns,ts_a_clk_skew=1.178ns,...`` (skew of core_clk,
+       ts_a_clk, ts_b_clk and spi_sclk above 0.3 ns)
+   * - ``clock_tree.similaun_tr.fast``
+     - ``PASS core_clk_skew=0.683ns,core_clk_insertion=1.674ns,...``
+   * - ``scan_shift.similaun_tr``
+     - ``PASS chain0=2877,chain1=2875,chain2=2877,chain3=2873,falling=0/1/0/0``
+   * - ``four_state.similaun_tr``
+     - ``PASS 0/15 outputs unknown over 1000 cycles after reset``
+   * - ``utilization.similaun_tr``
+     - ``FAIL start=52.01%,placed=53.58%,final=57.48% start outside 51.57% to 52%``
+   * - ``ir_sum``
+     - ``PASS VDD=12.79mV,VSS=13.35mV limit 32.4 mV``
+   * - ``current_density.similaun_tr``
+     - ``PASS 0.334 of the limit at worst, on Metal1``
+
+The bad inputs ran again after this pass (``own-check-bad-*`` and
+``own-check-falling_edges``), and each check failed on its own::
+
+   FAIL flat_timing.slice_engine.slow - _26386_/Y drives loads and has no full parasitics
+   FAIL clock_tree.slice_engine.slow core_clk_skew=0.892ns,core_clk_insertion=2.400ns skew of core_clk above 0.3 ns
+   FAIL scan_shift.slice_engine chain0=1413,chain1=1412,falling=0/0 chain 1 loses the single one with 33 bits wrong
+   FAIL scan_shift.slice_engine chain0=1411,chain1=1410,falling=3/2 chain 0 shifts in 1412 edges with 51 bits wrong, ...
+   FAIL four_state.slice_engine 1/4 unknown: chunk_credit
+   FAIL utilization.slice_engine start=62.69%,placed=64.08%,final=76.70% final above 70%
+   FAIL ir_sum VDD=32.90mV,VSS=21.00mV VDD above 32.4 mV
+   FAIL current_density.slice_engine 98.977 above the limit on Metal1, Via1, Via2, Via3, Metal4, Via4, Metal5, TopVia1
+
+The falling-edge copy without the damage passed with 1,411 and 1,410 cycles.
+No bad input exercises the chip's own runs of these checks.

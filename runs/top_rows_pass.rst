@@ -163,3 +163,15 @@ The shift-mode hold misses are paths between the two sides of an
 asynchronous FIFO, which in mode ``shift`` share the scan clock through the
 byte-clock and core trees. They were hidden behind the stream inputs' hold
 misses of the last pass, which were the worst in that mode.
+
+For the next pass
+-----------------
+
+* Repair timing on the routed chip by a scripted ECO stage (setup -2.891 ns;
+  the global route stage has none), and remove the rebuffer chains that the
+  detail stage's repair builds again.
+* Mend the shift-mode hold misses at the stream input FIFOs' synchronizers
+  with delay cells on the first stages' data pins.
+* Give the engine its own fill (``scripts/fill.py`` fills a block without a
+  seal ring inside its outline), and sign it off again: the chip's density
+  windows over the engines hold only the engines' own metal.

@@ -9,28 +9,25 @@ restamped PCR. The core runs at 108 MHz, with two hardened slice engines
 (`slice_engine`, placed twice in the chip `similaun_tr`), ten single-port
 SRAMs, an SPI host interface and 68 pads.
 
-![routed chip (run top_frozen_stream, final GDS without fill): engine 0 west, engine 1 east over the strip, the empty notch to the northeast](runs/similaun_tr_routed.png)
+![routed chip (run top_rows, final GDS without fill): engine 0 west, engine 1 east over the strip, the empty notch to the northeast](runs/similaun_tr_routed.png)
 
 **Status: not signed off. RTL frozen at commit e054d46.** Both levels have
 been taken from the frozen RTL through clock tree and routing to a GDS (the
-chip's with the kit's seal ring and metal fill), and `signoff run` has been
-run on each in both modes (on the chip as five parallel runs of some checks
-each). The engine routes without a violation and passes DRC, LVS, the gate-
-level benches, equivalence and IR drop, but misses setup, recovery, hold, pin
-capacitance and six antenna nets (engine_rebuild, the same figures as
-engine_corners_2). The chip (run top_frozen_stream) routes against the routed
-engine's views after two floorplan changes: a partial blockage over the
-channel's waist between the engines, and the stream output's pin side placed
-beside the east pads, so that its pad nets no longer cross engine 1. Its sign-
-off passes the benches, coverage, equivalence, the RTL and gate-level
-comparisons, crossings, clocks, the grid, power and IR drop, but misses setup
-by 3.07 ns and hold by 0.03 ns after routing (the chip's global route stage
-has no repair), has 22 routing rule errors and 7 shorts where the router left
-markers, 6 antenna nets, and misses in mode shift at the SPI and stream
-inputs. LVS also finds the grid's Metal1 rails across the top's two memories:
-the three rows that carry the stream output's placed cells were left uncut,
-and DRC finds Metal1 spacing errors there, besides density under the kit's
-minimum (runs/top_frozen_pass.rst).
+chip's with the kit's seal ring and metal fill, and the project's own Activ,
+GatPoly and metal top-up fill), and `signoff run` has been run on each in both
+modes (on the chip as four runs of some checks each, every one recorded). The
+engine routes without a violation and passes DRC, LVS, the gate-level benches,
+equivalence and IR drop, but misses setup, recovery, hold, pin capacitance and
+six antenna nets (engine_rebuild). The chip (run top_rows) routes against the
+routed engine's views, with a partial blockage over the channel's waist
+between the engines and the stream output's pin side beside the east pads.
+Its sign-off passes the benches, coverage, equivalence, the RTL and
+gate-level comparisons, crossings, clocks, the grid, power and IR drop, and
+mode shift at its ports, but misses setup by 2.89 ns and hold by 0.03 ns after
+routing (the chip's global route stage has no repair), has 12 routing rule
+errors and 3 shorts where the router left markers, 8 antenna nets, and hold
+misses in mode shift inside the stream inputs' FIFOs (runs/top_rows_pass.rst).
+DRC_LVS_STATUS
 Every miss stands in `signoff/pending` with its figure. Figures below come
 from the runs named with them (records in `runs/`).
 
@@ -40,20 +37,20 @@ from the runs named with them (records in `runs/`).
 |---|---|---|---|
 | core clock, slow corner, setup, after placement | within 5% of 9.259 ns (0.46 ns), 0.3 ns uncertainty, 5% OCV | engine -0.196 ns, chip -0.277 ns (core clock) and -0.347 ns (stream outputs), ideal core clock | engine_corners_placed, top_frozen_placed |
 | core clock, slow corner, setup, after the clock tree | 9.259 ns | chip on the frozen RTL -0.217 ns (TNS -1.33 ns), placement parasitics, one corner at a time; with the waist blockage -1.238 ns (TNS -171.2 ns); with the stream output beside the east pads -0.958 ns (TNS -134.6 ns) | top_frozen_cts, top_frozen_waist_cts, top_frozen_stream_cts |
-| core clock, slow corner, setup, routed | 9.259 ns | engine -1.490 ns (161 endpoints); chip -3.072 ns (995 endpoints; no repair after the clock tree), -2.222 ns in flat timing with the engines' own parasitics | sign-off of engine_corners_2 and top_frozen_stream, `flat_timing` |
+| core clock, slow corner, setup, routed | 9.259 ns | engine -1.490 ns (161 endpoints); chip -2.891 ns (1,005 endpoints; no repair after the clock tree), -2.191 ns in flat timing with the engines' own parasitics | sign-off of engine_corners_2 and top_rows, `flat_timing` |
 | recovery, slow | met | engine -0.218 ns from `rst_n` | sign-off of engine_corners_2 |
-| hold, slow and fast | 50 ps uncertainty | engine -0.030 ns at the fast corner (one endpoint); chip -0.031 ns at the fast corner (9 endpoints into scan data pins), -0.157 ns at the slow corner in flat timing | sign-off of engine_corners_2 and top_frozen_stream, `flat_timing` |
+| hold, slow and fast | 50 ps uncertainty | engine -0.030 ns at the fast corner (one endpoint); chip -0.033 ns at the fast corner (15 endpoints into scan data pins), -0.198 ns at the slow corner in flat timing; in mode shift -0.460 ns (slow) into the stream input FIFOs' synchronizers | sign-off of engine_corners_2 and top_rows, `flat_timing` |
 | engine decode rate | 108 M codes/s | 108.0 (extra codes over extra cycles); 103.7 over all cycles of 60-bit macroblocks | engine bench `+test=throughput`, `+test=short_mb` |
 | both inputs at 27 MHz | 432 Mbit/s carried, no loss | 432.0 | chip bench `+test=workload` |
 | code to packer latency | 16 cycles | 12 cycles, RTL assertion | engine bench, every run |
 | macroblock count to rate controller | 20 cycles | at most 17, RTL assertion | engine bench, every run |
-| stream output | within 3 ns of the falling edge of `ts_out_clk`, 10 pF | checked on one edge (multicycle 0/-1) against the forwarded clock; met after routing at every corner | runs/top_stream_output.rst, sign-off of top_frozen_stream |
-| stream input, SPI | 8 ns setup and 2 ns hold; MISO 15 ns after SCLK falls | met in mode func after routing; in mode shift MISO misses its budget by 11.291 ns and the stream inputs miss hold by up to 3.212 ns | top_frozen_stream |
-| starting utilization of the L | 52% | 52.01% with the stream output's eleven pad drivers (box of 2,412 um); 51.99% without them at RTL freeze | `utilization`, doc/plan.rst, section Outline at RTL freeze |
-| routing | no violation | engine 0; chip 22 rule errors and 7 shorts in sign-off's check (the router ended at 126 markers after nine passes and a diode round); the chip's global route has no overflow | engine_corners_2, top_frozen_stream |
+| stream output | within 3 ns of the falling edge of `ts_out_clk`, 10 pF | checked on one edge (multicycle 0/-1) against the forwarded clock; met after routing at every corner | runs/top_stream_output.rst, sign-off of top_rows |
+| stream input, SPI | 8 ns setup and 2 ns hold; MISO 15 ns after SCLK falls | met in mode func after routing; in mode shift every port meets the tester's timing (inputs 10 ns into the 40 ns cycle, outputs strobed 5 ns before its end) | top_rows |
+| starting utilization of the L | 52% | 52.01% with the stream output's eleven pad drivers (box of 2,412 um), run top_rows; 51.99% without them at RTL freeze | `utilization`, doc/plan.rst, section Outline at RTL freeze |
+| routing | no violation | engine 0; chip 4 Metal2 spacing errors and 8 Metal2 shorts in sign-off's check, 3 shorts in its trace (the router ended at 82 markers after nine passes and a diode round); the chip's global route has no overflow | engine_corners_2, top_rows |
 | DRC, LVS | clean | engine clean; chip LVS 22 of 25 items, with 5 shorts where the router left markers and the grid's Metal1 rails of three uncut rows across the top's two memories; DRC: Metal1 spacing errors on the same rows, 11 Metal2 spacing errors at the router's markers, and Activ, GatPoly, Metal2, Metal3 and Metal5 density under the kit's minimum (Activ and GatPoly fill left out) | sign-off |
-| static IR drop | 3% a rail, shared by the levels | engine 0.13% (1.59 mV); chip 1.06% (12.7 mV, fed at the supply pads); both levels added 13.35 mV against 32.4 mV, pass | sign-off of engine_corners_2 and top_frozen_stream, `ir_sum` |
-| DC electromigration of the grid | technology LEF limits | engine 0.099 of the limit at worst; chip 0.327, on Metal1 | `current_density` |
+| static IR drop | 3% a rail, shared by the levels | engine 0.13% (1.59 mV); chip 1.06% (12.7 mV, fed at the supply pads); both levels added 13.35 mV against 32.4 mV, pass | sign-off of engine_corners_2 and top_rows, `ir_sum` |
+| DC electromigration of the grid | technology LEF limits | engine 0.099 of the limit at worst; chip 0.334, on Metal1 (top_rows) | `current_density` |
 | cells | about 32,000 (plan) | 77,908 after synthesis of the frozen RTL (engine 21,256, top's own 35,396) | doc/plan.rst, section Levels |
 | line and branch coverage | 90% | engine 99.94% and 99.78%; chip 99.00% and 98.41% | runs/coverage.rst |
 | mutants | 26 of 30, 14 of 20 | engine 28 of 30 and 19 of 20; chip 27 of 30 and 19 of 20 | runs/engine_mutants.rst, runs/chip_mutants.rst |
@@ -66,25 +63,21 @@ from the runs named with them (records in `runs/`).
   database (runs/engine_floorplan.rst). The chip's global-route stage has no
   repair, because repair there had not finished a pass in 15 minutes, so its
   nets around the engines keep placement's drivers (runs/top_backend.rst).
-- The chip's floorplan places the stream output's cells before the rows are
-  cut at the macros, so three rows under the top's two memories stay whole
-  and their Metal1 rails cross the memories (LVS); the placement has to move
-  after `cut_rows` (runs/top_frozen_pass.rst).
 - The chip's routed pass has no timing repair after its clock tree and
-  misses setup by 3.07 ns; a repair stage on its routed wires, as an ECO, is
-  the next step (runs/top_frozen_pass.rst).
-- The scan_out and irq_n pads drive a 2 pF board load beyond their Liberty
-  limit and are not yet listed as macro pins; mode shift misses at
-  `spi_miso`, the SPI slave's reset and the stream inputs' hold were not
-  analysed.
+  misses setup by 2.89 ns; a repair stage on its routed wires, as an ECO, is
+  the next step (runs/top_rows_pass.rst). Its worst paths are long logic
+  paths from the dispatcher's parsers, about 40 cells deep.
+- In mode shift, the stream input FIFOs' read pointers reach their
+  synchronizers' first stages through two clock trees that both carry the
+  scan clock, and miss hold by up to 0.46 ns (runs/top_rows_pass.rst).
 - Engine 1's registers are clocked about 0.8 ns after the top's, because no
   tree net within reach of its clock pin is early enough (top_frozen_cts).
-- The engine's GDS has no seal ring and no metal fill of its own: it is placed
-  inside the chip, whose seal ring runs round the die's edge and whose metal
-  fill step (the kit's filler script) runs on the whole die's GDS, engines
-  included.
-- The chip's clock tree spreads its sinks' arrivals by 1.501 ns at the slow
-  corner, the latest a lockup latch (`clock_tree`, top_frozen_stream).
+- The engine's GDS has no seal ring and no fill of its own: it is placed
+  inside the chip, whose seal ring runs round the die's edge. The chip's fill
+  goes round the engines, so the density windows over them hold only the
+  engines' own metal.
+- The chip's clock tree spreads its sinks' arrivals by 1.502 ns at the slow
+  corner (`clock_tree`, top_rows).
 - A rate controller request or switch that finds its queue full is dropped,
   and a switch can wait longer than the 12 cycles stated in the interface.
 - No video output packet reaches the 184 payload bytes that the
