@@ -158,6 +158,24 @@ wrote its figures to ``runs/signoff.csv``.
    * - record
      - no recording run
      - recorded by each run; the pending row was removed
+   * - lvs
+     - 22 of 25 items: 5 shorts at router markers, and 2,837 and 4,085
+       faults at the edges of the top's two memories
+     - 24 of 25 items, in 2,615 s: 3 shorts at the router's markers (VDD with
+       ``_15444_``, and two signal nets with clock nets)
+   * - drc
+     - 10 of 13 items fail: 5,820 M1.b, 1,760 M1.e and 3 NW.b1 on the uncut
+       rows, 11 M2.b, and Activ, GatPoly, Metal2, Metal3 and Metal5 density
+     - 4 of 7 items fail, in 4,164 s: 2 M2.b at the router's markers, and
+       Metal2, Metal3 and Metal5 coverage under 25% in 7, 4 and 1 windows
+       (worst 18.1%, 20.4% and 22.6%, each at (400, 1600) um over engine 0);
+       Activ and GatPoly density pass
+
+The drc and lvs runs record no figure of their own, so their ``record``
+item reports an error (``the checks that ran gave no figure``); the other
+runs' ``record`` items failed only on the pending row, which was then
+removed. Every density window that still fails overlaps an engine, where the chip's
+fill does not reach and the engines' own GDS has none.
 
 The shift-mode hold misses are paths between the two sides of an
 asynchronous FIFO, which in mode ``shift`` share the scan clock through the

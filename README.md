@@ -27,7 +27,9 @@ mode shift at its ports, but misses setup by 2.89 ns and hold by 0.03 ns after
 routing (the chip's global route stage has no repair), has 12 routing rule
 errors and 3 shorts where the router left markers, 8 antenna nets, and hold
 misses in mode shift inside the stream inputs' FIFOs (runs/top_rows_pass.rst).
-DRC_LVS_STATUS
+LVS finds only the three shorts, and DRC the two Metal2 spacing errors at the
+same markers, besides Metal2, Metal3 and Metal5 density under the kit's
+minimum in windows that overlap the engines, whose GDS has no fill of its own.
 Every miss stands in `signoff/pending` with its figure. Figures below come
 from the runs named with them (records in `runs/`).
 
@@ -48,7 +50,7 @@ from the runs named with them (records in `runs/`).
 | stream input, SPI | 8 ns setup and 2 ns hold; MISO 15 ns after SCLK falls | met in mode func after routing; in mode shift every port meets the tester's timing (inputs 10 ns into the 40 ns cycle, outputs strobed 5 ns before its end) | top_rows |
 | starting utilization of the L | 52% | 52.01% with the stream output's eleven pad drivers (box of 2,412 um), run top_rows; 51.99% without them at RTL freeze | `utilization`, doc/plan.rst, section Outline at RTL freeze |
 | routing | no violation | engine 0; chip 4 Metal2 spacing errors and 8 Metal2 shorts in sign-off's check, 3 shorts in its trace (the router ended at 82 markers after nine passes and a diode round); the chip's global route has no overflow | engine_corners_2, top_rows |
-| DRC, LVS | clean | engine clean; chip LVS 22 of 25 items, with 5 shorts where the router left markers and the grid's Metal1 rails of three uncut rows across the top's two memories; DRC: Metal1 spacing errors on the same rows, 11 Metal2 spacing errors at the router's markers, and Activ, GatPoly, Metal2, Metal3 and Metal5 density under the kit's minimum (Activ and GatPoly fill left out) | sign-off |
+| DRC, LVS | clean | engine clean; chip LVS 24 of 25 items, with 3 shorts where the router left markers; DRC: 2 Metal2 spacing errors at the same markers, and Metal2, Metal3 and Metal5 coverage under 25% in 7, 4 and 1 windows that overlap the engines (Activ and GatPoly density pass with the project's fill) | sign-off of top_rows |
 | static IR drop | 3% a rail, shared by the levels | engine 0.13% (1.59 mV); chip 1.06% (12.7 mV, fed at the supply pads); both levels added 13.35 mV against 32.4 mV, pass | sign-off of engine_corners_2 and top_rows, `ir_sum` |
 | DC electromigration of the grid | technology LEF limits | engine 0.099 of the limit at worst; chip 0.334, on Metal1 (top_rows) | `current_density` |
 | cells | about 32,000 (plan) | 77,908 after synthesis of the frozen RTL (engine 21,256, top's own 35,396) | doc/plan.rst, section Levels |
@@ -95,7 +97,7 @@ from the runs named with them (records in `runs/`).
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, with per-level settings |
 | `designs/`, `signoff/` | design descriptions and sign-off configuration; `signoff/pending` lists what is not met |
-| `scripts/` | the project's own checks, the GDS stream and the layout picture |
+| `scripts/` | the project's own checks, the GDS stream, the chip's own fill and the layout pictures |
 | `runs/` | run table, run records, layout pictures |
 
 ## Use
