@@ -56,8 +56,9 @@ Other changes for this pass
 Layout
 ------
 
-The stages before the route repeated the last pass within a few picoseconds.
-The clock tree database has 43,728 instances, as before.
+The clock tree stage came out close to the last pass, with 43,728 instances
+as before; after global route the slow corner read 0.23 ns worse, with a
+lower total.
 
 .. list-table::
    :header-rows: 1
@@ -103,11 +104,11 @@ colours, fill left out.)
 Sign-off
 --------
 
-``signoff run`` ran on the chip as four runs with ``--only`` and
+``signoff run`` ran on the chip as five runs with ``--only`` and
 ``--record``, each with its own folder: the function checks without gatesim
 (before the layout ended); the logic checks with gatesim; the layout, timing
-and project checks with the bench; drc and lvs on the final GDS. Each run
-wrote its figures to ``runs/signoff.csv``.
+and project checks with the bench; drc; lvs. The first three wrote their
+figures to ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1

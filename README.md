@@ -15,7 +15,7 @@ SRAMs, an SPI host interface and 68 pads.
 been taken from the frozen RTL through clock tree and routing to a GDS (the
 chip's with the kit's seal ring and metal fill, and the project's own Activ,
 GatPoly and metal top-up fill), and `signoff run` has been run on each in both
-modes (on the chip as four runs of some checks each, every one recorded). The
+modes (on the chip as five runs of some checks each, with --record). The
 engine routes without a violation and passes DRC, LVS, the gate-level benches,
 equivalence and IR drop, but misses setup, recovery, hold, pin capacitance and
 six antenna nets (engine_rebuild). The chip (run top_rows) routes against the
