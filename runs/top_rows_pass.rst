@@ -48,8 +48,10 @@ Other changes for this pass
 * The chip's GDS gets Activ and GatPoly fill outside every cell, and Metal2,
   Metal3 and Metal5 fill between routes, after the kit's metal fill
   (``scripts/fill.py``, rules from the SG13G2 Layout Rules, sections 5.6, 5.9
-  and 5.18). On the last pass's GDS, measured per 800 um window stepped by
-  400 um, Activ went from 27.97% to 36.19% (worst window 0.0% to 29.98%) and
+  and 5.18). On the last pass's GDS, counted per 800 um window stepped by
+  400 um by a KLayout script that is not part of the repository (it agreed
+  with the sign-off's density report on the last pass's failing windows),
+  Activ went from 27.97% to 36.19% (worst window 0.0% to 29.98%) and
   GatPoly from 8.85% to 17.06%, in 3 minutes. The engines get no fill from the
   top, because their own sign-off covers their GDS as it stands.
 
@@ -76,8 +78,8 @@ lower total.
      - 0
      - 0
 
-The detail stage's repair again strung rebuffers (97 rebuffer instances on the
-paths of ``6_detail_setup.rpt``), and the stage took 52 minutes against 23 on
+The detail stage's repair again strung rebuffers (97 lines of ``6_detail_setup.rpt`` name
+a rebuffer), and the stage took 52 minutes against 23 on
 the last pass, with a CI trial and the fill work beside it on the machine.
 
 Detailed route, final database and GDS
