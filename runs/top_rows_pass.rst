@@ -183,7 +183,10 @@ fill does not reach and the engines' own GDS has none.
 The shift-mode hold misses are paths between the two sides of an
 asynchronous FIFO, which in mode ``shift`` share the scan clock through the
 byte-clock and core trees. They were hidden behind the stream inputs' hold
-misses of the last pass, which were the worst in that mode.
+misses of the last pass, which were the worst in that mode. The first stages
+are scan flops (``sg13g2_sdfrbpq_1``) whose SCE is high in this mode, so they
+load SCD; the cell's Liberty checks hold at D with no condition on SCE, and
+the sign-off times it.
 
 For the next pass
 -----------------
