@@ -27,11 +27,19 @@ CELLS_similaun_tr = $(PLATFORM_DIR)/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpa
 # the chip's global route stage leaves out repair (flow/global_route_chip.tcl)
 GRT_SCRIPT_slice_engine = global_route
 GRT_SCRIPT_similaun_tr = global_route_chip
-STREAM_slice_engine = 6_final.gds
+STREAM_slice_engine = 6_streamed.gds
 STREAM_similaun_tr = 6_streamed.gds
 
 $(eval $(call backend,slice_engine))
 $(eval $(call backend,similaun_tr))
+
+# the engine's own fill inside its outline, 2 um in from its edge where the chip's wires reach its pins. It has no
+# seal ring of its own: the chip's power straps on TopMetal2 and its wires on the lower metals cross the engine's
+# edge, and a ring there would join them; the chip's ring on the die's edge serves both levels.
+ENGINE_FILL_LAYERS = Activ,GatPoly,Metal2,Metal3,Metal4,Metal5
+build/slice_engine/6_final.gds: build/slice_engine/6_streamed.gds scripts/fill.py
+	klayout -zz -r scripts/fill.py -rd input=$< -rd output=$@ -rd top=slice_engine -rd layers=$(ENGINE_FILL_LAYERS) \
+	  > build/slice_engine/fill_final.log 2>&1 || { tail -20 build/slice_engine/fill_final.log; exit 1; }
 
 # the chip's seal ring on the die's edge and metal fill from the kit's scripts, then Activ and GatPoly fill from
 # scripts/fill.py, since the kit's own step for them does not end in reasonable time on a die of this size
@@ -48,7 +56,7 @@ build/similaun_tr/6_metal_fill.gds: build/similaun_tr/6_sealed.gds
 	  -rd output_file=$@ -rd no_activ $< > build/similaun_tr/fill.log 2>&1 || { tail -20 build/similaun_tr/fill.log; exit 1; }
 
 # Metal2, Metal3 and Metal5 also get finer fill than the kit's, because some windows stay under 25% with the kit's
-# fill alone. The engines get no fill from the top, since their own sign-off is of their GDS as it stands.
+# fill alone. The engines get no fill from the top, since they carry their own and are signed off with it.
 CHIP_FILL_LAYERS = Activ,GatPoly,Metal2,Metal3,Metal5
 CHIP_FILL_MACROS = RM_IHPSG13_\w+|sg13g2_(IOPad|Filler|Corner)\w*|bondpad\w*|slice_engine
 build/similaun_tr/6_final.gds: build/similaun_tr/6_metal_fill.gds scripts/fill.py
