@@ -45,6 +45,30 @@ foreach clock [all_clocks] {
   puts [format "%s: %d sinks, insertion %.3f to %.3f ns (%s to %s), skew %.3f ns" \
     $name [llength $arrivals] $earliest $latest $first $last $skew]
   lappend figures [format "%s_skew=%.3fns,%s_insertion=%.3fns" $name $skew $name $latest]
+
+  # median arrival of the level's own sinks and of each hardened block's, which shows how well the top's tree is
+  # balanced to the blocks' latency; a block's sinks are the pins named below its instance
+  set groups {}
+  foreach item $arrivals {
+    lassign $item arrival pin
+    set parts [split $pin /]
+    dict lappend groups [expr {[llength $parts] > 2 ? [lindex $parts 0] : "own"}] $arrival
+  }
+  if {[dict size $groups] > 1 && [dict exists $groups own]} {
+    set medians {}
+    dict for {group values} $groups {
+      set values [lsort -real $values]
+      dict set medians $group [lindex $values [expr {[llength $values] / 2}]]
+    }
+    set own [dict get $medians own]
+    set line [format "%s: median arrival %.3f ns at the level's own %d sinks" $name $own [llength [dict get $groups own]]]
+    dict for {group median} $medians {
+      if {$group eq "own"} continue
+      append line [format ", %.3f ns at %s's %d (%+.3f ns)" $median $group [llength [dict get $groups $group]] \
+        [expr {$median - $own}]]
+    }
+    puts $line
+  }
   if {$corner eq "slow" && $skew > $skew_bound} {
     lappend failures $name
   }
