@@ -405,3 +405,31 @@ The bad inputs ran again after this pass (``own-check-bad-*`` and
 
 The falling-edge copy without the damage passed with 1,411 and 1,410 cycles.
 No bad input exercises the chip's own runs of these checks.
+
+Clock tree check: blocks against the top (engine_fill)
+------------------------------------------------------
+
+``scripts/clock_tree.tcl`` now also prints, for each clock whose sinks lie
+both in the level itself and in a hardened block, the median arrival at each
+group, so that the top tree's balance to the engines can be read. Pass and
+fail are as before. It ran again on the routed chip of run top_rows and on
+the routed engine, at both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - added line
+   * - ``clock_tree.similaun_tr.slow``
+     - ``core_clk: median arrival 2.877 ns at the level's own 5009 sinks, 2.353 ns at u_core.u_engine0's 2829
+       (-0.524 ns), 2.670 ns at u_core.u_engine1's 2829 (-0.207 ns)``
+   * - ``clock_tree.similaun_tr.fast``
+     - ``core_clk: median arrival 1.269 ns at the level's own 5009 sinks, 1.064 ns at u_core.u_engine0's 2829
+       (-0.205 ns), 1.272 ns at u_core.u_engine1's 2829 (+0.003 ns)``
+   * - ``clock_tree.slice_engine.slow`` and ``.fast``
+     - none (no block inside); the result lines are unchanged
+
+The result lines of all four runs equal those recorded earlier in this file. The check's bad input
+ran again and failed as before: ``FAIL clock_tree.slice_engine.slow
+core_clk_skew=0.892ns,core_clk_insertion=2.400ns skew of core_clk above 0.3 ns``.
+The new line prints on no bad input, since the bad input is an engine.

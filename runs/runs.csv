@@ -67,3 +67,5 @@ top_frozen_stream,similaun_tr,rtl (e054d46),6_final (sign-off),-3.072,-1131,-0.0
 top_rows_cts,similaun_tr,rtl (e054d46),6_1_cts (rows cut under the memories; one corner at a time),-0.96,-134.73,0.05,,,3695123,43728,top_rows_pass.rst
 top_rows_grt,similaun_tr,rtl (e054d46),6_2_grt (rows cut under the memories; one corner at a time),-1.97,-462.65,-0.07,0,,3696598,43999,top_rows_pass.rst
 top_rows,similaun_tr,rtl (e054d46),6_final (sign-off),-2.891,-1108,-0.033,0,12,779620,43959,top_rows_pass.rst
+engine_fill,slice_engine,rtl (frozen),6_final GDS with the engine's own fill (sign-off; database of engine_rebuild),-1.490,-32.82,-0.030,0,0,397870,26424,engine_fill.rst
+top_rows_fill,similaun_tr,rtl (e054d46),6_final GDS with the filled engines (drc and lvs; database of top_rows; drc counts the deck's markers and the routing check's 12 stand),-2.891,-1108,-0.033,0,2,779620,43959,engine_fill.rst

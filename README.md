@@ -13,12 +13,14 @@ SRAMs, an SPI host interface and 68 pads.
 
 **Status: not signed off. RTL frozen at commit e054d46.** Both levels have
 been taken from the frozen RTL through clock tree and routing to a GDS (the
-chip's with the kit's seal ring and metal fill, and the project's own Activ,
-GatPoly and metal top-up fill), and `signoff run` has been run on each in both
+engine's with the project's own fill inside its outline, the chip's with the
+kit's seal ring and metal fill and the project's own Activ, GatPoly and metal
+top-up fill), and `signoff run` has been run on each in both
 modes (on the chip as five runs of some checks each, with --record). The
 engine routes without a violation and passes DRC, LVS, the gate-level benches,
 equivalence and IR drop, but misses setup, recovery, hold, pin capacitance and
-six antenna nets (engine_rebuild). The chip (run top_rows) routes against the
+six antenna nets (engine_rebuild; DRC and LVS again with its fill in
+engine_fill). The chip (run top_rows) routes against the
 routed engine's views, with a partial blockage over the channel's waist
 between the engines and the stream output's pin side beside the east pads.
 Its sign-off passes the benches, coverage, equivalence, the RTL and
@@ -27,9 +29,9 @@ mode shift at its ports, but misses setup by 2.89 ns and hold by 0.03 ns after
 routing (the chip's global route stage has no repair), has 12 routing rule
 errors and 3 shorts where the router left markers, 8 antenna nets, and hold
 misses in mode shift inside the stream inputs' FIFOs (runs/top_rows_pass.rst).
-LVS finds only the three shorts, and DRC the two Metal2 spacing errors at the
-same markers, besides Metal2, Metal3 and Metal5 density under the kit's
-minimum in windows that overlap the engines, whose GDS has no fill of its own.
+LVS finds only the three shorts, and DRC only the two Metal2 spacing errors at
+the same markers, now that the engine's GDS carries its own fill (run
+top_rows_fill, runs/engine_fill.rst).
 Every miss stands in `signoff/pending` with its figure. Figures below come
 from the runs named with them (records in `runs/`).
 
@@ -50,7 +52,7 @@ from the runs named with them (records in `runs/`).
 | stream input, SPI | 8 ns setup and 2 ns hold; MISO 15 ns after SCLK falls | met in mode func after routing; in mode shift every port meets the tester's timing (inputs 10 ns into the 40 ns cycle, outputs strobed 5 ns before its end) | top_rows |
 | starting utilization of the L | 52% | 52.01% with the stream output's eleven pad drivers (box of 2,412 um), run top_rows; 51.99% without them at RTL freeze | `utilization`, doc/plan.rst, section Outline at RTL freeze |
 | routing | no violation | engine 0; chip 4 Metal2 spacing errors and 8 Metal2 shorts in sign-off's check, 3 shorts in its trace (the router ended at 82 markers after nine passes and a diode round); the chip's global route has no overflow | engine_corners_2, top_rows |
-| DRC, LVS | clean | engine clean; chip LVS 24 of 25 items, with 3 shorts where the router left markers; DRC: 2 Metal2 spacing errors at the same markers, and Metal2, Metal3 and Metal5 coverage under 25% in 7, 4 and 1 windows that overlap the engines (Activ and GatPoly density pass with the project's fill) | sign-off of top_rows |
+| DRC, LVS | clean | engine clean with its fill; chip LVS 24 of 25 items, with 3 shorts where the router left markers; DRC: 2 Metal2 spacing errors at the same markers, every density window passes | sign-off of engine_fill and top_rows_fill |
 | static IR drop | 3% a rail, shared by the levels | engine 0.13% (1.59 mV); chip 1.06% (12.7 mV, fed at the supply pads); both levels added 13.35 mV against 32.4 mV, pass | sign-off of engine_corners_2 and top_rows, `ir_sum` |
 | DC electromigration of the grid | technology LEF limits | engine 0.099 of the limit at worst; chip 0.334, on Metal1 (top_rows) | `current_density` |
 | cells | about 32,000 (plan) | 77,908 after synthesis of the frozen RTL (engine 21,256, top's own 35,396) | doc/plan.rst, section Levels |
@@ -72,12 +74,15 @@ from the runs named with them (records in `runs/`).
 - In mode shift, the stream input FIFOs' read pointers reach their
   synchronizers' first stages through two clock trees that both carry the
   scan clock, and miss hold by up to 0.46 ns (runs/top_rows_pass.rst).
-- Engine 1's registers are clocked about 0.8 ns after the top's, because no
-  tree net within reach of its clock pin is early enough (top_frozen_cts).
-- The engine's GDS has no seal ring and no fill of its own: it is placed
-  inside the chip, whose seal ring runs round the die's edge. The chip's fill
-  goes round the engines, so the density windows over them hold only the
-  engines' own metal.
+- The engines' registers are clocked before the top's: at the slow corner
+  their median arrivals lie 0.524 ns (engine 0) and 0.207 ns (engine 1)
+  before the top's (`clock_tree`, top_rows). The engine's views count a
+  `sg13g2_buf_4` driving cell on its clock port, which makes their clock
+  tree paths about 0.17 ns too long, and the top's tree was balanced to them
+  (runs/engine_fill.rst).
+- The engine's GDS has no seal ring of its own: a ring round it would join
+  the chip's wires and straps that cross its edge, and the chip's ring on the
+  die's edge serves both levels.
 - The chip's clock tree spreads its sinks' arrivals by 1.502 ns at the slow
   corner (`clock_tree`, top_rows).
 - A rate controller request or switch that finds its queue full is dropped,
