@@ -7,7 +7,7 @@ define backend
 $(eval $(call stage,$(1),6_1_cts,cts,6_detail,flow/backend_settings.tcl flow/routing.tcl flow/block_clocks.tcl))
 $(eval $(call stage,$(1),6_2_grt,$(GRT_SCRIPT_$(1)),6_1_cts,flow/backend_settings.tcl flow/routing.tcl))
 $(eval $(call stage,$(1),6_3_route,route,6_2_grt,flow/backend_settings.tcl flow/routing.tcl))
-$(eval $(call stage,$(1),6_final,finish,6_3_route,flow/backend_settings.tcl))
+$(eval $(call stage,$(1),6_final,finish,$(FINAL_FROM_$(1)),flow/backend_settings.tcl))
 # repair on the routed wires, not part of the final database (runs/engine_floorplan.rst)
 $(eval $(call stage,$(1),6_4_eco,eco,6_3_route,flow/backend_settings.tcl flow/routing.tcl flow/extract.tcl))
 
@@ -19,6 +19,14 @@ build/$(1)/$(STREAM_$(1)): build/$(1)/6_final.odb scripts/gds.py $(CELLS_$(1))
 	  -rd cells="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(call macro_masters,$(1)),$(SRAM_DIR)/gds/$(m).gds) $(CELLS_$(1))" \
 	  > build/$(1)/gds.log 2>&1 || { tail -20 build/$(1)/gds.log; exit 1; }
 endef
+
+# the engine's final database is its routed one; the chip's has its clocks to the engines balanced on the
+# routed wires, against the engine's routed database (flow/balance.tcl)
+FINAL_FROM_slice_engine = 6_3_route
+FINAL_FROM_similaun_tr = 6_4_balance
+$(eval $(call stage,similaun_tr,6_4_balance,balance,6_3_route,flow/backend_settings.tcl flow/routing.tcl \
+  flow/extract.tcl flow/block_latency.tcl))
+build/similaun_tr/6_4_balance.odb: build/slice_engine/6_final.odb
 
 # the chip's pads, bond pads and engines come from their own views
 LEFS_similaun_tr = $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef build/slice_engine/slice_engine.lef

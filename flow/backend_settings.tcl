@@ -13,6 +13,13 @@ set block_clock_pin clk
 set block_clock_reach 2500
 set block_clock_allowance 0.3
 set block_clock_wire_delay 0.25
+# after routing, a block's clock pin gets buffers of this kind, each about this much delay at the slow corner
+# beside a buffer of the tree, until its registers' median meets the top's (flow/balance.tcl)
+set balance_buffer sg13g2_buf_8
+set balance_step 0.1
+set balance_max_buffers 10
+# the stage whose database becomes the final one: the chip's clocks to the engines are balanced after routing
+set final_from [dict get {slice_engine 6_3_route similaun_tr 6_4_balance} $level]
 # the engine's tree starts at its port, the chip's at the clock pad's core side
 set clock_root [dict get {slice_engine clk similaun_tr u_pad_west_core_clk/p2c} $level]
 

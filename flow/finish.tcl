@@ -1,7 +1,7 @@
 source flow/common.tcl
 source flow/backend_settings.tcl
 set ::clock_tree_built 1
-load_stage 6_3_route {test_mode scan_en}
+load_stage $final_from {test_mode scan_en}
 
 # database and DEF first, since extraction drops the router's patches
 save_stage 6_final
