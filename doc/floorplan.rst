@@ -357,6 +357,20 @@ Placement repairs setup with both held low, since shift paths are no setup
 paths of mode ``func``. Hold repair after the clock tree leaves ``scan_en``
 free, so that shift paths get it as well.
 
+The engines have trees of their own, built in their own layout from the
+``clk`` port. The chip's tree runs from the ``core_clk`` pad's core side to
+the top's registers and memories, and each engine's ``clk`` pin hangs on a
+``sg13g2_buf_16`` of its own, fed from the tree net that brings the engine's
+registers nearest the top's median arrival. The clock tree stage chooses that
+net with placement's parasitics and the latency that the engine's Liberty
+view gives. After routing, a stage on the routed wires (``flow/balance.tcl``)
+measures the top's median again with the extracted wires and the engine's
+median latency from its routed database, and adds ``sg13g2_buf_8`` stages
+ahead of each engine's pin until its registers meet the top's median at the
+slow corner to within half a buffer's delay. The balance holds at one corner
+only: the engines' trees and the top's differ in depth and wire, so the
+offset changes with the corner (runs/top_balance.rst).
+
 Port budgets
 ------------
 

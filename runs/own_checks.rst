@@ -433,3 +433,14 @@ The result lines of all four runs equal those recorded earlier in this file. The
 ran again and failed as before: ``FAIL clock_tree.slice_engine.slow
 core_clk_skew=0.892ns,core_clk_insertion=2.400ns skew of core_clk above 0.3 ns``.
 The new line prints on no bad input, since the bad input is an engine.
+
+Chip after the clock balance stage (top_balance)
+------------------------------------------------
+
+Every own check of the chip ran again on the final database of run
+top_balance: the clock tree's slow corner skew fell from 1.502 to 1.044 ns
+with the engines' medians at +0.059 and -0.042 ns against the top's, flat
+hold at the slow corner from -0.198 to -0.050 ns, and the other figures
+stayed within a few picoseconds or millivolts. The table with each result
+line is in runs/top_balance.rst. The engine's own checks were not run again,
+since its database did not change.

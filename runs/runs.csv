@@ -69,3 +69,4 @@ top_rows_grt,similaun_tr,rtl (e054d46),6_2_grt (rows cut under the memories; one
 top_rows,similaun_tr,rtl (e054d46),6_final (sign-off),-2.891,-1108,-0.033,0,12,779620,43959,top_rows_pass.rst
 engine_fill,slice_engine,rtl (frozen),6_final GDS with the engine's own fill (sign-off; database of engine_rebuild),-1.490,-32.82,-0.030,0,0,397870,26424,engine_fill.rst
 top_rows_fill,similaun_tr,rtl (e054d46),6_final GDS with the filled engines (drc and lvs; database of top_rows; drc counts the deck's markers and the routing check's 12 stand),-2.891,-1108,-0.033,0,2,779620,43959,engine_fill.rst
+top_balance,similaun_tr,rtl (e054d46),6_final from 6_4_balance (sign-off; engines' clocks balanced on the routed wires),-2.891,-1107,-0.034,0,1,779760,43965,top_balance.rst
