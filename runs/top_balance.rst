@@ -166,8 +166,9 @@ DRC and LVS ran on the new GDS (stream, seal ring, the kit's metal fill and
        failed only on its pending row, which nothing matched any more, and
        the row was removed
 
-A second drc run with the row removed was started for the record; its result
-is in the section below if it ended before this record was committed.
+A second drc run with the row removed (``--only drc --record``) passed:
+``PASS  drc  3 of 3 items passed, 3140 s``. Its record item reports an error,
+since drc gives no figure, as in every drc run.
 
 The layout picture (``runs/similaun_tr_routed.png``) was drawn again from the
 new GDS, with the fill layers hidden.

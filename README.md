@@ -29,7 +29,7 @@ mode shift at its ports, but misses setup by 2.89 ns and hold by 0.03 ns after
 routing (the chip's global route stage has no repair), has one Metal2 short
 between VDD and a signal net where the router left a marker, 8 antenna nets,
 and hold misses in mode shift inside the stream inputs' FIFOs
-(runs/top_rows_pass.rst, runs/top_balance.rst). LVS finds only that short, and DRC no error,
+(runs/top_rows_pass.rst, runs/top_balance.rst). LVS finds only that short, and DRC passes,
 now that the engine's GDS carries its own fill (runs/engine_fill.rst) and the
 balance stage's routing ended at 2 markers.
 Every miss stands in `signoff/pending` with its figure. Figures below come
@@ -52,7 +52,7 @@ from the runs named with them (records in `runs/`).
 | stream input, SPI | 8 ns setup and 2 ns hold; MISO 15 ns after SCLK falls | met in mode func after routing; in mode shift every port meets the tester's timing (inputs 10 ns into the 40 ns cycle, outputs strobed 5 ns before its end) | top_rows |
 | starting utilization of the L | 52% | 52.01% with the stream output's eleven pad drivers (box of 2,412 um), run top_rows; 51.99% without them at RTL freeze | `utilization`, doc/plan.rst, section Outline at RTL freeze |
 | routing | no violation | engine 0; chip 1 Metal2 short (VDD with a signal net) in sign-off's check and its trace (the balance stage's router ended at 2 markers); the chip's global route has no overflow | engine_corners_2, top_balance |
-| DRC, LVS | clean | engine clean with its fill; chip LVS 24 of 25 items, with 1 short (VDD with a signal net) where the router left a marker; chip DRC: no marker of the deck's 591 rules, every density window passes | sign-off of engine_fill and top_balance |
+| DRC, LVS | clean | engine clean with its fill; chip LVS 24 of 25 items, with 1 short (VDD with a signal net) where the router left a marker; chip DRC passes (591 rules with density) | sign-off of engine_fill and top_balance |
 | static IR drop | 3% a rail, shared by the levels | engine 0.13% (1.59 mV); chip 1.06% (12.7 mV, fed at the supply pads); both levels added 13.36 mV against 32.4 mV, pass | sign-off of engine_corners_2 and top_balance, `ir_sum` |
 | DC electromigration of the grid | technology LEF limits | engine 0.099 of the limit at worst; chip 0.334, on Metal1 (top_balance) | `current_density` |
 | cells | about 32,000 (plan) | 77,908 after synthesis of the frozen RTL (engine 21,256, top's own 35,396) | doc/plan.rst, section Levels |
