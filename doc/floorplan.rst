@@ -362,14 +362,28 @@ The engines have trees of their own, built in their own layout from the
 the top's registers and memories, and each engine's ``clk`` pin hangs on a
 ``sg13g2_buf_16`` of its own, fed from the tree net that brings the engine's
 registers nearest the top's median arrival. The clock tree stage chooses that
-net with placement's parasitics and the latency that the engine's Liberty
-view gives. After routing, a stage on the routed wires (``flow/balance.tcl``)
-measures the top's median again with the extracted wires and the engine's
-median latency from its routed database, and adds ``sg13g2_buf_8`` stages
-ahead of each engine's pin until its registers meet the top's median at the
-slow corner to within half a buffer's delay. The balance holds at one corner
-only: the engines' trees and the top's differ in depth and wire, so the
-offset changes with the corner (runs/top_balance.rst).
+net with placement's parasitics and the engine's median latency as its
+Liberty view gives it. The view gives the longest path of the engine's tree at
+the late derating and the shortest at the early one, and the mean of the two,
+both taken at the late derating, is used. The views are written without the
+engine's input driving cells, because ``write_timing_model`` counts a port's
+driving cell into every arc from that port, while the chip times its own
+buffer into the pin. After routing, a stage on the routed wires
+(``flow/balance.tcl``) measures the top's median again with the extracted
+wires and adds ``sg13g2_buf_8`` stages ahead of each engine's pin until its
+registers meet the top's median at the slow corner to within half a buffer's
+delay. The balance holds at one corner only: the engines' trees and the top's
+differ in depth and wire, so the offset changes with the corner
+(runs/top_balance.rst, runs/top_views.rst).
+
+Hold is repaired after the clock tree in mode ``func``, and once more on the
+routed chip in both modes at every corner (``flow/hold.tcl``), each mode and
+corner timed in a session of its own with the extracted wires. In mode
+``shift`` the stream inputs' synchronizers run on ``scan_clk`` through the
+byte clocks' muxes and trees, about 1.2 ns after the core registers whose
+pointers they take, so their first stages get delay cells
+(``sg13g2_dlygate4sd3_1``) ahead of ``D``. The cells add no cycle in
+operation, where the pointers are Gray-coded and limited by a maximum delay.
 
 Port budgets
 ------------

@@ -20,13 +20,15 @@ build/$(1)/$(STREAM_$(1)): build/$(1)/6_final.odb scripts/gds.py $(CELLS_$(1))
 	  > build/$(1)/gds.log 2>&1 || { tail -20 build/$(1)/gds.log; exit 1; }
 endef
 
-# the engine's final database is its routed one; the chip's has its clocks to the engines balanced on the
-# routed wires, against the engine's routed database (flow/balance.tcl)
+# the engine's final database is its routed one. The chip's has its clocks to the engines balanced on the routed
+# wires, against the latency that the engine's views give (flow/balance.tcl), and then delay cells wherever hold
+# misses in either mode at any corner (flow/hold.tcl)
 FINAL_FROM_slice_engine = 6_3_route
-FINAL_FROM_similaun_tr = 6_4_balance
+FINAL_FROM_similaun_tr = 6_5_hold
 $(eval $(call stage,similaun_tr,6_4_balance,balance,6_3_route,flow/backend_settings.tcl flow/routing.tcl \
-  flow/extract.tcl flow/block_latency.tcl))
-build/similaun_tr/6_4_balance.odb: build/slice_engine/6_final.odb
+  flow/extract.tcl flow/eco_steps.tcl))
+$(eval $(call stage,similaun_tr,6_5_hold,hold,6_4_balance,flow/backend_settings.tcl flow/routing.tcl \
+  flow/extract.tcl flow/eco_steps.tcl flow/hold_paths.tcl $(wildcard constraints/similaun_tr/*.sdc)))
 
 # the chip's pads, bond pads and engines come from their own views
 LEFS_similaun_tr = $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef build/slice_engine/slice_engine.lef

@@ -18,8 +18,17 @@ set block_clock_wire_delay 0.25
 set balance_buffer sg13g2_buf_8
 set balance_step 0.1
 set balance_max_buffers 10
-# the stage whose database becomes the final one: the chip's clocks to the engines are balanced after routing
-set final_from [dict get {slice_engine 6_3_route similaun_tr 6_4_balance} $level]
+# delay cells for hold on the routed chip (flow/hold.tcl), and the least that each adds at each corner: about 0.62,
+# 0.41 and 0.29 ns at a light load, less the early derating
+set hold_cell sg13g2_dlygate4sd3_1
+set hold_cell_delay {slow 0.55 typ 0.36 fast 0.25}
+# and the most it adds at the slow corner, with the late derating and a slow input
+set hold_cell_late 0.75
+# sign-off's extraction gave the stream inputs' synchronizers up to 0.06 ns less hold slack than the flow's
+set eco_hold_margin 0.1
+# the stage whose database becomes the final one: the chip's clocks to the engines are balanced and its hold is
+# repaired in both modes after routing
+set final_from [dict get {slice_engine 6_3_route similaun_tr 6_5_hold} $level]
 # the engine's tree starts at its port, the chip's at the clock pad's core side
 set clock_root [dict get {slice_engine clk similaun_tr u_pad_west_core_clk/p2c} $level]
 

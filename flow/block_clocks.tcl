@@ -1,16 +1,10 @@
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
-# the blocks' own insertion delay at the slow corner, from their views
+# the blocks' own median latency at the slow corner, from their views
 set block_latency {}
 foreach view $block_views {
-  set file [open ${view}_slow.lib]
-  set text [read $file]
-  close $file
-  if {![regexp {max_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)\s*;\s*\}\s*cell_fall\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> rise fall]} {
-    error "no max_clock_tree_path in ${view}_slow.lib"
-  }
-  dict set block_latency [file tail $view] [expr {($rise + $fall) / 2.0}]
+  dict set block_latency [file tail $view] [view_latency $view]
 }
 
 # the top's registers' median arrival

@@ -44,6 +44,30 @@ proc read_libs {} {
   }
 }
 
+# a hardened block's median clock latency at the slow corner, as its view gives it. The view gives the tree's
+# longest path at the late derating and its shortest at the early one, and their mean at the late derating lies
+# within a few picoseconds of the median register's arrival (runs/top_views.rst).
+proc view_latency {view} {
+  set file [open constraints/variation.sdc]
+  set text [read $file]
+  close $file
+  if {![regexp -- {-early -cell_delay ([0-9.]+)} $text -> early] || ![regexp -- {-late -cell_delay ([0-9.]+)} $text -> late]} {
+    error "no cell delay derating in constraints/variation.sdc"
+  }
+  set file [open ${view}_slow.lib]
+  set text [read $file]
+  close $file
+  set pattern {_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)\s*;\s*\}\s*cell_fall\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}
+  set paths {}
+  foreach type {min max} {
+    if {![regexp $type$pattern $text -> rise fall]} {
+      error "no ${type}_clock_tree_path in ${view}_slow.lib"
+    }
+    dict set paths $type [expr {($rise + $fall) / 2.0}]
+  }
+  return [expr {([dict get $paths max] + [dict get $paths min] * $late / $early) / 2.0}]
+}
+
 # a constraint that names nothing stops the flow
 proc read_constraints {} {
   global sdc

@@ -25,10 +25,18 @@ foreach view $block_views {
   read_liberty ${view}_$corner.lib
 }
 set ::clock_tree_built 1
+
+# write_timing_model counts a port's driving cell into every arc from that port, the clock tree's paths too, and
+# the level above times its own driver into the pin. The driving cells are held back until the models are written.
+set driving_cells {}
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {
+  lappend ::driving_cells $args
+}
 read_sdc constraints/$level/func.sdc
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
 set_case_analysis 0 [get_ports test_mode]
-# an ideal clock driver, or write_timing_model adds the clock port's driving cell to every arc
-set_drive 0 [get_ports [dict get {slice_engine clk similaun_tr core_clk} $level]]
 if {$stage eq "6_final"} {
   read_spef $build/6_final.spef
 } else {
@@ -39,6 +47,9 @@ report_worst_slack -max
 report_worst_slack -min
 
 write_timing_model -library_name ${level}_$corner $build/${level}_$corner.lib
+foreach arguments $driving_cells {
+  set_driving_cell {*}$arguments
+}
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/$level.lef
   # a partition's pins get windows in its obstructions, for the router of the level above, and the antenna
