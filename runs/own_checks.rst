@@ -444,3 +444,12 @@ hold at the slow corner from -0.198 to -0.050 ns, and the other figures
 stayed within a few picoseconds or millivolts. The table with each result
 line is in runs/top_balance.rst. The engine's own checks were not run again,
 since its database did not change.
+
+Chip after the hold stage (top_views)
+-------------------------------------
+
+Every own check of the chip ran again on the final database of run
+top_views. Flat hold at the slow corner is met (+0.019 ns), and the fast
+corner's -0.006 ns lies inside the engines; the core clock's skew stays at
+1.043 ns with the engines' medians within 0.031 ns of the top's. The table
+with each result line is in runs/top_views.rst.

@@ -70,3 +70,6 @@ top_rows,similaun_tr,rtl (e054d46),6_final (sign-off),-2.891,-1108,-0.033,0,12,7
 engine_fill,slice_engine,rtl (frozen),6_final GDS with the engine's own fill (sign-off; database of engine_rebuild),-1.490,-32.82,-0.030,0,0,397870,26424,engine_fill.rst
 top_rows_fill,similaun_tr,rtl (e054d46),6_final GDS with the filled engines (drc and lvs; database of top_rows; drc counts the deck's markers and the routing check's 12 stand),-2.891,-1108,-0.033,0,2,779620,43959,engine_fill.rst
 top_balance,similaun_tr,rtl (e054d46),6_final from 6_4_balance (sign-off; engines' clocks balanced on the routed wires),-2.891,-1107,-0.034,0,1,779760,43965,top_balance.rst
+top_views_cts,similaun_tr,rtl (e054d46),6_1_cts (engine views without driving cells; core clock group),-0.958,,,,,3694176,43670,top_views.rst
+top_views_grt,similaun_tr,rtl (e054d46),6_2_grt (core clock group),-1.834,,,0,,3695624,43936,top_views.rst
+top_views,similaun_tr,rtl (e054d46),6_final from 6_5_hold (sign-off; hold repaired on the routed wires),-2.930,-1158,0.085,0,1,785470,44356,top_views.rst

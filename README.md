@@ -9,7 +9,7 @@ restamped PCR. The core runs at 108 MHz, with two hardened slice engines
 (`slice_engine`, placed twice in the chip `similaun_tr`), ten single-port
 SRAMs, an SPI host interface and 68 pads.
 
-![routed chip (run top_balance, final GDS with its fill hidden): engine 0 west, engine 1 east over the strip, the empty notch to the northeast](runs/similaun_tr_routed.png)
+![routed chip (run top_views, final GDS with its fill hidden): engine 0 west, engine 1 east over the strip, the empty notch to the northeast](runs/similaun_tr_routed.png)
 
 **Status: not signed off. RTL frozen at commit e054d46.** Both levels have
 been taken from the frozen RTL through clock tree and routing to a GDS (the
@@ -20,18 +20,17 @@ modes (on the chip as runs of some checks each, with --record). The
 engine routes without a violation and passes DRC, LVS, the gate-level benches,
 equivalence and IR drop, but misses setup, recovery, hold, pin capacitance and
 six antenna nets (engine_rebuild; DRC and LVS again with its fill in
-engine_fill). The chip (run top_rows, with its engine clocks balanced after
-routing in run top_balance) routes against the routed engine's views, with a partial blockage over the channel's waist
-between the engines and the stream output's pin side beside the east pads.
-Its sign-off passes the benches, coverage, equivalence, the RTL and
-gate-level comparisons, crossings, clocks, the grid, power and IR drop, and
-mode shift at its ports, but misses setup by 2.89 ns and hold by 0.03 ns after
-routing (the chip's global route stage has no repair), has one Metal2 short
-between VDD and a signal net where the router left a marker, 8 antenna nets,
-and hold misses in mode shift inside the stream inputs' FIFOs
-(runs/top_rows_pass.rst, runs/top_balance.rst). LVS finds only that short, and DRC passes,
-now that the engine's GDS carries its own fill (runs/engine_fill.rst) and the
-balance stage's routing ended at 2 markers.
+engine_fill). The chip (run top_views) routes against the routed engine's
+views, with a partial blockage over the channel's waist between the engines
+and the stream output's pin side beside the east pads. After routing, its
+engine clocks are balanced to the latency that the engine's views give, and
+delay cells repair hold in both modes at every corner. Its sign-off passes
+the benches, coverage, equivalence, the RTL and gate-level comparisons,
+crossings, clocks, the grid, power and IR drop, and hold in both modes, but
+misses setup by 2.93 ns after routing (the chip's global route stage has no
+repair), has one Metal3 short between VDD and a signal net and one Metal2
+spacing error where the router left markers, which LVS and DRC also find,
+2 antenna nets and the electrical misses (runs/top_views.rst).
 Every miss stands in `signoff/pending` with its figure. Figures below come
 from the runs named with them (records in `runs/`).
 
@@ -41,9 +40,9 @@ from the runs named with them (records in `runs/`).
 |---|---|---|---|
 | core clock, slow corner, setup, after placement | within 5% of 9.259 ns (0.46 ns), 0.3 ns uncertainty, 5% OCV | engine -0.196 ns, chip -0.277 ns (core clock) and -0.347 ns (stream outputs), ideal core clock | engine_corners_placed, top_frozen_placed |
 | core clock, slow corner, setup, after the clock tree | 9.259 ns | chip on the frozen RTL -0.217 ns (TNS -1.33 ns), placement parasitics, one corner at a time; with the waist blockage -1.238 ns (TNS -171.2 ns); with the stream output beside the east pads -0.958 ns (TNS -134.6 ns) | top_frozen_cts, top_frozen_waist_cts, top_frozen_stream_cts |
-| core clock, slow corner, setup, routed | 9.259 ns | engine -1.490 ns (161 endpoints); chip -2.891 ns (1,006 endpoints; no repair after the clock tree), -2.191 ns in flat timing with the engines' own parasitics | sign-off of engine_corners_2 and top_balance, `flat_timing` |
+| core clock, slow corner, setup, routed | 9.259 ns | engine -1.490 ns (161 endpoints); chip -2.930 ns (1,018 endpoints; no repair after the clock tree), -2.112 ns in flat timing with the engines' own parasitics | sign-off of engine_corners_2 and top_views, `flat_timing` |
 | recovery, slow | met | engine -0.218 ns from `rst_n` | sign-off of engine_corners_2 |
-| hold, slow and fast | 50 ps uncertainty | engine -0.030 ns at the fast corner (one endpoint); chip -0.034 ns at the fast corner (17 endpoints into scan data pins), -0.050 ns at the slow corner in flat timing; in mode shift -0.462 ns (slow) into the stream input FIFOs' synchronizers | sign-off of engine_corners_2 and top_balance, `flat_timing` |
+| hold, slow and fast | 50 ps uncertainty | engine -0.030 ns at the fast corner (one endpoint); chip met in both modes at every corner (+0.085 ns), -0.006 ns at the fast corner in flat timing inside the engines | sign-off of engine_corners_2 and top_views, `flat_timing` |
 | engine decode rate | 108 M codes/s | 108.0 (extra codes over extra cycles); 103.7 over all cycles of 60-bit macroblocks | engine bench `+test=throughput`, `+test=short_mb` |
 | both inputs at 27 MHz | 432 Mbit/s carried, no loss | 432.0 | chip bench `+test=workload` |
 | code to packer latency | 16 cycles | 12 cycles, RTL assertion | engine bench, every run |
@@ -51,10 +50,10 @@ from the runs named with them (records in `runs/`).
 | stream output | within 3 ns of the falling edge of `ts_out_clk`, 10 pF | checked on one edge (multicycle 0/-1) against the forwarded clock; met after routing at every corner | runs/top_stream_output.rst, sign-off of top_rows |
 | stream input, SPI | 8 ns setup and 2 ns hold; MISO 15 ns after SCLK falls | met in mode func after routing; in mode shift every port meets the tester's timing (inputs 10 ns into the 40 ns cycle, outputs strobed 5 ns before its end) | top_rows |
 | starting utilization of the L | 52% | 52.01% with the stream output's eleven pad drivers (box of 2,412 um), run top_rows; 51.99% without them at RTL freeze | `utilization`, doc/plan.rst, section Outline at RTL freeze |
-| routing | no violation | engine 0; chip 1 Metal2 short (VDD with a signal net) in sign-off's check and its trace (the balance stage's router ended at 2 markers); the chip's global route has no overflow | engine_corners_2, top_balance |
-| DRC, LVS | clean | engine clean with its fill; chip LVS 24 of 25 items, with 1 short (VDD with a signal net) where the router left a marker; chip DRC passes (591 rules with density) | sign-off of engine_fill and top_balance |
-| static IR drop | 3% a rail, shared by the levels | engine 0.13% (1.59 mV); chip 1.06% (12.7 mV, fed at the supply pads); both levels added 13.36 mV against 32.4 mV, pass | sign-off of engine_corners_2 and top_balance, `ir_sum` |
-| DC electromigration of the grid | technology LEF limits | engine 0.099 of the limit at worst; chip 0.334, on Metal1 (top_balance) | `current_density` |
+| routing | no violation | engine 0; chip 1 Metal3 short (VDD with a signal net) and 2 Metal2 spacing errors at the router's markers (the hold stage's router ended at 6); the chip's global route has no overflow | engine_corners_2, top_views |
+| DRC, LVS | clean | engine clean with its fill; chip LVS 24 of 25 items, with 1 short (VDD with a signal net) where the router left a marker; chip DRC 3 of 4 items, 1 M2.b at the router's other marker | sign-off of engine_fill and top_views |
+| static IR drop | 3% a rail, shared by the levels | engine 0.13% (1.59 mV); chip 1.06% (12.7 mV, fed at the supply pads); both levels added 13.36 mV against 32.4 mV, pass | sign-off of engine_corners_2 and top_views, `ir_sum` |
+| DC electromigration of the grid | technology LEF limits | engine 0.099 of the limit at worst; chip 0.340, on Metal1 (top_views) | `current_density` |
 | cells | about 32,000 (plan) | 77,908 after synthesis of the frozen RTL (engine 21,256, top's own 35,396) | doc/plan.rst, section Levels |
 | line and branch coverage | 90% | engine 99.94% and 99.78%; chip 99.00% and 98.41% | runs/coverage.rst |
 | mutants | 26 of 30, 14 of 20 | engine 28 of 30 and 19 of 20; chip 27 of 30 and 19 of 20 | runs/engine_mutants.rst, runs/chip_mutants.rst |
@@ -68,26 +67,15 @@ from the runs named with them (records in `runs/`).
   repair, because repair there had not finished a pass in 15 minutes, so its
   nets around the engines keep placement's drivers (runs/top_backend.rst).
 - The chip's routed pass has no timing repair after its clock tree and
-  misses setup by 2.89 ns; its only stage on the routed wires balances the
-  engines' clocks (runs/top_balance.rst), and a timing repair there is the
-  next step (runs/top_rows_pass.rst). Its worst paths are long logic
-  paths from the dispatcher's parsers, about 40 cells deep.
-- In mode shift, the stream input FIFOs' read pointers reach their
-  synchronizers' first stages through two clock trees that both carry the
-  scan clock, and miss hold by up to 0.46 ns (runs/top_rows_pass.rst).
-- The engine's views count a `sg13g2_buf_4` driving cell on its clock port,
-  which makes their clock tree paths about 0.17 ns too long, and the chip's
-  clock tree stage balances the engines to them; after routing the engines'
-  registers came 0.524 ns (engine 0) and 0.207 ns (engine 1) before the
-  top's median (runs/engine_fill.rst). The balance stage on the routed chip
-  measures the engine's latency from its routed database instead and brings
-  them to +0.059 and -0.042 ns (runs/top_balance.rst); the views themselves
-  are unchanged, since they feed the chip's layout from its floorplan on.
+  misses setup by 2.93 ns; its stages on the routed wires balance the
+  engines' clocks and repair hold (runs/top_views.rst), and a timing repair
+  there is the next step. Its worst paths are long logic paths from the
+  dispatcher's parsers and the packet FIFO's control, about 40 cells deep.
 - The engine's GDS has no seal ring of its own: a ring round it would join
   the chip's wires and straps that cross its edge, and the chip's ring on the
   die's edge serves both levels.
-- The chip's clock tree spreads its sinks' arrivals by 1.044 ns at the slow
-  corner (`clock_tree`, top_balance).
+- The chip's clock tree spreads its sinks' arrivals by 1.043 ns at the slow
+  corner (`clock_tree`, top_views).
 - A rate controller request or switch that finds its queue full is dropped,
   and a switch can wait longer than the 12 cycles stated in the interface.
 - No video output packet reaches the 184 payload bytes that the
