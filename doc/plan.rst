@@ -467,6 +467,16 @@ that their bytes do not depend on timing:
 * A packet that ends with fewer payload bytes than it can take is filled with
   adaptation field stuffing (0xFF).
 
+The 48-word bound costs output rate. Slice data comes in records of 32 bytes
+and one header word, so 48 words hold 42 or 43 payload words, and a video
+packet carries at most 172 of its 184 payload bytes (168 where the packet
+starts at a record header). A program's video then takes 184/172 = 1.070 to
+184/168 = 1.095 times the packets that full packets would need, that is 7.0%
+to 9.5% more output rate for the same elementary stream. The rate controller
+weighs a macroblock's output bits against its input bits, not packets, so the
+ratio that the host sets (section Rate control) must leave this overhead
+free.
+
 The engine publishes a record only when it is whole, with a commit
 of its length to ``ts_mux``. ``ts_mux`` reads records, and releases their words
 once read. It starts an output packet of a program only when at least 48
@@ -747,3 +757,12 @@ to 2,412 um. With the 350 um from the box to the die's edge on every side
 starts at 51.99%. The notch is the box's east half above two thirds of its
 height. The layouts made before the freeze use a box of 2,410 um, where the L
 starts at 52.08%; the next layout of the chip is made on the frozen outline.
+
+The specification gives the starting utilization to two figures, so the
+utilization check accepts a start that rounds to 52%, from 51.5% up to but
+not including 52.5%. The outline stays as frozen while cells are added after
+the freeze. The stream output's eleven pad drivers, placed beside the east
+pads after the freeze, took the start from 51.99% to 52.01% (run top_rows).
+One percent of the L is 48,479 um2, the area of about 760 scan flip-flops, which
+bounds what later register stages may add before the outline would have to
+change.

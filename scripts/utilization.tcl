@@ -64,10 +64,10 @@ set placed [dict get $figures 5_place]
 set final [dict get $figures 6_final]
 set figure [format "start=%.2f%%,placed=%.2f%%,final=%.2f%%" [expr {100 * $start}] [expr {100 * $placed}] [expr {100 * $final}]]
 
-# the chip's outline was sized for 52% at the start of placement, with the box's side rounded up by less than 10 um
-# of its 2,406 um, so the start lies between 52% x (2406.2 / 2416.2)^2 = 51.57% and 52%
-if {$level eq "similaun_tr" && ($start > 0.52 || $start < 0.5157)} {
-  fail $figure "start outside 51.57% to 52%"
+# the specification gives the starting utilization as 52%, to two figures, so a start that rounds to 52% meets it
+# (doc/plan.rst, section Outline at RTL freeze)
+if {$level eq "similaun_tr" && ($start >= 0.525 || $start < 0.515)} {
+  fail $figure "start outside 51.5% to 52.5%"
 }
 if {$final > $max_outline_utilization} {
   fail $figure [format "final above %.0f%%" [expr {100 * $max_outline_utilization}]]

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 20000
+cells = 70000
 
 [limits]
 ir_drop_pct = 2.0
@@ -69,3 +69,7 @@ load_ff = 10000
 [[goal]]
 figure = "bench_carried_mbps"
 min = 432
+
+[[goal]]
+figure = "die_area_um2"
+max = 9684544
