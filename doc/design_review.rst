@@ -186,3 +186,69 @@ Second review
        two owners.
      - A soft reset frees only slots that are still being filled.
      - ``similaun_tr_tb +test=reset_sending``
+
+Changes after RTL freeze
+------------------------
+
+Each row gives the case that required a change to the frozen RTL and the
+fix. Setup figures come from the chip's detail placement at the slow corner,
+with wires estimated at sign-off's scaling, at commit 134ac21. With all five
+changes (commit b4b15a2) every path of the dispatcher meets setup, the worst
+by 0.009 ns, and the chip's only misses are the stream output pins
+(-1.578 ns). These rows have not been reviewed by readers outside the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F1
+     - high
+     - Each engine's ready flag drove 395 registers across the 1.2 mm
+       dispatcher, and setup into the parsers' header and queue registers
+       missed by 2.095 ns (commit 134ac21; 1.637 ns in a second placement
+       of the same RTL).
+     - Each parser takes its input's soft reset into two registers of its
+       own, one stored inverted so that synthesis keeps both, and so sees
+       the soft reset one cycle after the engine does.
+     - chip detail placement, ``similaun_tr_tb +test=soft_reset`` and
+       ``+test=reset_sending``
+   * - F2
+     - medium
+     - The head of each engine queue was placed toward the engine port, and
+       its paths from the byte registers missed by 1.473 ns.
+     - One more register on the engine command port. Commands reach the
+       engine a cycle later, and credits are unchanged.
+     - chip detail placement, every chip bench run
+   * - F3
+     - medium
+     - Slot releases reached the packet FIFO's free map straight from the
+       parse logic, 1.522 ns short.
+     - Releases leave the parser through a register and take effect a cycle
+       later.
+     - chip detail placement, ``similaun_tr_tb +test=slow_stop`` and
+       ``+test=full``
+   * - F4
+     - low
+     - The payload position compare and the credit update came late in the
+       byte step (0.966 ns and 1.236 ns short).
+     - The payload position is a flag kept with the byte index, and the
+       credit count after a returned credit is formed before the push count
+       is known.
+     - chip detail placement, ``similaun_tr_tb +test=faults``
+   * - F5
+     - high
+     - A quantiser matrix load that found no free packet FIFO slot was not
+       collected, so the engine requantized the program with its previous
+       matrix and nothing reported the loss.
+     - The dispatcher holds one reserve slot for loads. A load without a
+       slot of its program takes it, and a load that finds it taken waits,
+       with its input stopped, until a new reserve is held. This is the one
+       case in which an input waits for a full destination (R14).
+     - chip bench runs with loaded matrices (``+test=basic``,
+       ``+test=workload``, ``+test=state``); no case yet fills the packet
+       FIFO during a load

@@ -437,14 +437,17 @@ Core resources
      - output stage none, input A 3 cycles, input B 20, multiplexer until
        the inputs have read out their matrices (up to two of 16 words each)
    * - slot allocation
-     - input A, input B, multiplexer
+     - input A, input B, the dispatcher's matrix reserve, multiplexer
      - One slot is given a cycle, the free slot with the lowest number. The
-       inputs ask in alternate cycles, so they never meet. The multiplexer is
-       given a slot only while more than six are free (``ring_congested``
-       low) and otherwise asks again in a later cycle. An input that finds no
-       free slot drops its pass-through packet, which is counted in its
+       inputs ask in alternate cycles, so they never meet. The matrix reserve
+       is asked for only in input A's cycles, after input A, so it never
+       takes a slot that an input asks for. The multiplexer is given a slot
+       only while more than six are free (``ring_congested`` low) and
+       otherwise asks again in a later cycle. An input that finds no free
+       slot drops its pass-through packet, which is counted in its
        ``DROP_COUNT`` and flagged in ``IRQ_STATUS`` bit 0/1.
-     - inputs none (they drop), multiplexer until seven slots are free
+     - inputs none (they drop), matrix reserve until a slot is free,
+       multiplexer until seven slots are free
    * - slot release
      - inputs, multiplexer, output stage
      - Every release takes effect, several in one cycle included, and a slot
@@ -477,10 +480,19 @@ Core resources
 
 Each input holds, besides the slot of its pass-through packet, one slot for
 every program of its own that is collecting a loaded quantiser matrix. The
-slot is taken at the first weight and freed when the program's next region
-starts, at a flush of the program on that input, or at a soft reset. Such
-slots count as used when the multiplexer asks for a slot. A matrix that finds
-no free slot is not collected, and its program keeps its previous matrices.
+slot is freed when the program's next region starts, at a flush of the program
+on that input, or at a soft reset. The dispatcher also holds one reserve slot,
+from reset on and through soft resets. A program that starts a load without a
+slot of its own takes the reserve at the load's first weight, and the
+dispatcher asks for a new reserve, which it holds within two cycles while the
+packet FIFO has a slot free that no input asks for. A load that finds the
+reserve taken waits at its first weight byte, with its input stopped, until
+the new reserve is held. No load is dropped for want of a slot. While the
+packet FIFO is full such a wait lasts until a slot is freed, and the input's
+FIFO covers 16 bytes of it (0.6 us at 27 Mbyte/s). A longer wait overflows the
+input's FIFO, with the outcome that the specification gives (section Errors
+and overflows). The reserve and the programs' slots count as used when the
+multiplexer asks for a slot, so the multiplexer fills at most 14 slots.
 
 The waits at ``u_contexts`` follow from the access pattern of each client.
 Each input reads three words at byte 3 of a packet of a program and writes two

@@ -496,7 +496,9 @@ A slot is queued for sending when its last byte is written, so packets leave in
 completion order. Six slots are reserved for pass-through packets: ``ts_mux``
 takes a slot only while more than six are free. The reservation covers a burst
 of pass-through packets on both inputs for the time that ``ts_output`` needs
-to send three packets.
+to send three packets. The dispatcher also holds one slot in reserve for
+quantiser matrix loads, so ``ts_mux`` fills at most 14 slots (interface
+specification, section Shared resources).
 
 A packet cut short by an early start, a lost sync byte or a soft reset frees
 its slot. A soft reset frees only the input's slots that are still being

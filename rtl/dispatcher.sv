@@ -66,6 +66,11 @@ module dispatcher (
   logic [15:0] flush_pending [2];
   // by input: the program's parse words on that input were saved before its soft reset
   logic [15:0] stale [2];
+  logic [1:0]  parser_alloc_request;
+  logic        reserve_valid;
+  logic [4:0]  reserve_slot;
+  logic [1:0]  reserve_claim;
+  logic        reserve_request;
 
   logic        slot_owner;
   logic [1:0]  match_request;
@@ -106,6 +111,26 @@ module dispatcher (
       slot_owner <= 1'b0;
     end else begin
       slot_owner <= !slot_owner;
+    end
+  end
+
+  // reserve slot for loaded matrices. It is asked for on input B's allocation port in input A's cycles, in
+  // which input B never asks, so that it never takes a slot from an input's own request
+  assign reserve_request = !reserve_valid && !slot_owner;
+  assign alloc_request = {parser_alloc_request[1] || reserve_request, parser_alloc_request[0]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reserve_valid <= 1'b0;
+      reserve_slot <= 5'd0;
+    end else begin
+      if (reserve_claim != 2'b00) begin
+        reserve_valid <= 1'b0;
+      end
+      if (reserve_request && alloc_grant[1]) begin
+        reserve_valid <= 1'b1;
+        reserve_slot <= alloc_slot;
+      end
     end
   end
 
@@ -373,7 +398,7 @@ module dispatcher (
     ) u_parser (
       .clk(clk),
       .rst_n(rst_n),
-      .busy(input_busy[parser]),
+      .input_busy(input_busy[parser]),
       .slot(slot_owner == parser[0]),
       .current_time(current_time),
       .entry_empty(entry_empty[parser]),
@@ -408,9 +433,12 @@ module dispatcher (
       .context_grant(context_grant[parser]),
       .context_read_valid(context_read_valid[parser]),
       .context_read_data(context_read_data),
-      .alloc_request(alloc_request[parser]),
-      .alloc_grant(alloc_grant[parser]),
+      .alloc_request(parser_alloc_request[parser]),
+      .alloc_grant(alloc_grant[parser] && slot_owner == parser[0]),
       .alloc_slot(alloc_slot),
+      .reserve_valid(reserve_valid),
+      .reserve_slot(reserve_slot),
+      .reserve_claim(reserve_claim[parser]),
       .access_request(access_request[parser]),
       .access_write(access_write[parser]),
       .access_complete(access_complete[parser]),

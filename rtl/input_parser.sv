@@ -3,7 +3,7 @@ module input_parser #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        busy,
+  input  logic        input_busy,
   input  logic        slot,
   input  logic [30:0] current_time,
 
@@ -45,6 +45,9 @@ module input_parser #(
   output logic        alloc_request,
   input  logic        alloc_grant,
   input  logic [4:0]  alloc_slot,
+  input  logic        reserve_valid,
+  input  logic [4:0]  reserve_slot,
+  output logic        reserve_claim,
   output logic        access_request,
   output logic        access_write,
   output logic        access_complete,
@@ -125,6 +128,21 @@ module input_parser #(
   // saved slot number of a program that holds no matrix slot
   localparam logic [4:0] NO_SLOT = 5'd31;
 
+  // local copies of the input's soft reset, a cycle behind the engine's ready flag, so that the flag itself
+  // drives few loads. queue_ready is stored inverted to keep synthesis from merging it with busy
+  logic        busy;
+  logic        queue_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b1;
+      queue_ready <= 1'b0;
+    end else begin
+      busy <= input_busy;
+      queue_ready <= !input_busy;
+    end
+  end
+
   // byte taken from the input FIFO
   logic        byte_valid;
   logic [1:0]  byte_kind;
@@ -196,6 +214,8 @@ module input_parser #(
   logic [4:0]  owned_first;
   logic [4:0]  saved_slot;
   logic        saved_owned;
+  logic        matrix_starting;
+  logic        matrix_waits;
 
   // matrix and parameter chunks at a region's end
   logic        emit_opened;
@@ -223,6 +243,7 @@ module input_parser #(
   logic [33:0] queue [2];
   logic [1:0]  queue_count;
   logic [9:0]  credits;
+  logic [9:0]  credits_returned;
   logic        step;
   logic [1:0]  push_number;
   logic [1:0]  push_words;
@@ -231,20 +252,22 @@ module input_parser #(
 
   logic        in_af;
   logic        in_payload;
+  logic        before_payload;
+  logic        before_advanced;
   logic [31:0] chunk_header;
   logic        emit_pending;
   logic        region_kind;
 
-  assign step = slot && !busy && queue_count <= 2'd1 && credits >= 10'd2 && !write_pending && !read_pending;
+  assign step = slot && queue_count <= 2'd1 && credits >= 10'd2 && !write_pending && !read_pending;
   assign emit_pending = emit_intra != MATRIX_NONE || emit_non_intra != MATRIX_NONE || emit_parameters;
-  assign in_af = adaptation_control[1] && {1'b0, byte_index} < payload_start;
-  assign in_payload = adaptation_control[0] && {1'b0, byte_index} >= payload_start;
+  assign in_af = adaptation_control[1] && before_payload;
+  assign in_payload = adaptation_control[0] && !before_payload;
+  assign credits_returned = credits + {9'd0, chunk_credit};
+  assign before_advanced = before_payload && {1'b0, byte_index} + 9'd1 != payload_start;
   assign chunk_header = {chunk_kind, packet_program, chunk_bytes, initialize_mark, configuration};
   assign region_kind = chunk_kind == CHUNK_COPY || chunk_kind == CHUNK_SLICE || chunk_kind == CHUNK_CONTINUATION;
 
   assign entry_pop = !byte_valid && !entry_empty && !busy;
-  assign chunk_command = queue_count != 2'd0 ? queue[0][33:32] : 2'd0;
-  assign chunk_data = queue[0][31:0];
 
   assign match_pid = {pack[20:16], byte_value};
   assign match_pusi = pack[22];
@@ -292,6 +315,7 @@ module input_parser #(
   logic [3:0]  pes_count_next;
   logic [7:0]  pes_left_next;
   logic [8:0]  payload_start_next;
+  logic        before_payload_next;
   logic        pcr_finish_next;
   logic        flush_stale_next;
   logic        program_after_flush_next;
@@ -354,6 +378,8 @@ module input_parser #(
   logic        program_packet;
   logic [7:0]  pes_value;
   logic        pes_last;
+  logic        release_request;
+  logic [4:0]  release_slot;
 
   // matrix and parameter chunk being sent: the intra matrix first, then the non-intra one, then parameters
   logic        emit_is_intra;
@@ -385,6 +411,14 @@ module input_parser #(
   end
 
   assign saved_slot = context_read_data[47:43];
+
+  // the byte that starts a matrix, as the header parse below finds it
+  assign matrix_starting = !matrix_active
+                           && ((header_kind == HEADER_SEQUENCE && header_index == 4'd11 && byte_value[1:0] != 2'd0)
+                               || (header_kind == HEADER_EXTENSION && byte_value[7:4] == 4'd3
+                                   && byte_value[3:2] != 2'd0));
+  assign matrix_waits = matrix_starting && !matrix_slot_valid && !reserve_valid;
+  assign reserve_claim = matrix_claim;
 
   always_comb begin
     saved_owned = 1'b0;
@@ -430,8 +464,8 @@ module input_parser #(
     flush_sent = 1'b0;
     flush_program = flushed_program;
     alloc_request = 1'b0;
-    free_request = 1'b0;
-    free_slot = pass_slot;
+    release_request = 1'b0;
+    release_slot = pass_slot;
     table_write_taken = 1'b0;
     event_drop = 1'b0;
     event_sync_lost = 1'b0;
@@ -469,6 +503,7 @@ module input_parser #(
     pes_count_next = pes_count;
     pes_left_next = pes_left;
     payload_start_next = payload_start;
+    before_payload_next = before_payload;
     pcr_finish_next = pcr_finish;
     flush_stale_next = flush_stale;
     program_after_flush_next = program_after_flush;
@@ -573,12 +608,12 @@ module input_parser #(
       load_count_next = 2'd0;
       load_returns_next = 2'd0;
       if (pass_slot_valid) begin
-        free_request = 1'b1;
-        free_slot = pass_slot;
+        release_request = 1'b1;
+        release_slot = pass_slot;
         pass_slot_valid_next = 1'b0;
       end else if (matrix_owned != 21'd0) begin
-        free_request = 1'b1;
-        free_slot = owned_first;
+        release_request = 1'b1;
+        release_slot = owned_first;
       end
       matrix_slot_valid_next = 1'b0;
 
@@ -662,6 +697,7 @@ module input_parser #(
             if (byte_kind == ENTRY_START || byte_kind == ENTRY_START_AFTER_OVERFLOW) begin
               state_next = STATE_HEAD;
               byte_index_next = 8'd1;
+              before_payload_next = 1'b1;
               arrival_next = current_time;
               pack_next = {8'h47, 24'd0};
               event_overflow = byte_kind == ENTRY_START_AFTER_OVERFLOW;
@@ -675,6 +711,7 @@ module input_parser #(
           end else if (byte_valid) begin
             consume = 1'b1;
             byte_index_next = byte_index + 8'd1;
+            before_payload_next = before_advanced;
             if (byte_index == 8'd1) begin
               pack_next[23:16] = byte_value;
               transport_error_next = byte_value[7];
@@ -689,6 +726,7 @@ module input_parser #(
               pack_next[7:0] = byte_value;
               af_length_next = 8'd0;
               payload_start_next = byte_value[5] ? 9'd5 : 9'd4;
+              before_payload_next = byte_value[5];
               pes_count_next = 4'd0;
               pass_pcr_next = 1'b0;
               pes_state_next = 2'd0;
@@ -764,8 +802,8 @@ module input_parser #(
             push_second = {COMMAND_CLOSE, CHUNK_FLUSH, packet_program, 8'd0, 1'b0, configuration};
             flush_here_next = 1'b0;
             if (matrix_slot_valid) begin
-              free_request = 1'b1;
-              free_slot = matrix_slot;
+              release_request = 1'b1;
+              release_slot = matrix_slot;
               matrix_release = 1'b1;
               matrix_slot_valid_next = 1'b0;
             end
@@ -838,6 +876,7 @@ module input_parser #(
           end else if (byte_valid) begin
             consume = 1'b1;
             byte_index_next = byte_index + 8'd1;
+            before_payload_next = before_advanced;
             if (byte_index == 8'd187) begin
               state_next = STATE_END;
             end
@@ -847,6 +886,7 @@ module input_parser #(
               if (byte_index == 8'd4) begin
                 af_length_next = byte_value;
                 payload_start_next = {1'b0, byte_value} + 9'd5;
+                before_payload_next = byte_value != 8'd0;
               end else if (byte_index == 8'd5 && byte_value[4] && af_length >= 8'd7) begin
                 push_number = 2'd1;
                 push_words = 2'd1;
@@ -923,6 +963,7 @@ module input_parser #(
                   // the region ends first: its last chunk, then its matrices and parameters
                   consume = 1'b0;
                   byte_index_next = byte_index;
+                  before_payload_next = before_payload;
                   state_next = emit_pending ? STATE_EMIT : state;
                   close_request = chunk_open;
                   emit_opened_next = 1'b0;
@@ -946,8 +987,8 @@ module input_parser #(
                     default: header_kind_next = HEADER_NONE;
                   endcase
                   if (matrix_slot_valid) begin
-                    free_request = 1'b1;
-                    free_slot = matrix_slot;
+                    release_request = 1'b1;
+                    release_slot = matrix_slot;
                     matrix_release = 1'b1;
                     matrix_slot_valid_next = 1'b0;
                   end
@@ -961,10 +1002,17 @@ module input_parser #(
               end else if (held_zeros != 2'd0) begin
                 consume = 1'b0;
                 byte_index_next = byte_index;
+                before_payload_next = before_payload;
                 state_next = state;
                 region_request = 1'b1;
                 region_value = 8'h00;
                 held_zeros_next = held_zeros - 2'd1;
+              end else if (matrix_waits) begin
+                // a load that finds the reserve slot taken waits at its first weight byte for the next one
+                consume = 1'b0;
+                byte_index_next = byte_index;
+                before_payload_next = before_payload;
+                state_next = state;
               end else begin
                 region_request = 1'b1;
               end
@@ -978,6 +1026,7 @@ module input_parser #(
           end else if (byte_valid) begin
             consume = 1'b1;
             byte_index_next = byte_index + 8'd1;
+            before_payload_next = before_advanced;
             case (byte_index[1:0])
               2'd0: pack_next = {byte_value, 24'd0};
               2'd1: pack_next[23:16] = byte_value;
@@ -1018,6 +1067,7 @@ module input_parser #(
           end else if (byte_valid) begin
             consume = 1'b1;
             byte_index_next = byte_index + 8'd1;
+            before_payload_next = before_advanced;
             if (byte_index == 8'd187) begin
               state_next = STATE_IDLE;
             end
@@ -1053,8 +1103,8 @@ module input_parser #(
       event_overflow = byte_kind == ENTRY_START_AFTER_OVERFLOW;
       event_sync_lost = byte_kind != ENTRY_START_AFTER_OVERFLOW;
       if (state == STATE_PASS) begin
-        free_request = 1'b1;
-        free_slot = pass_slot;
+        release_request = 1'b1;
+        release_slot = pass_slot;
         pass_slot_valid_next = 1'b0;
         state_next = STATE_IDLE;
       end else if (state == STATE_BODY) begin
@@ -1242,19 +1292,17 @@ module input_parser #(
       end
     end
 
-    // a matrix starts: its weights are collected in a packet FIFO slot of the program
+    // a matrix starts: its weights are collected in a packet FIFO slot of the program, the reserve slot when it
+    // has none
     if (matrix_request) begin
-      alloc_request = !matrix_slot_valid;
-      matrix_claim = !matrix_slot_valid && alloc_grant;
-      if (matrix_slot_valid || alloc_grant) begin
-        matrix_active_next = 1'b1;
-        matrix_intra_next = matrix_request_intra;
-        matrix_index_next = 6'd0;
-        matrix_shift_next = matrix_request_shift;
-        if (!matrix_slot_valid) begin
-          matrix_slot_valid_next = 1'b1;
-          matrix_slot_next = alloc_slot;
-        end
+      matrix_claim = !matrix_slot_valid;
+      matrix_active_next = 1'b1;
+      matrix_intra_next = matrix_request_intra;
+      matrix_index_next = 6'd0;
+      matrix_shift_next = matrix_request_shift;
+      if (!matrix_slot_valid) begin
+        matrix_slot_valid_next = 1'b1;
+        matrix_slot_next = reserve_slot;
       end
     end
   end
@@ -1285,6 +1333,7 @@ module input_parser #(
       pes_count <= 4'd0;
       pes_left <= 8'd0;
       payload_start <= 9'd4;
+      before_payload <= 1'b1;
       pcr_finish <= 1'b0;
       flush_stale <= 1'b0;
       program_after_flush <= 1'b0;
@@ -1366,6 +1415,7 @@ module input_parser #(
       pes_count <= pes_count_next;
       pes_left <= pes_left_next;
       payload_start <= payload_start_next;
+      before_payload <= before_payload_next;
       pcr_finish <= pcr_finish_next;
       flush_stale <= flush_stale_next;
       program_after_flush <= program_after_flush_next;
@@ -1414,7 +1464,7 @@ module input_parser #(
       save_program <= save_program_next;
 
       // engine commands: one leaves each cycle, a step adds up to two
-      if (busy) begin
+      if (!queue_ready) begin
         queue_count <= 2'd0;
         credits <= QUEUE_WORDS;
       end else begin
@@ -1441,7 +1491,37 @@ module input_parser #(
           end
         endcase
         queue_count <= queue_count - {1'b0, queue_count != 2'd0} + push_number;
-        credits <= credits - {8'd0, push_words} + {9'd0, chunk_credit};
+        case (push_words)
+          2'd0: credits <= credits_returned;
+          2'd1: credits <= credits_returned - 10'd1;
+          default: credits <= credits_returned - 10'd2;
+        endcase
+      end
+    end
+  end
+
+  // engine command register, so that the queue can stay with the parse logic
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chunk_command <= 2'd0;
+      chunk_data <= 32'd0;
+    end else begin
+      chunk_command <= queue_ready && queue_count != 2'd0 ? queue[0][33:32] : 2'd0;
+      if (queue_count != 2'd0) begin
+        chunk_data <= queue[0][31:0];
+      end
+    end
+  end
+
+  // slot releases leave through a register, since the packet FIFO's free map lies across the core
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_request <= 1'b0;
+      free_slot <= 5'd0;
+    end else begin
+      free_request <= release_request;
+      if (release_request) begin
+        free_slot <= release_slot;
       end
     end
   end
@@ -1452,10 +1532,10 @@ module input_parser #(
       matrix_owned <= 21'd0;
     end else begin
       for (int index = 0; index < 21; index++) begin
-        if (busy && !pass_slot_valid && owned_first == 5'(index)) begin
+        if (!queue_ready && !pass_slot_valid && owned_first == 5'(index)) begin
           matrix_owned[index] <= 1'b0;
         end
-        if (matrix_claim && alloc_slot == 5'(index)) begin
+        if (matrix_claim && reserve_slot == 5'(index)) begin
           matrix_owned[index] <= 1'b1;
         end
         if (matrix_release && matrix_slot == 5'(index)) begin
