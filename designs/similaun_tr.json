@@ -71,17 +71,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +case=workload",
-      "+test=basic +case=basic",
+      "+test=basic,resets +case=basic",
       "+test=beyond +case=beyond_design_point",
       "+test=faults +case=faults",
-      "+test=resets +case=basic",
       "+test=soft_reset +case=soft_reset",
       "+test=slow_stop +case=input_stop",
       "+test=toggles +case=toggle",
       "+test=full +case=full_destination",
       "+test=reserve +case=pass_through_reserve",
       "+test=reset_sending +case=soft_reset_sending",
-      "+test=state +case=program_state"
+      "+test=state +case=program_state",
+      "+test=irq,overflow,table_both,table_clear,context_reads,matrix_pair,matrix_full +case=irq_events,overflow,table_reset,table_reset,context_reads,matrix_pair,matrix_full"
     ]
   },
   "spec": "doc/plan.rst",

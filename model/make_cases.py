@@ -241,6 +241,9 @@ class Case:
             ts.write_hex(os.path.join(folder, 'pids_by_rule.hex'), sorted(self.by_rule), 4)
         for pid in pids:
             ts.write_hex(os.path.join(folder, 'expect_%04x.hex' % pid), model.expected(pid), 3)
+        arrivals = [index << 48 | pid << 32 | input << 31 | arrival
+                    for pid in pids for index, input, arrival in model.arrivals.get(pid, [])]
+        ts.write_hex(os.path.join(folder, 'arrivals.hex'), arrivals, 16)
 
         packets = sum(len(model.output.get(pid, [])) for pid in pids)
         tables = sum(1 for address, _ in self.writes if address >= REGISTER_CODE_TABLE0)
@@ -693,6 +696,7 @@ def full_destination():
 
 BUILDERS = [basic, workload, beyond_design_point, faults, soft_reset, input_stop, toggle, full_destination]
 BUILDERS += __import__('review_cases').BUILDERS
+BUILDERS += __import__('directed_cases').BUILDERS
 
 
 def main(names):

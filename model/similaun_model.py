@@ -33,6 +33,7 @@ IRQ_SYNC_LOST = 0x004
 IRQ_BREAK = 0x010
 
 PACKET_RING_WORDS = 48
+ARRIVAL_MASK = 0x7FFFFFFF
 
 
 def split_packets(lines):
@@ -123,6 +124,8 @@ class MuxProgram:
         self.skipped = False
         self.pid = None
         self.pids = deque()
+        self.arrival = None
+        self.arrivals = []
 
     def reset(self):
         self.records.clear()
@@ -135,14 +138,17 @@ class MuxProgram:
         self.records.append((kind, bytes(data)))
 
     def packets(self):
-        """Every output packet that the committed records determine, in order."""
+        """Every output packet that the committed records determine, in order. The arrival word of
+        each, or None for a packet without a PCR, goes to arrivals."""
         packets = []
+        self.arrivals = []
         while True:
             packet = self._next_packet()
             if packet is None:
                 return packets
             if packet:
                 packets.append(packet)
+                self.arrivals.append(self.arrival)
 
     def _head_markers(self):
         while self.records and self.consumed == 0:
@@ -201,6 +207,7 @@ class MuxProgram:
         self.consumed = offset
         if not payload and pcr is None:
             return []
+        self.arrival = int.from_bytes(pcr[8:12], 'big') if pcr is not None else None
         return self._build(payload, pcr, unit_start)
 
     def _build(self, payload, pcr, unit_start):
@@ -250,8 +257,11 @@ class SimilaunModel:
         self.chunks = [[], []]
         self.taken = [0, 0]
         self.output = {}
+        self.arrivals = {}
         self.timeline = []
         self.now = 0
+        self.arrival = 0
+        self.input = 0
 
     def _new_engine(self, input):
         copy_mode = self.copy_mode[input] if isinstance(self.copy_mode, tuple) else self.copy_mode
@@ -337,7 +347,9 @@ class SimilaunModel:
         for program, kind, data in records:
             mux = self.mux[program]
             mux.add(kind, data)
-            for packet in mux.packets():
+            for packet, arrival in zip(mux.packets(), mux.arrivals):
+                if arrival is not None:
+                    self._arrival(mux.pid, input, arrival)
                 self.output.setdefault(mux.pid, []).append(packet)
                 self.timeline.append((self.now, mux.pid))
 
@@ -389,8 +401,14 @@ class SimilaunModel:
             program.initialize_pending = True
             self.mux[index].pids.append(program.current.pid)
 
+    def _arrival(self, pid, input, arrival):
+        """Arrival word of the next output packet of pid, which carries a PCR."""
+        self.arrivals.setdefault(pid, []).append((len(self.output.get(pid, [])), input, arrival))
+
     def _pass_through(self, packet):
         pid = (packet[1] & 0x1F) << 8 | packet[2]
+        if pcr_offset(packet) is not None:
+            self._arrival(pid, self.input, self.arrival)
         self.output.setdefault(pid, []).append(packet)
         self.timeline.append((self.now, pid))
 
@@ -445,7 +463,7 @@ class SimilaunModel:
         if pcr is not None and len(pcr) == 6:
             base = int.from_bytes(pcr[:5], 'big') >> 7
             extension = (pcr[4] & 1) << 8 | pcr[5]
-            words = [base >> 1, (base & 1) << 31 | extension << 16, 0]
+            words = [base >> 1, (base & 1) << 31 | extension << 16, self.arrival]
             self._send_program(index, KIND_PCR, 12, words)
 
         if has_payload and unit_start and position < len(packet):
@@ -482,6 +500,8 @@ class SimilaunModel:
             while pending and pending[0][0] <= first:
                 reads.extend(self._operation(pending.popleft()))
             self.now = last
+            self.input = input
+            self.arrival = first & ARRIVAL_MASK
             self.packet(input, data, state)
         while pending:
             self.now = max(self.now, pending[0][0])

@@ -6,8 +6,11 @@ module similaun_tr_tb;
   localparam int EXPECT_LINES = 1 << 21;
   localparam int HOST_LINES = 1 << 12;
   localparam int STORE_PACKETS = 1 << 15;
+  localparam int ARRIVAL_LINES = 1 << 14;
   localparam int MAX_ERRORS = 10;
   localparam real BYTE_PERIOD_NS = 37.037;
+  localparam real FAST_BYTE_PERIOD_NS = 16.0;
+  localparam real IRQ_SETTLE_NS = 1.0;
   localparam real SCLK_PERIOD_NS = 40.0;
   localparam real TICK_NS = 1000.0 / 27.0;
   localparam real DRAIN_NS = 300000.0;
@@ -19,6 +22,7 @@ module similaun_tr_tb;
   localparam logic [15:0] ADDRESS_IRQ_ENABLE = 16'h0003;
   localparam logic [15:0] ADDRESS_DROP_COUNT_A = 16'h0004;
   localparam logic [15:0] ADDRESS_DROP_COUNT_B = 16'h0005;
+  localparam logic [15:0] ADDRESS_STATUS = 16'h0006;
   localparam logic [15:0] ADDRESS_CONFIG = 16'h0020;
   localparam logic [15:0] ADDRESS_CONTEXT = 16'h1000;
   localparam logic [15:0] ADDRESS_CODE_TABLE0 = 16'h2000;
@@ -29,6 +33,9 @@ module similaun_tr_tb;
   string case_name = "basic";
   string test_name = "basic";
   string case_dir;
+  string test_list [$];
+  string case_list [$];
+  int test_number = 0;
 
   // pins
   logic core_clk = 1'b0;
@@ -89,11 +96,13 @@ module similaun_tr_tb;
   logic [31:0] rule_file [0:256];
   logic [31:0] expect_file [0:INPUT_LINES];
   logic [8:0] expect_memory [0:EXPECT_LINES - 1];
+  logic [63:0] arrival_file [0:ARRIVAL_LINES];
   int input_total [2] = '{0, 0};
   int host_total = 0;
   int pid_total = 0;
   int rule_total = 0;
   int expect_used = 0;
+  int arrival_total = 0;
 
   typedef enum int {UNEXPECTED, EXACT, PASS_LOOSE, VIDEO_LOOSE, PROBE} mode_t;
 
@@ -108,6 +117,10 @@ module similaun_tr_tb;
   int pass_cursor [8192];
   bit video_pid [8192];
   logic [1:0] pid_inputs [8192];
+  int arrival_base [8192];
+  int arrival_count [8192];
+  int arrival_next [8192];
+  int arrivals_compared = 0;
 
   // input packets as sent, for the rules on PCR and pass-through
   logic [7:0] store_byte [0:STORE_PACKETS * 188 - 1];
@@ -115,6 +128,8 @@ module similaun_tr_tb;
   real store_time [STORE_PACKETS];
   real store_byte_period [STORE_PACKETS];
   int store_next [STORE_PACKETS];
+  int store_line [STORE_PACKETS];
+  int store_input [STORE_PACKETS];
   int store_total = 0;
   int store_floor = 0;
   int pid_head [8192];
@@ -125,9 +140,11 @@ module similaun_tr_tb;
   int in_count [2] = '{-1, -1};
   real in_time [2] = '{0.0, 0.0};
   real in_period [2] = '{BYTE_PERIOD_NS, BYTE_PERIOD_NS};
+  int in_line [2] = '{-1, -1};
 
   // input drivers
   int line [2] = '{1, 1};
+  int drive_line [2] = '{-1, -1};
   bit running [2] = '{1'b0, 1'b0};
   real byte_period [2] = '{BYTE_PERIOD_NS, BYTE_PERIOD_NS};
   bit clock_stop [2] = '{1'b0, 1'b0};
@@ -152,7 +169,9 @@ module similaun_tr_tb;
   int data_packets = 0;
 
   int errors = 0;
+  int test_errors = 0;
   bit host_done = 1'b0;
+  bit directed_done = 1'b1;
   bit spi_busy = 1'b0;
   bit host_waiting = 1'b0;
   int host_generation = 0;
@@ -168,6 +187,12 @@ module similaun_tr_tb;
   int queued_across_reset = 0;
   real longest_pass_wait = 0.0;
 
+  // irq_n against the core clock
+  real core_rise = 0.0;
+  real reset_fall = -1.0;
+  logic irq_after_rise = 1'b1;
+  int irq_falls = 0;
+
   task automatic report_error(input string text);
     errors++;
     $display("error: %0.1f ns: %s", $realtime, text);
@@ -179,6 +204,11 @@ module similaun_tr_tb;
 
   function automatic logic [9:0] input_entry(input int index, input int k);
     return index == 0 ? input_a_file[k][9:0] : input_b_file[k][9:0];
+  endfunction
+
+  // bit 10 of a line clocks it at FAST_BYTE_PERIOD_NS, beyond the specified 27 MHz
+  function automatic bit input_fast(input int index, input int k);
+    return index == 0 ? input_a_file[k][10] : input_b_file[k][10];
   endfunction
 
   // PID of the packet whose sync byte is on line k, from the next two valid lines
@@ -251,12 +281,15 @@ module similaun_tr_tb;
   task automatic drive_input(input int index);
     logic [9:0] value;
     value = '0;
+    drive_line[index] = -1;
     if (probe_armed[index]) begin
       value = {probe_index[index] == 0, 1'b1, probe_packet[index][probe_index[index]]};
       probe_index[index]++;
       if (probe_index[index] == 188) probe_armed[index] = 1'b0;
     end else if (running[index] && line[index] <= input_total[index]) begin
       value = input_entry(index, line[index]);
+      byte_period[index] = input_fast(index, line[index]) ? FAST_BYTE_PERIOD_NS : BYTE_PERIOD_NS;
+      drive_line[index] = line[index] - 1;
       line[index]++;
     end
     if (index == 0) begin
@@ -288,6 +321,8 @@ module similaun_tr_tb;
     store_time[store_total] = in_time[index];
     store_byte_period[store_total] = in_period[index];
     store_next[store_total] = -1;
+    store_line[store_total] = in_line[index];
+    store_input[store_total] = index;
     if (pass_through(pid) && pid_inputs[pid] == 2'b01) pass_arrived++;
     if (pid_head[pid] < 0) pid_head[pid] = store_total;
     else store_next[pid_tail[pid]] = store_total;
@@ -308,6 +343,7 @@ module similaun_tr_tb;
       in_count[index] = 0;
       in_time[index] = $realtime;
       in_period[index] = byte_period[index];
+      in_line[index] = drive_line[index];
     end
     if (byte_period[index] > in_period[index]) in_period[index] = byte_period[index];
     if (in_count[index] < 0 || in_count[index] >= 188) return;
@@ -357,6 +393,52 @@ module similaun_tr_tb;
     end
     report_error($sformatf("PID %h: PCR %0d matches no input PCR by the restamp rule (nearest off by %0.1f ticks)",
                            pid, output_pcr, nearest));
+  endtask
+
+  // The arrival word that the model gives a PCR names the input packet whose sync byte it stamps, by input and
+  // line. The chip's own word shows at the pins as PCR' - PCR = departure - arrival, which must match that
+  // packet's pin-to-pin time by the restamp rule above.
+  task automatic check_arrival(input int pid, input logic [7:0] bytes [188], input real depart);
+    logic [63:0] entry;
+    logic [7:0] input_bytes [188];
+    longint modulus;
+    longint difference;
+    real measured;
+    int found;
+    if (packet_pcr(bytes) < 0) return;
+    if (arrival_next[pid] >= arrival_count[pid]) begin
+      report_error($sformatf("PID %h packet %0d carries a PCR beyond the %0d arrival words of the model", pid,
+                             expect_next[pid], arrival_count[pid]));
+      return;
+    end
+    entry = arrival_file[arrival_base[pid] + arrival_next[pid]];
+    arrival_next[pid]++;
+    if (int'(entry[63:48]) != expect_next[pid]) begin
+      report_error($sformatf("PID %h packet %0d carries a PCR, which the model places in packet %0d", pid,
+                             expect_next[pid], entry[63:48]));
+      return;
+    end
+
+    found = -1;
+    for (int k = pid_head[pid]; k >= 0 && found < 0; k = store_next[k])
+      if (k >= store_floor && store_input[k] == int'(entry[31]) && store_line[k] == int'(entry[30:0])) found = k;
+    if (found < 0) begin
+      report_error($sformatf("PID %h packet %0d: no input packet on %s line %0d, the model's arrival word", pid,
+                             expect_next[pid], entry[31] ? "B" : "A", entry[30:0]));
+      return;
+    end
+
+    for (int i = 0; i < 188; i++) input_bytes[i] = store_byte[found * 188 + i];
+    modulus = 64'd300 << 33;
+    difference = (packet_pcr(bytes) - packet_pcr(input_bytes)) % modulus;
+    if (difference < 0) difference += modulus;
+    if (difference > modulus / 2) difference -= modulus;
+    measured = (depart - store_time[found]) / TICK_NS;
+    arrivals_compared++;
+    if (real'(difference) < measured - 2.0 * store_byte_period[found] / TICK_NS - 19.0
+        || real'(difference) > measured + 2.0)
+      report_error($sformatf("PID %h packet %0d: PCR' - PCR is %0d ticks, but its sync byte on %s line %0d took %0.1f",
+                             pid, expect_next[pid], difference, entry[31] ? "B" : "A", entry[30:0], measured));
   endtask
 
   // pass-through packets leave unchanged apart from the PCR, in input order
@@ -470,7 +552,10 @@ module similaun_tr_tb;
     data_packets++;
     last_packet_time = $realtime;
     case (pid_mode[pid])
-      EXACT: check_expected(pid, out_packet);
+      EXACT: begin
+        check_arrival(pid, out_packet, depart);
+        check_expected(pid, out_packet);
+      end
       PROBE: begin
         for (int i = 0; i < 188; i++)
           if (out_packet[i] != probe_packet[pid == probe_pid[0] ? 0 : 1][i]) begin
@@ -521,6 +606,30 @@ module similaun_tr_tb;
         end
       end
     end
+  end
+
+  // irq_n comes from a core register, so it may change only just after a rising edge of core_clk, or as
+  // rst_n falls
+  always @(posedge core_clk) begin
+    core_rise = $realtime;
+    #(IRQ_SETTLE_NS);
+    irq_after_rise = irq_n;
+  end
+
+  always @(negedge core_clk) begin
+    #(IRQ_SETTLE_NS);
+    if (rst_n === 1'b1 && irq_n !== irq_after_rise)
+      report_error($sformatf("irq_n is %b after the falling edge of core_clk and was %b after the rising edge", irq_n,
+                             irq_after_rise));
+  end
+
+  always @(negedge rst_n) reset_fall = $realtime;
+
+  always @(irq_n) begin
+    if (rst_n === 1'b1 && $realtime != reset_fall && $realtime - core_rise > IRQ_SETTLE_NS)
+      report_error($sformatf("irq_n changed to %b %0.3f ns after the rising edge of core_clk", irq_n,
+                             $realtime - core_rise));
+    if (irq_n === 1'b0) irq_falls++;
   end
 
   // SPI master, mode 0: clocks out bits, samples MISO from clock read_from on, and raises spi_cs_n
@@ -580,6 +689,42 @@ module similaun_tr_tb;
 
   task automatic spi_read(input logic [15:0] address, output logic [31:0] data);
     spi_read_cut(address, data, -1);
+  endtask
+
+  // one read frame of several words from consecutive addresses
+  task automatic spi_read_words(input logic [15:0] address, input int count, output logic [31:0] words [$]);
+    logic bits [$];
+    logic [31:0] value;
+    logic received [$];
+    append_bits(bits, 32'h03, 8);
+    append_bits(bits, 32'(address), 16);
+    append_bits(bits, 32'h0, 8);
+    for (int k = 0; k < count; k++) append_bits(bits, 32'h0, 32);
+    wait (!spi_busy);
+    spi_busy = 1'b1;
+    spi_cs_n = 1'b0;
+    spi_mosi = bits[0];
+    #(SCLK_PERIOD_NS);
+    for (int i = 0; i < bits.size(); i++) begin
+      spi_sclk = 1'b1;
+      if (i >= 32) received.push_back(spi_miso);
+      #(SCLK_PERIOD_NS / 2.0);
+      spi_sclk = 1'b0;
+      spi_mosi = i + 1 < bits.size() ? bits[i + 1] : 1'b0;
+      #(SCLK_PERIOD_NS / 2.0);
+    end
+    spi_cs_n = 1'b1;
+    frame_end = $realtime;
+    spi_mosi = 1'b0;
+    #(SCLK_PERIOD_NS);
+    spi_busy = 1'b0;
+    words = {};
+    for (int k = 0; k < count; k++) begin
+      value = '0;
+      for (int i = 0; i < 32; i++) value = {value[30:0], 1'(received[32 * k + i])};
+      words.push_back(value);
+    end
+    #(SCLK_PERIOD_NS);
   endtask
 
   task automatic spi_expect(input logic [15:0] address, input logic [31:0] data, input string what);
@@ -749,6 +894,22 @@ module similaun_tr_tb;
       expect_used += lines;
       pid_mode[pid] = EXACT;
     end
+
+    // arrival words of the PCRs in the expected packets, grouped by PID in packet order
+    arrival_file[0] = '0;
+    $readmemh({case_dir, "/arrivals.hex"}, arrival_file);
+    arrival_total = int'(arrival_file[0]);
+    if (arrival_total >= ARRIVAL_LINES) begin
+      $display("error: case %s has %0d arrival words", case_dir, arrival_total);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    for (int k = arrival_total; k >= 1; k--) begin
+      pid = int'(arrival_file[k][44:32]);
+      arrival_base[pid] = k - 1;
+      arrival_count[pid]++;
+    end
+    for (int k = 0; k < arrival_total; k++) arrival_file[k] = arrival_file[k + 1];
   endtask
 
   // probe packets use PIDs that neither the case nor the inputs use
@@ -771,6 +932,7 @@ module similaun_tr_tb;
   task automatic forget_outputs();
     for (int pid = 0; pid < 8192; pid++) begin
       expect_next[pid] = 0;
+      arrival_next[pid] = 0;
       pcr_cursor[pid] = -1;
       pass_cursor[pid] = -1;
     end
@@ -992,21 +1154,265 @@ module similaun_tr_tb;
       report_error("the soft reset of input A met none of its pass-through packets leaving, or none queued");
   endtask
 
-  initial begin
-    real limit;
-    real deadline;
-    void'($value$plusargs("case=%s", case_name));
-    void'($value$plusargs("test=%s", test_name));
-    case_dir = {"tests/cases/", case_name};
-    if (test_name != "workload" && test_name != "basic" && test_name != "beyond" && test_name != "faults"
-        && test_name != "resets" && test_name != "soft_reset" && test_name != "slow_stop" && test_name != "toggles"
-        && test_name != "full" && test_name != "reserve" && test_name != "reset_sending"
-        && test_name != "state") begin
-      $display("error: unknown test %s", test_name);
-      $display("BENCH FAIL");
-      $finish;
+  // event flags set on the inputs raise irq_n again and again, and the host clears them each time
+  task automatic irq_rounds();
+    int rounds;
+    rounds = 0;
+    wait (running[0] && running[1]);
+    while (!inputs_finished()) begin
+      if (irq_n === 1'b0) begin
+        spi_write(ADDRESS_IRQ_STATUS, 32'h0000_01FF);
+        rounds++;
+      end
+      #500.0;
     end
+    #(TAIL_NS);
+    spi_write(ADDRESS_IRQ_STATUS, 32'h0000_01FF);
+    #200.0;
+    if (irq_n !== 1'b1) report_error("irq_n low after every status bit was cleared with the inputs idle");
+    $display("irq_n fell %0d times, cleared by the host %0d times", irq_falls, rounds);
+    if (rounds < 4) report_error($sformatf("irq_n fell only %0d times", rounds));
+  endtask
 
+  // context words as the case's host writes leave them: CONFIG[p] is word 16p, and a CONTEXT_HIGH write
+  // waits for the next CONTEXT_LOW write
+  task automatic written_contexts(output logic [47:0] words [256], output bit known [256]);
+    logic [15:0] staged;
+    logic [15:0] address;
+    staged = '0;
+    for (int w = 0; w < 256; w++) known[w] = 1'b0;
+    for (int k = 1; k <= host_total; k++) begin
+      if (host_file[k][51:48] != 4'd1) continue;
+      address = host_file[k][47:32];
+      if (address >= ADDRESS_CONFIG && address < ADDRESS_CONFIG + 16'd16) begin
+        words[16 * int'(address[3:0])] = {33'd0, host_file[k][14:0]};
+        known[16 * int'(address[3:0])] = 1'b1;
+      end else if (address >= ADDRESS_CONTEXT && address < ADDRESS_CONTEXT + 16'd512) begin
+        if (address[0]) staged = host_file[k][15:0];
+        else begin
+          words[int'(address[8:1])] = {staged, host_file[k][31:0]};
+          known[int'(address[8:1])] = 1'b1;
+        end
+      end
+    end
+  endtask
+
+  function automatic logic [31:0] register_of_context(input logic [15:0] address, input logic [47:0] words [256]);
+    if (address >= ADDRESS_CONFIG && address < ADDRESS_CONFIG + 16'd16)
+      return {17'd0, words[16 * int'(address[3:0])][14:0]};
+    return address[0] ? {16'd0, words[int'(address[8:1])][47:32]} : words[int'(address[8:1])][31:0];
+  endfunction
+
+  // the case writes context words by their low halves alone, which leaves their high halves open
+  function automatic bit register_known(input logic [15:0] address, input bit known [256]);
+    if (address >= ADDRESS_CONFIG && address < ADDRESS_CONFIG + 16'd16) return known[16 * int'(address[3:0])];
+    return address >= ADDRESS_CONTEXT && address < ADDRESS_CONTEXT + 16'd512 && !address[0]
+           && known[int'(address[8:1])];
+  endfunction
+
+  // Reads of CONFIG and of context words that no unit touches, while both inputs bring video at the full
+  // rate, so that both parsers, the rate controller and the multiplexer use the context memory. Each frame
+  // starts so that its request lands between the end of a packet of input A and byte 8 of the next, where
+  // both parsers save and load program words, at a point that moves by one byte and by one core cycle
+  task automatic context_contention();
+    logic [47:0] words [256];
+    bit known [256];
+    logic [15:0] addresses [$];
+    logic [15:0] bursts_from [$];
+    logic [15:0] address;
+    logic [31:0] values [$];
+    logic [31:0] expected;
+    int reads;
+    int bursts;
+    real origin;
+    real start;
+    written_contexts(words, known);
+    for (int p = 0; p < 16; p++) if (known[16 * p]) addresses.push_back(ADDRESS_CONFIG + 16'(p));
+    for (int w = 0; w < 256; w++)
+      if (known[w] && w % 16 != 0) addresses.push_back(context_low(w));
+    foreach (addresses[k])
+      if (register_known(addresses[k] + 16'd1, known) && register_known(addresses[k] + 16'd2, known)
+          && register_known(addresses[k] + 16'd3, known))
+        bursts_from.push_back(addresses[k]);
+    if (addresses.size() < 16 || bursts_from.size() == 0)
+      report_error($sformatf("the case writes only %0d context registers", addresses.size()));
+
+    reads = 0;
+    bursts = 0;
+    wait (running[0] && line[0] > 2 * 188);
+    do @(posedge ts_a_clk);
+    while (!(ts_a_start === 1'b1 && ts_a_valid === 1'b1));
+    origin = $realtime;
+
+    // input A's packets follow each other without gaps, so a frame can go out in every packet time
+    for (int packet = 0; line[0] + 3 * 188 < input_total[0]; packet++) begin
+      start = origin + real'(188 * packet + 150 + reads % 20) * BYTE_PERIOD_NS + real'(reads / 20 % 4) * period_ns;
+      if (start < $realtime) continue;
+      #(start - $realtime);
+      address = addresses[(reads * 7) % addresses.size()];
+      if (reads % 5 == 4) begin
+        // a burst of four words from consecutive registers
+        address = bursts_from[(reads / 5) % bursts_from.size()];
+        spi_read_words(address, 4, values);
+        bursts++;
+      end else begin
+        spi_read_words(address, 1, values);
+      end
+      foreach (values[k]) begin
+        expected = register_of_context(address + 16'(k), words);
+        if (values[k] !== expected)
+          report_error($sformatf("register %h, word %0d of a read frame during traffic, reads %h, written %h",
+                                 address + 16'(k), k, values[k], expected));
+      end
+      reads++;
+    end
+    $display("%0d context register reads during traffic, %0d of them bursts of four", reads, bursts);
+    if (reads < 60) report_error($sformatf("only %0d context register reads during traffic", reads));
+  endtask
+
+  // entries that the case's host writes leave in one engine's code table
+  task automatic written_table(input int engine, output logic [31:0] entries [1024], output bit known [1024]);
+    logic [15:0] address;
+    for (int a = 0; a < 1024; a++) known[a] = 1'b0;
+    for (int k = 1; k <= host_total; k++) begin
+      if (host_file[k][51:48] != 4'd1) continue;
+      address = host_file[k][47:32];
+      if (address >= ADDRESS_CODE_TABLE_BOTH && address < ADDRESS_CODE_TABLE_BOTH + 16'h0400
+          || address >= (engine == 0 ? ADDRESS_CODE_TABLE0 : ADDRESS_CODE_TABLE1)
+             && address < (engine == 0 ? ADDRESS_CODE_TABLE1 : ADDRESS_CODE_TABLE_BOTH)) begin
+        entries[int'(address[9:0])] = host_file[k][31:0];
+        known[int'(address[9:0])] = 1'b1;
+      end
+    end
+  endtask
+
+  // Reads of engine 0's code table while its soft reset holds it and while the clear that follows runs.
+  // The clear's order is free, so an entry reads either as written or as zero, and never as zero and
+  // then as written
+  task automatic table_clear_reads();
+    logic [31:0] entries [1024];
+    bit known [1024];
+    bit cleared [1024];
+    int addresses [$];
+    logic [31:0] values [$];
+    logic [31:0] value;
+    int address;
+    int old_reads;
+    real released;
+    written_table(0, entries, known);
+    for (int a = 1023; a >= 0; a--)
+      if (known[a] && entries[a] != 32'd0) addresses.push_back(a);
+    if (addresses.size() < 8) report_error($sformatf("the case writes only %0d entries of engine 0", addresses.size()));
+    for (int a = 0; a < 1024; a++) cleared[a] = 1'b0;
+
+    wait (running[1] && line[1] > 1500);
+    foreach (addresses[k])
+      if (k < 4 || k + 4 >= addresses.size())
+        spi_expect(ADDRESS_CODE_TABLE0 + 16'(addresses[k]), entries[addresses[k]], "code table before the soft reset");
+
+    spi_write(ADDRESS_CONTROL, 32'h1);
+    spi_expect(ADDRESS_CODE_TABLE0 + 16'(addresses[0]), 32'h0, "code table of an engine in reset");
+    spi_expect(ADDRESS_CODE_TABLE0 + 16'(addresses[$]), 32'h0, "code table of an engine in reset");
+    spi_write(ADDRESS_CONTROL, 32'h0);
+    released = frame_end;
+
+    // both ends of the table, then a burst through the four highest entries
+    old_reads = 0;
+    for (int round = 0; round < 4; round++) begin
+      address = round % 2 == 0 ? addresses[round / 2] : addresses[addresses.size() - 1 - round / 2];
+      if (round == 3) address = addresses[3];
+      spi_read_words(ADDRESS_CODE_TABLE0 + 16'(address), round == 3 ? 4 : 1, values);
+      foreach (values[k]) begin
+        value = values[k];
+        if (value !== 32'd0 && value !== entries[address + k] && known[address + k])
+          report_error($sformatf("code table entry %h reads %h %0.0f ns after the soft reset ended, neither %h nor zero",
+                                 address + k, value, $realtime - released, entries[address + k]));
+        if (value === 32'd0) cleared[address + k] = 1'b1;
+        else if (cleared[address + k])
+          report_error($sformatf("code table entry %h reads %h after it read as cleared", address + k, value));
+        else old_reads++;
+      end
+    end
+    $display("%0d reads of entries that the clear had not reached, the last frame %0.0f ns after the soft reset",
+             old_reads, frame_end - released);
+
+    #20000.0;
+    foreach (addresses[k]) spi_expect(ADDRESS_CODE_TABLE0 + 16'(addresses[k]), 32'h0, "code table after its clear");
+    spi_expect(ADDRESS_STATUS, 32'h0, "STATUS after the clear");
+  endtask
+
+  // CODE_TABLE_BOTH writes while one input is held in soft reset: pending until the reset ends, a second
+  // write lost meanwhile, and the entry in both engines afterwards. First input A is reset while input B
+  // brings video, then input B once its traffic has ended and its expected packets have left. The entries
+  // are of table 1, which the case's slices never look up
+  task automatic table_both_writes();
+    logic [31:0] status;
+    wait (running[1] && line[1] > 1500);
+    for (int index = 0; index < 2; index++) begin
+      logic [9:0] entry;
+      logic [9:0] second;
+      logic [31:0] value;
+      string name;
+      entry = index == 0 ? 10'h3E5 : 10'h3C7;
+      second = index == 0 ? 10'h3D2 : 10'h3B4;
+      value = index == 0 ? 32'h000C_0A5B : 32'h0009_01C3;
+      name = index == 0 ? "A" : "B";
+      if (index == 1) wait (inputs_finished() && outputs_complete());
+
+      spi_write(ADDRESS_CONTROL, 32'(1 << index));
+      #2000.0;
+      spi_write(ADDRESS_CODE_TABLE_BOTH + 16'(entry), value);
+      spi_expect(ADDRESS_STATUS, 32'h1, {"STATUS just after a CODE_TABLE_BOTH write with input ", name, " in soft reset"});
+      #20000.0;
+      spi_expect(ADDRESS_STATUS, 32'h1, {"STATUS 20 us after a CODE_TABLE_BOTH write with input ", name, " in soft reset"});
+      spi_expect((index == 0 ? ADDRESS_CODE_TABLE0 : ADDRESS_CODE_TABLE1) + 16'(entry), 32'h0,
+                 {"code table of input ", name, " in soft reset"});
+      spi_expect((index == 0 ? ADDRESS_CODE_TABLE1 : ADDRESS_CODE_TABLE0) + 16'(entry), value,
+                 {"code table of the running input while input ", name, " is in soft reset"});
+
+      // a second write while the first is pending is lost and flagged
+      spi_write(ADDRESS_CODE_TABLE1 + 16'(second), 32'h0003_0005);
+      spi_read(ADDRESS_IRQ_STATUS, status);
+      if (!status[8]) report_error($sformatf("IRQ_STATUS %h after a code table write while one was pending", status));
+      spi_write(ADDRESS_IRQ_STATUS, 32'h0000_0100);
+
+      spi_write(ADDRESS_CONTROL, 32'h0);
+      #20000.0;
+      spi_expect(ADDRESS_STATUS, 32'h0, {"STATUS after the soft reset of input ", name, " ended"});
+      spi_expect(ADDRESS_CODE_TABLE0 + 16'(entry), value, {"engine 0 entry of a CODE_TABLE_BOTH write across the soft reset of ", name});
+      spi_expect(ADDRESS_CODE_TABLE1 + 16'(entry), value, {"engine 1 entry of a CODE_TABLE_BOTH write across the soft reset of ", name});
+      spi_expect(ADDRESS_CODE_TABLE1 + 16'(second), 32'h0, "entry of the lost code table write");
+    end
+  endtask
+
+  // a burst of input A at FAST_BYTE_PERIOD_NS overflows its input FIFO: the overflow flag and the
+  // interrupt, no other flag or drop, and none of the burst's packets leaves damaged
+  task automatic check_overflow();
+    logic [31:0] status;
+    int sent;
+    int delivered;
+    sent = 0;
+    delivered = 0;
+    for (int k = 1; k <= rule_total; k++) begin
+      int pid;
+      pid = int'(rule_file[k][12:0]);
+      for (int entry = pid_head[pid]; entry >= 0; entry = store_next[entry]) sent++;
+      delivered += out_packets[pid];
+    end
+    spi_read(ADDRESS_IRQ_STATUS, status);
+    $display("%0d of %0d packets of the burst left, IRQ_STATUS %h, irq_n %b", delivered, sent, status, irq_n);
+    if (status != 32'h0000_0040) report_error($sformatf("IRQ_STATUS %h after an overflow of input A's FIFO", status));
+    if (irq_n !== 1'b0) report_error("irq_n high with the overflow flag set and enabled");
+    if (delivered >= sent) report_error("every packet of the burst left, so no byte was lost");
+    spi_expect(ADDRESS_DROP_COUNT_A, 32'h0, "DROP_COUNT_A after an overflow");
+    spi_expect(ADDRESS_DROP_COUNT_B, 32'h0, "DROP_COUNT_B after an overflow");
+    spi_write(ADDRESS_IRQ_STATUS, 32'h0000_0040);
+    #200.0;
+    if (irq_n !== 1'b1) report_error("irq_n low after the overflow flag was cleared");
+  endtask
+
+  // bench state that one test leaves behind
+  task automatic clear_bench();
     for (int pid = 0; pid < 8192; pid++) begin
       pid_mode[pid] = UNEXPECTED;
       pid_head[pid] = -1;
@@ -1017,10 +1423,75 @@ module similaun_tr_tb;
       pid_inputs[pid] = 2'b00;
       expect_base[pid] = 0;
       expect_packets[pid] = 0;
+      arrival_base[pid] = 0;
+      arrival_count[pid] = 0;
     end
+    store_total = 0;
+    store_floor = 0;
     forget_outputs();
+    for (int index = 0; index < 2; index++) begin
+      in_count[index] = -1;
+      in_period[index] = BYTE_PERIOD_NS;
+      in_line[index] = -1;
+      line[index] = 1;
+      drive_line[index] = -1;
+      running[index] = 1'b0;
+      byte_period[index] = BYTE_PERIOD_NS;
+      clock_stop[index] = 1'b0;
+      probe_pid[index] = -1;
+      probe_armed[index] = 1'b0;
+      probe_index[index] = 0;
+      first_sample[index] = -1.0;
+      last_sample[index] = 0.0;
+      valid_bytes[index] = 0;
+    end
+    rule_total = 0;
+    out_synced = 1'b0;
+    first_after_reset = 1'b0;
+    out_index = 0;
+    null_packets = 0;
+    data_packets = 0;
+    host_done = 1'b0;
+    directed_done = 1'b1;
+    host_waiting = 1'b0;
+    settled_since = -1.0;
+    last_packet_time = 0.0;
+    pass_arrived = 0;
+    pass_departed = 0;
+    soft_reset_time = -1.0;
+    sent_across_reset = 0;
+    queued_across_reset = 0;
+    longest_pass_wait = 0.0;
+    irq_falls = 0;
+    arrivals_compared = 0;
+  endtask
+
+  function automatic bit known_test(input string name);
+    string names [$] = '{"workload", "basic", "beyond", "faults", "resets", "soft_reset", "slow_stop", "toggles",
+                         "full", "reserve", "reset_sending", "state", "matrix_full", "matrix_pair", "irq",
+                         "context_reads", "table_clear", "table_both", "overflow"};
+    foreach (names[k]) if (names[k] == name) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void split_list(input string text, ref string items [$]);
+    int first;
+    first = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        items.push_back(text.substr(first, i - 1));
+        first = i + 1;
+      end
+  endfunction
+
+  // one test from reset to its verdict
+  task automatic run_test();
+    real limit;
+    real deadline;
+    case_dir = {"tests/cases/", case_name};
+    clear_bench();
     load_case();
-    if (test_name == "full" || test_name == "reserve") begin
+    if (test_name == "full" || test_name == "reserve" || test_name == "matrix_full" || test_name == "overflow") begin
       $readmemh({case_dir, "/pids_by_rule.hex"}, rule_file);
       rule_total = int'(rule_file[0]);
       for (int k = 1; k <= rule_total; k++)
@@ -1039,10 +1510,13 @@ module similaun_tr_tb;
     limit = 2.0 * limit + DRAIN_NS + 1.0e6;
     fork
       begin
+        automatic int number = test_number;
         #(limit);
-        $display("error: watchdog at %0.1f ns", $realtime);
-        $display("BENCH FAIL: watchdog");
-        $finish;
+        if (number == test_number) begin
+          $display("error: watchdog at %0.1f ns", $realtime);
+          $display("BENCH FAIL: watchdog in %s", test_name);
+          $finish;
+        end
       end
     join_none
 
@@ -1053,7 +1527,20 @@ module similaun_tr_tb;
     out_armed = 1'b1;
 
     fork
-      run_host(0);
+      run_host(host_generation);
+    join_none
+    directed_done = 1'b0;
+    fork
+      begin
+        case (test_name)
+          "irq": irq_rounds();
+          "context_reads": context_contention();
+          "table_clear": table_clear_reads();
+          "table_both": table_both_writes();
+          default: ;
+        endcase
+        directed_done = 1'b1;
+      end
     join_none
     case (test_name)
       "resets": chip_resets();
@@ -1064,6 +1551,7 @@ module similaun_tr_tb;
     while (!inputs_finished()) #1000.0;
     deadline = $realtime + DRAIN_NS;
     while (!outputs_complete() && $realtime < deadline) #1000.0;
+    wait (directed_done);
     #(TAIL_NS);
 
     if (test_name == "basic") check_context_words();
@@ -1073,6 +1561,8 @@ module similaun_tr_tb;
       check_reserve();
       check_flood();
     end
+    if (test_name == "matrix_full") check_flood();
+    if (test_name == "overflow") check_overflow();
     if (test_name == "soft_reset" || test_name == "reset_sending") check_sending();
     for (int pid = 0; pid < 8192; pid++) begin
       if (pid_mode[pid] == EXACT && expect_next[pid] != expect_packets[pid])
@@ -1083,6 +1573,56 @@ module similaun_tr_tb;
 
     $display("%0d packets and %0d null packets out, %0d input packets, %0.1f us", data_packets, null_packets,
              store_total, $realtime / 1000.0);
+    $display("%0d PCRs compared with the model's arrival words", arrivals_compared);
+    if (errors == test_errors) $display("test %s: pass", test_name);
+    else $display("test %s: %0d errors", test_name, errors - test_errors);
+  endtask
+
+  // rst_n between two tests of one run, with the inputs and the host quiet
+  task automatic restart_chip();
+    wait (!spi_busy);
+    spi_busy = 1'b1;
+    host_generation++;
+    out_armed = 1'b0;
+    running[0] = 1'b0;
+    running[1] = 1'b0;
+    #1000.0;
+    rst_n = 1'b0;
+    #2000.0;
+    spi_busy = 1'b0;
+  endtask
+
+  // +test and +case take lists, so that one run can hold several tests, each after its own rst_n
+  initial begin
+    string tests;
+    string cases;
+    tests = test_name;
+    cases = case_name;
+    void'($value$plusargs("case=%s", cases));
+    void'($value$plusargs("test=%s", tests));
+    split_list(tests, test_list);
+    split_list(cases, case_list);
+    foreach (test_list[k])
+      if (!known_test(test_list[k])) begin
+        $display("error: unknown test %s", test_list[k]);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    if (case_list.size() != 1 && case_list.size() != test_list.size()) begin
+      $display("error: %0d tests and %0d cases", test_list.size(), case_list.size());
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+    foreach (test_list[k]) begin
+      test_number = k;
+      test_name = test_list[k];
+      case_name = case_list.size() == 1 ? case_list[0] : case_list[k];
+      test_errors = errors;
+      if (k > 0) restart_chip();
+      run_test();
+    end
+
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
     $finish;
