@@ -37,8 +37,9 @@ BURST_WORDS = 64
 DRAIN_US = 300
 TIMING_SLACK_US = 20
 
-# output slots that ts_mux may fill before it waits for the six reserved ones
-MUX_SLOTS = 15
+# output slots that ts_mux may fill before it waits, with six reserved for pass-through packets and one for
+# quantiser matrix loads
+MUX_SLOTS = 14
 
 PAT_PID = 0x0000
 
