@@ -252,3 +252,56 @@ by 0.009 ns, and the chip's only misses are the stream output pins
      - chip bench runs with loaded matrices (``+test=basic``,
        ``+test=workload``, ``+test=state``); no case yet fills the packet
        FIFO during a load
+   * - H1
+     - medium
+     - A read of ``CONFIG`` or ``CONTEXT`` whose host access waited more
+       than 16 cycles at the context memory returned 0 as its first word,
+       since its answer had to cross back within the dummy clocks.
+     - The first word is taken from the answer register as its first bit
+       leaves, one SCLK later, which covers a wait of 20 cycles.
+     - ``similaun_tr_tb +test=basic`` (context word reads); no run drives
+       the longest wait yet
+   * - H2
+     - medium
+     - A rate controller message that found its queue full was dropped,
+       and switches that waited behind each other could fill the queue of
+       4 requests and switches.
+     - Queues of 16 counts and 8 requests and switches, sized from the
+       engine's pipeline, with an assertion on each.
+     - the assertions in every chip testbench run
+   * - H3
+     - medium
+     - A switch of one engine could wait behind several switches of the
+       other, far beyond the 12 cycles stated for it.
+     - The context port goes to the other engine's waiting switch after
+       each switch. A switch completes within 55 cycles of reaching the
+       head of its queue, and an engine switch takes at most 74 cycles
+       with chunk writes.
+     - derived in the specification; no run drives the longest wait yet
+   * - H4
+     - low
+     - During a code table clear, an entry that the clear had not reached
+       read back its old content.
+     - Host reads of the table return zero from the reset until the clear
+       is over.
+     - ``similaun_tr_tb +test=soft_reset``
+   * - H5
+     - medium
+     - A ``CODE_TABLE_BOTH`` write stayed pending while either input was
+       held in soft reset, and every later code table write was lost.
+     - An input in soft reset takes no table write, and its part of a
+       pending write is dropped.
+     - no testbench run yet
+   * - H6
+     - medium
+     - The host's request address reached the context port registers, the
+       answer and the program table through its whole decode
+       (-0.869 ns after detailed placement), and the rate controller's
+       owner select reached the context memory's input registers
+       (-0.611 ns).
+     - The address is decoded into registered flags a cycle ahead of use,
+       and the context port registers load on bit 12 alone. The rate
+       controller's context port leaves registers. Cycle timing at the
+       ports is unchanged apart from one cycle more for registers other
+       than ``CONFIG`` and ``CONTEXT``.
+     - chip placement and its timing

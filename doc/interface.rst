@@ -81,7 +81,9 @@ All signal pins are 3.3 V CMOS through the kit's pad cells.
    * - ``irq_n``
      - out
      - north
-     - interrupt, active low
+     - interrupt, active low, driven from a register on ``core_clk``: it
+       changes only at a rising edge of ``core_clk``, and is high while the
+       chip is in reset
    * - ``test_mode``
      - in
      - north
@@ -260,11 +262,24 @@ Messages are taken in order. A switch message comes after every message of
 the old program and before the first of the new one. Counts and requests of
 one program can interleave in any order on the port; the request's count
 number fixes which counts its answer includes. The rate controller answers
-each request within 16 cycles unless a switch is waiting for the context
-memory, which waits at most 12 cycles, or the request waits for a count that
-has not arrived. The engine waits for an answer that it needs and has not
-received; in normal operation it never waits. Each macroblock's count leaves
-the engine within 20 cycles of the macroblock's last step.
+a request once the counts that it includes have arrived and every switch
+ahead of it is done. The engine waits for an answer that it needs and has not
+received. Each macroblock's count leaves the engine within 20 cycles of the
+macroblock's last step.
+
+The rate controller keeps, for each engine, a queue of 16 counts and a queue
+of 8 requests and switches. Neither queue can fill (Similaun-TR specification,
+section Queue sizes), and no message is lost. A request at the head of its
+queue is answered within 2k + 2 cycles, where k is the number of counts that
+it still needs applied (at most 10). A switch at the head of its queue first
+applies the old program's remaining counts (at most 10, two cycles each), then
+waits for at most one switch of the other engine, and then writes the old
+excess and reads the new one. Each of these four context memory accesses waits
+at most 6 cycles, so a switch completes within 55 cycles of reaching the head
+of its queue, and within 7 cycles when it has no counts left and meets no
+other access. The requests behind a switch wait for it, and the engine waits
+for the first answer after a switch when the switch takes longer than the
+engine's own.
 
 Host registers
 --------------
@@ -374,6 +389,16 @@ that word. The master leaves at least 40 ns from ``spi_cs_n`` falling to the
 first rising edge of ``spi_sclk``, and at least 1 us between the end of a
 write word and the end of the next one (at 25 MHz a word takes 1.28 us).
 
+Each word of a read is fetched while the word before it is sent, and the
+first word while the dummy clocks run. The first word is taken as its first
+bit leaves, so its answer must have reached the first synchronizer stage by
+the seventh rising edge of SCLK after the last address bit. A read of ``CONFIG`` or ``CONTEXT`` returns
+a correct first word when the host's access to the context memory is granted
+within 20 core cycles of its request, at 108 MHz and SCLK up to 25 MHz; the
+host waits at most 16 cycles there (see Shared resources). Reads of the other
+registers and of the code tables use no context memory and are always in
+time.
+
 Output stream
 -------------
 
@@ -469,14 +494,13 @@ Core resources
      - host none, multiplexer one cycle for each host read
    * - rate controller queues of an engine
      - the engine's messages, one a cycle
-     - Messages are taken in order into a queue of 16 counts and a queue of
-       4 requests and switches. A message that finds its queue full is lost.
-       Counts are applied one every other cycle. The switches of the two
-       engines use the rate controller's context port one at a time, so a
-       switch waits until a switch of the other engine has loaded its
-       excess. A soft reset empties its engine's queues.
-     - a switch of the other engine, then its own write and read of the
-       excess
+     - Messages are taken in order, and none is lost. Counts are applied
+       one every other cycle. The switches of the two engines use the rate
+       controller's context port one at a time, and after each switch the
+       port goes to the other engine if a switch of it is waiting. A soft
+       reset empties its engine's queues.
+     - a switch: its remaining counts, one switch of the other engine, and
+       its own write and read (see Rate controller port)
 
 Each input holds, besides the slot of its pass-through packet, one slot for
 every program of its own that is collecting a loaded quantiser matrix. The
@@ -523,8 +547,8 @@ Engine resources
        the clear and fetch reads wait, and a credit is returned in the cycle
        after a word is fetched. The engine starts on its queue only once its
        128 context words and its code table are cleared.
-     - chunk writes none, context words 17 cycles (a matrix chunk), fetch
-       reads until the others pause
+     - chunk writes none, context words 34 cycles (a pair of matrix chunks),
+       fetch reads until the others pause
    * - output buffer
      - ring reads, packer data and record header writes
      - Ring reads are served in the cycle in which they arrive. Packer writes
@@ -540,11 +564,15 @@ Engine resources
      - The host read is served in its cycle. The clear, a table write or an
        encoder read that meets it waits one cycle, and the encoder's stages up
        to the code table hold for that cycle. A host read that meets a table
-       write returns the old entry. The clear thus lasts 1024 cycles plus one
-       for each host read, and an entry that the clear has not reached reads
-       its previous content (undefined after ``rst_n``). Table writes and
-       encoder reads come in queue order, so a table write applies to every
-       code of the chunks that follow it.
+       write returns the old entry. Table writes and encoder reads come in
+       queue order, so a table write applies to every code of the chunks that
+       follow it. The clear takes the 1024 cycles after the engine's reset
+       ends, which is two cycles after its ``CONTROL`` bit returns to 0. The
+       register interface answers every host read of the table with zero,
+       without reading it, while that bit is 1 and for 1040 cycles after it
+       returns to 0 or after ``rst_n`` ends, so the table reads as cleared
+       throughout its clear. A table write reaches the table only after the
+       clear.
      - host read none, the others one cycle for each host read
    * - matrix SRAM
      - matrix chunk writes and requantizer reads
@@ -582,9 +610,13 @@ returns the value before that cycle's update.
      - A code table write is lost, and sets ``IRQ_STATUS`` bit 8, while the
        previous one is pending, the cycle in which the dispatcher takes it
        included. A ``CODE_TABLE_BOTH`` write is pending until both inputs have
-       taken it, and stays pending while either input is held in soft reset.
-       A pending write outlasts a soft reset of its input and reaches the
-       engine after the code table is cleared.
+       taken it. An input held in soft reset takes no code table write, since
+       its table is cleared when the reset ends: a write is dropped for an
+       input whose ``CONTROL`` bit is 1, and setting the bit drops that
+       input's part of a pending write. A ``CODE_TABLE_BOTH`` write then waits
+       for the other input alone, and a write whose inputs are all in soft
+       reset is dropped at once without setting ``IRQ_STATUS`` bit 8.
+       The host loads the table again after the reset.
      - until the dispatcher takes the write
    * - ``PROGRAM[p]``
      - SPI write, dispatcher's change of the entry in use, soft reset

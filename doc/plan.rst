@@ -352,6 +352,54 @@ settings. The order of counts relative to requests on the port depends on
 timing; counts keep their order, requests keep theirs, and a switch follows
 every message of the old program.
 
+Queue sizes
+~~~~~~~~~~~
+
+For each engine the rate controller keeps a queue of 16 counts and a queue of
+8 requests and switches. The port has no handshake, so neither queue may
+fill, and the sizes follow from the engine's pipeline.
+
+An engine asks for an offset as an element leaves stage 2 and takes the
+answer in stage 4, at the element's first coefficient or at the start of the
+next element, and stage 4 waits for an answer that has not come. A request is
+therefore open only while its element's start is in stage 3 or 4, or while
+stage 4 holds its answer back for the first coefficient, so at most 3
+requests of an engine are open at once.
+
+The engine sends a switch only with its pipeline empty, so every earlier
+request has been answered when the switch arrives, and the queue then holds
+switches alone. A second switch can wait behind the first only if the
+program between them made no request, and such a switch has no counts to
+apply. The engine's switch states (a save takes four cycles, the other states
+at least one each) put at least 17 cycles between two switch messages of one
+engine. A switch with no counts takes 6 cycles of its own and waits for at
+most one switch of the other engine, 13 cycles in all without context memory
+waits, so switches that wait behind each other drain. The context memory
+waits come from the dispatcher, which makes two writes and three reads for
+each input at a packet boundary and one read for each program that it
+flushes, and a packet takes at least 376 cycles to parse. With one flush on
+each input the waits add up to at most 12 cycles while the first switch is
+served, which then completes within 2 x 10 + 11 + 12 = 43 cycles (its counts,
+one switch of the other engine, its own accesses). Two more switches can
+arrive meanwhile, and each later one completes within 13 cycles of the one
+before. At most 3 switches and the 3 open requests of the newest program
+are queued, 6 of the 8 entries.
+
+Counts are applied when a request or a switch needs them. A count waiting in
+the queue belongs to a macroblock that ended within 24 steps of the first
+step of the last answered element (at most 8, as the engine's queue of
+macroblock ends holds 8 entries and asserts that it never overflows), to that
+element, or to the element after it. While a switch waits, the new program
+sends no count, because stage 4 holds its first macroblock until the first
+answer. The queue therefore holds at most 10 of its 16 counts.
+
+An assertion in ``rate_control`` fails when a message meets a full queue. With
+the queues cut to 2 counts and to 1 request or switch, the chip testbench
+stops on them in its runs ``beyond`` and ``basic``. At their real sizes,
+counters added to a copy of ``rate_control`` find at most 8 counts and 2
+requests and switches queued, and a switch at most 22 cycles at the head of
+its queue, over the twelve runs of the chip testbench.
+
 Copying slices
 --------------
 
@@ -570,8 +618,13 @@ When the next chunk belongs to another program, the engine drains the
 pipeline, sends the old program's pending counts, saves its eight context
 words (remaining bits, syntax state, picture parameters, scale codes, step
 count and the packer's partial word) into the input buffer, and loads the new
-program's. The switch takes at most 32 cycles. A chunk with the initialize
-mark loads initial values instead of the saved words.
+program's. The switch takes at most 32 cycles of its own. Chunk writes go
+to the input buffer first, and every cycle in which one holds it lengthens
+the switch by a cycle. A pair of matrix chunks writes 34 words in a row,
+other payload words come at most one every 8 cycles, since the two inputs
+share one byte a cycle, and at most two chunk closes fall in one switch, so a
+switch takes at most 74 cycles besides pipeline stalls. A chunk with the
+initialize mark loads initial values instead of the saved words.
 
 Capacity
 ~~~~~~~~

@@ -28,24 +28,53 @@ module rate_control (
   localparam logic [1:0] MEMORY_LOAD = 2'd2;
   localparam logic [1:0] MEMORY_WAIT = 2'd3;
 
-  wire  [1:0]  memory_state [2];
+  // queue sizes, derived in the specification
+  localparam int COUNT_DEPTH = 16;
+  localparam int COUNT_BITS = $clog2(COUNT_DEPTH);
+  localparam int CONTROL_DEPTH = 8;
+  localparam int CONTROL_BITS = $clog2(CONTROL_DEPTH);
+
   logic        memory_owner;
+  wire  [1:0]  memory_idle;
+  wire  [1:0]  switch_done;
   wire  [1:0]  wants_memory;
-  wire  [7:0]  save_address [2];
+  wire  [1:0]  start_access;
+  wire  [1:0]  start_write;
+  wire  [1:0]  load_follows;
+  wire  [7:0]  start_address [2];
   wire  [7:0]  load_address [2];
   wire  [23:0] excess [2];
 
-  assign context_write = memory_state[memory_owner] == MEMORY_SAVE;
-  assign context_request = memory_state[memory_owner] == MEMORY_SAVE || memory_state[memory_owner] == MEMORY_LOAD;
-  assign context_address = context_write ? save_address[memory_owner] : load_address[memory_owner];
-  assign context_write_data = {{24{excess[memory_owner][23]}}, excess[memory_owner]};
-
-  // one slot at a time owns the context port until its switch is done
+  // one slot at a time owns the context port until its switch is done, and a waiting slot goes next
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       memory_owner <= 1'b0;
-    end else if (memory_state[memory_owner] == MEMORY_IDLE && !wants_memory[memory_owner]) begin
+    end else if ((memory_idle[memory_owner] && !wants_memory[memory_owner])
+                 || (switch_done[memory_owner] && wants_memory[!memory_owner])) begin
       memory_owner <= !memory_owner;
+    end
+  end
+
+  // context port, registered
+  // The owner's first access is loaded in every idle cycle and the next one as each access is granted, so
+  // the arbiter sees registers and not the owner's state. The excess does not change during a switch.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      context_request <= 1'b0;
+      context_write <= 1'b0;
+      context_address <= 8'd0;
+      context_write_data <= 48'd0;
+    end else if (!context_request) begin
+      context_request <= start_access != 2'b00;
+      context_write <= start_write[memory_owner];
+      context_address <= start_address[memory_owner];
+      context_write_data <= {{24{excess[memory_owner][23]}}, excess[memory_owner]};
+    end else if (engine_busy[memory_owner]) begin
+      context_request <= 1'b0;
+    end else if (context_grant) begin
+      context_request <= context_write && load_follows[memory_owner];
+      context_write <= 1'b0;
+      context_address <= load_address[memory_owner];
     end
   end
 
@@ -55,30 +84,31 @@ module rate_control (
     logic        busy;
     logic        owner;
 
-    wire  [28:0] counts [16];
-    logic [3:0]  count_head;
-    logic [3:0]  count_tail;
-    logic [4:0]  count_number;
+    wire  [28:0] counts [COUNT_DEPTH];
+    logic [COUNT_BITS-1:0] count_head;
+    logic [COUNT_BITS-1:0] count_tail;
+    logic [COUNT_BITS:0]   count_number;
     logic [2:0]  arrival_epoch;
     logic [2:0]  process_epoch;
     logic        count_push;
     logic        count_ready;
     logic [28:0] head_count;
 
-    logic [8:0]  controls [4];
-    logic [1:0]  control_head;
-    logic [1:0]  control_tail;
-    logic [2:0]  control_number;
+    logic [8:0]  controls [CONTROL_DEPTH];
+    logic [CONTROL_BITS-1:0] control_head;
+    logic [CONTROL_BITS-1:0] control_tail;
+    logic [CONTROL_BITS:0]   control_number;
     logic        control_push;
     logic        control_pop;
+    logic        control_advance;
+    logic [CONTROL_BITS-1:0] next_head;
+    logic [8:0]  next_control;
     logic [8:0]  head_control;
 
     logic        program_valid;
     logic [3:0]  slot_program;
     logic [23:0] slot_excess;
     logic [1:0]  slot_memory_state;
-    logic [7:0]  slot_save_address;
-    logic [7:0]  slot_load_address;
     logic        slot_answer_valid;
     logic [4:0]  slot_answer_offset;
     logic        slot_wants_memory;
@@ -89,9 +119,13 @@ module rate_control (
     logic [4:0]  offset;
 
     assign excess[engine] = slot_excess;
-    assign memory_state[engine] = slot_memory_state;
-    assign save_address[engine] = slot_save_address;
-    assign load_address[engine] = slot_load_address;
+    assign memory_idle[engine] = slot_memory_state == MEMORY_IDLE;
+    assign switch_done[engine] = slot_memory_state == MEMORY_WAIT && (head_control[4] || context_read_valid);
+    assign start_access[engine] = slot_wants_memory && owner && !busy && (program_valid || !head_control[4]);
+    assign start_write[engine] = program_valid;
+    assign start_address[engine] = program_valid ? {slot_program, 4'd6} : {head_control[3:0], 4'd6};
+    assign load_follows[engine] = !head_control[4];
+    assign load_address[engine] = {head_control[3:0], 4'd6};
     assign answer_valid[engine] = slot_answer_valid;
     assign answer_offset[engine*5 +: 5] = slot_answer_offset;
     assign wants_memory[engine] = slot_wants_memory;
@@ -102,7 +136,7 @@ module rate_control (
     assign owner = memory_owner == engine[0];
 
     // counts, each tagged with the program period it arrived in
-    assign count_push = message_valid[engine] && kind == MESSAGE_COUNT && count_number != 5'd16;
+    assign count_push = message_valid[engine] && kind == MESSAGE_COUNT;
     // the head count sits in a register of its own, so the adder does not wait for the queue's read;
     // after each applied count it takes a cycle to reload, so counts are applied every other cycle
     logic [28:0] head_count_q;
@@ -118,13 +152,13 @@ module rate_control (
       if (!rst_n) begin
         reloading <= 1'b1;
       end else begin
-        reloading <= apply || count_number == 5'd0;
+        reloading <= apply || count_number == '0;
       end
     end
-    assign count_ready = count_number != 5'd0 && !reloading && head_count[28:26] == process_epoch;
+    assign count_ready = count_number != '0 && !reloading && head_count[28:26] == process_epoch;
 
-    for (genvar entry = 0; entry < 16; entry++) begin : g_count
-      localparam logic [3:0] INDEX = entry;
+    for (genvar entry = 0; entry < COUNT_DEPTH; entry++) begin : g_count
+      localparam logic [COUNT_BITS-1:0] INDEX = entry;
       logic entry_clk;
 
       clock_gate u_gate (
@@ -144,14 +178,21 @@ module rate_control (
     end
 
     // requests and switches in order, a request with its count number and a switch with {initialize, program}
-    assign control_push = message_valid[engine] && (kind == MESSAGE_REQUEST || kind == MESSAGE_SWITCH)
-                          && control_number != 3'd4;
-    assign head_control = controls[control_head];
+    assign control_push = message_valid[engine] && (kind == MESSAGE_REQUEST || kind == MESSAGE_SWITCH);
+    assign next_control = {kind == MESSAGE_SWITCH, data[7:0]};
 
     always_ff @(posedge clk) begin
       if (control_push) begin
-        controls[control_tail] <= {kind == MESSAGE_SWITCH, data[7:0]};
+        controls[control_tail] <= next_control;
       end
+    end
+
+    // the head entry sits in a register of its own, loaded from the entry after it as the head leaves
+    assign control_advance = control_pop || switch_done[engine];
+    assign next_head = control_head + CONTROL_BITS'(control_advance);
+
+    always_ff @(posedge clk) begin
+      head_control <= control_push && control_tail == next_head ? next_control : controls[next_head];
     end
 
     // excess update
@@ -167,7 +208,7 @@ module rate_control (
       apply = 1'b0;
       control_pop = 1'b0;
       slot_wants_memory = 1'b0;
-      if (control_number != 3'd0 && slot_memory_state == MEMORY_IDLE) begin
+      if (control_number != '0 && slot_memory_state == MEMORY_IDLE) begin
         if (!head_control[8]) begin
           if (applied == head_control[7:0]) begin
             control_pop = 1'b1;
@@ -176,7 +217,7 @@ module rate_control (
           end
         end else if (count_ready) begin
           apply = 1'b1;
-        end else if (count_number == 5'd0 || (!reloading && head_count[28:26] != process_epoch)) begin
+        end else if (count_number == '0 || (!reloading && head_count[28:26] != process_epoch)) begin
           slot_wants_memory = 1'b1;
         end
       end
@@ -184,32 +225,30 @@ module rate_control (
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        count_head <= 4'd0;
-        count_tail <= 4'd0;
-        count_number <= 5'd0;
+        count_head <= '0;
+        count_tail <= '0;
+        count_number <= '0;
         arrival_epoch <= 3'd0;
         process_epoch <= 3'd0;
-        control_head <= 2'd0;
-        control_tail <= 2'd0;
-        control_number <= 3'd0;
+        control_head <= '0;
+        control_tail <= '0;
+        control_number <= '0;
         program_valid <= 1'b0;
         slot_program <= 4'd0;
         applied <= 8'd0;
         slot_excess <= 24'd0;
         slot_memory_state <= MEMORY_IDLE;
-        slot_save_address <= 8'd0;
-        slot_load_address <= 8'd0;
         slot_answer_valid <= 1'b0;
         slot_answer_offset <= 5'd0;
       end else if (busy) begin
-        count_head <= 4'd0;
-        count_tail <= 4'd0;
-        count_number <= 5'd0;
+        count_head <= '0;
+        count_tail <= '0;
+        count_number <= '0;
         arrival_epoch <= 3'd0;
         process_epoch <= 3'd0;
-        control_head <= 2'd0;
-        control_tail <= 2'd0;
-        control_number <= 3'd0;
+        control_head <= '0;
+        control_tail <= '0;
+        control_number <= '0;
         program_valid <= 1'b0;
         applied <= 8'd0;
         slot_memory_state <= MEMORY_IDLE;
@@ -221,32 +260,30 @@ module rate_control (
         end
 
         if (count_push) begin
-          count_tail <= count_tail + 4'd1;
+          count_tail <= count_tail + 1'b1;
         end
         if (apply) begin
-          count_head <= count_head + 4'd1;
+          count_head <= count_head + 1'b1;
           slot_excess <= saturated;
           applied <= applied + 8'd1;
         end
-        count_number <= count_number + {4'd0, count_push} - {4'd0, apply};
+        count_number <= count_number + (COUNT_BITS+1)'(count_push) - (COUNT_BITS+1)'(apply);
         if (message_valid[engine] && kind == MESSAGE_SWITCH) begin
           arrival_epoch <= arrival_epoch + 3'd1;
         end
 
         if (control_push) begin
-          control_tail <= control_tail + 2'd1;
+          control_tail <= control_tail + 1'b1;
         end
-        control_number <= control_number + {2'd0, control_push} - {2'd0, control_pop};
+        control_number <= control_number + (CONTROL_BITS+1)'(control_push) - (CONTROL_BITS+1)'(control_pop);
         if (control_pop) begin
-          control_head <= control_head + 2'd1;
+          control_head <= control_head + 1'b1;
         end
 
         // switch: save the old excess, then load the new one or start from zero
         case (slot_memory_state)
           MEMORY_IDLE: begin
             if (slot_wants_memory && owner) begin
-              slot_save_address <= {slot_program, 4'd6};
-              slot_load_address <= {head_control[3:0], 4'd6};
               if (program_valid) begin
                 slot_memory_state <= MEMORY_SAVE;
               end else if (!head_control[4]) begin
@@ -274,13 +311,19 @@ module rate_control (
               program_valid <= 1'b1;
               applied <= 8'd0;
               process_epoch <= process_epoch + 3'd1;
-              control_head <= control_head + 2'd1;
-              control_number <= control_number + {2'd0, control_push} - 3'd1;
+              control_head <= control_head + 1'b1;
+              control_number <= control_number + (CONTROL_BITS+1)'(control_push) - 1'b1;
             end
           end
         endcase
       end
     end
+
+    // queues never overflow
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     !(!busy && count_push && count_number == (COUNT_BITS+1)'(COUNT_DEPTH)));
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     !(!busy && control_push && control_number == (CONTROL_BITS+1)'(CONTROL_DEPTH)));
   end
 
 endmodule

@@ -31,6 +31,8 @@ module spi_slave (
   logic [15:0] word_address;
   logic [31:0] shift_in;
   logic        last_bit;
+  logic        first_word;
+  logic        first_ready;
   logic        request_toggle;
   logic        held_write;
   logic [15:0] held_address;
@@ -46,6 +48,11 @@ module spi_slave (
   assign shift_rst_n = pad_rst_n && (test_mode || !spi_cs_n);
   assign shift_in = {shift[30:0], spi_mosi};
 
+  // The first word of a read is taken from the answer register as its first bit leaves, one clock later than
+  // the words after it, because its answer has only the dummy clocks to come back. The prefetch toggle has
+  // already moved on by then, so an answer is back when the toggles differ.
+  assign first_ready = answer_synced != request_toggle;
+
   always_comb begin
     case (phase)
       PHASE_COMMAND: last_bit = bit_count == 5'd7;
@@ -60,6 +67,7 @@ module spi_slave (
     if (!shift_rst_n) begin
       phase <= PHASE_COMMAND;
       bit_count <= 5'd0;
+      first_word <= 1'b0;
       frame_write <= 1'b0;
       frame_read <= 1'b0;
       shift <= 32'd0;
@@ -67,6 +75,10 @@ module spi_slave (
     end else begin
       shift <= shift_in;
       bit_count <= last_bit ? 5'd0 : bit_count + 5'd1;
+      first_word <= 1'b0;
+      if (first_word) begin
+        shift <= first_ready ? {answer_data[30:0], spi_mosi} : 32'd0;
+      end
 
       if (last_bit) begin
         case (phase)
@@ -81,7 +93,9 @@ module spi_slave (
           end
           default: begin
             phase <= PHASE_DATA;
-            if (frame_read) begin
+            if (phase == PHASE_DUMMY) begin
+              first_word <= 1'b1;
+            end else if (frame_read) begin
               // load the answer only once its handshake is back, so the held word is stable
               shift <= answer_synced == request_toggle ? answer_data : 32'd0;
             end
@@ -131,7 +145,7 @@ module spi_slave (
     if (!shift_rst_n) begin
       spi_miso <= 1'b0;
     end else begin
-      spi_miso <= frame_read && phase == PHASE_DATA && shift[31];
+      spi_miso <= frame_read && phase == PHASE_DATA && (first_word ? first_ready && answer_data[31] : shift[31]);
     end
   end
 
