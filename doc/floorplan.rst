@@ -336,9 +336,11 @@ global route that routes again only the nets whose cells moved. There is
 no timing repair after detailed routing: a stage that resized cells on the
 extracted wires was tried and withdrawn (runs/engine_closure.rst).
 
-The chip's global route stage has no repair: on the chip every repeater
-reroutes its net over the whole die, and design repair had not ended its first
-pass after 15 minutes (runs/top_backend.rst).
+The chip repairs at global route the same way, in up to two rounds. An
+earlier chip stage that rerouted the whole die after each repair had not ended
+its first pass after 15 minutes (runs/top_backend.rst), while the incremental
+route reroutes only the moved nets. A round that leaves the worst slack lower
+than the round before ends the repair at either level.
 
 Clocks
 ------
@@ -385,23 +387,81 @@ paths of mode ``func``. Hold repair after the clock tree leaves ``scan_en``
 free, so that shift paths get it as well.
 
 The engines have trees of their own, built in their own layout from the
-``clk`` port. The chip's tree runs from the ``core_clk`` pad's core side to
-the top's registers and memories, and each engine's ``clk`` pin hangs on a
-``sg13g2_buf_16`` of its own, fed from the tree net that brings the engine's
-registers nearest the top's median arrival. The clock tree stage chooses that
-net with placement's parasitics and the engine's median latency as its
-Liberty view gives it. The view gives the longest path of the engine's tree at
-the late derating and the shortest at the early one, and the mean of the two,
-both taken at the late derating, is used. The views are written without the
-engine's input driving cells, because ``write_timing_model`` counts a port's
-driving cell into every arc from that port, while the chip times its own
-buffer into the pin. After routing, a stage on the routed wires
-(``flow/balance.tcl``) measures the top's median again with the extracted
-wires and adds ``sg13g2_buf_8`` stages ahead of each engine's pin until its
-registers meet the top's median at the slow corner to within half a buffer's
-delay. The balance holds at one corner only: the engines' trees and the top's
-differ in depth and wire, so the offset changes with the corner
-(runs/top_balance.rst, runs/top_views.rst).
+``clk`` port. In the engine the tree builder's own tree serves. Two steps
+after it even out the arrivals. A clock gate whose registers' median arrival
+lies more than 0.08 ns after the engine's median moves one level up its tree,
+to the net that feeds its buffer, because the builder hangs each gate on a leaf
+and builds the gated tree below it. Each leaf whose earliest register lies
+more than 0.2 ns before the late registers (the 99.5th percentile of the
+arrivals, taken once) then gets one ``sg13g2_buf_8`` at its root, in up to
+three rounds.
+
+The chip's core clock has a designed trunk (``flow/clock_trunk.tcl``,
+points and regions in ``flow/similaun_tr/settings.tcl``). The core clock pad
+sits on the west side at y = 1,600 um, beside engine 0, and the L reaches
+2.4 mm east along the south strip. Its registers and clock gates are split
+into ten regions, each with a tap buffer at the centre of its loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trunk point
+     - position (um)
+     - fed from
+     - feeds
+   * - ``west``
+     - 420, 1320
+     - the pad
+     - taps of the south-west block's west third
+   * - ``middle``
+     - 900, 1320
+     - ``west``
+     - taps of the middle third
+   * - ``east``
+     - 1450, 1320
+     - ``middle``
+     - tap of the east third's upper half, ``channel``, ``centre``
+   * - ``channel``
+     - 1555, 1650
+     - ``east``
+     - taps of the channel between the engines and of the arm beside the
+       notch
+   * - ``centre``
+     - 1450, 900
+     - ``east``
+     - tap of the east third's lower half, ``strip``
+   * - ``strip``
+     - 2100, 470
+     - ``centre``
+     - taps of the south strip's two halves
+   * - ``engine0``
+     - 834, 1340
+     - the pad, by a branch of its own
+     - engine 0's ``clk`` pin
+   * - ``engine1``
+     - 2183, 535
+     - the pad, by a branch of its own along the south-west block's north
+       edge and the channel
+     - engine 1's ``clk`` pin
+
+Trunk points and taps are ``sg13g2_buf_16``, with repeaters wherever an edge
+is longer than 400 um. The tree builder then builds a tree below each tap, and
+below every clock gate, clock mux and the stream output's divider. Engine 1
+lies about 2.9 mm of wire from the pad, so its pin cannot be reached before
+about 2.2 ns at the slow corner, and its registers come about 1.46 ns later
+(the engine's median latency from its Liberty view). The top's registers are
+therefore placed at that arrival: each tap, and engine 0's pin, gets
+``sg13g2_buf_8`` stages at its input (about 0.1 ns each) until its registers'
+median, or for an engine the pin's arrival plus the engine's latency, comes
+within 0.06 ns of the latest. The chip then takes the engine's two steps for
+its clock gates and leaves.
+
+After routing, a stage on the routed wires (``flow/balance.tcl``) measures
+the top's median again with the extracted wires and adds ``sg13g2_buf_8``
+stages ahead of each engine's pin until its registers meet the top's median
+at the slow corner to within half a buffer's delay. The balance holds at one
+corner only: the engines' trees and the top's differ in depth and wire, so the
+offset changes with the corner (runs/top_balance.rst, runs/top_views.rst).
 
 Hold is repaired after the clock tree in mode ``func``, and once more on the
 routed chip in both modes at every corner (``flow/hold.tcl``), each mode and

@@ -4,8 +4,8 @@ macro_masters = $(shell sed -n 's/^set macro_masters {\(.*\)}/\1/p' flow/$(1)/se
 
 # clock tree, global route, detailed route and the final database, each from the one before
 define backend
-$(eval $(call stage,$(1),6_1_cts,cts,6_detail,flow/backend_settings.tcl flow/routing.tcl flow/block_clocks.tcl))
-$(eval $(call stage,$(1),6_2_grt,$(GRT_SCRIPT_$(1)),6_1_cts,flow/backend_settings.tcl flow/routing.tcl))
+$(eval $(call stage,$(1),6_1_cts,cts,6_detail,flow/backend_settings.tcl flow/routing.tcl flow/clock_trunk.tcl))
+$(eval $(call stage,$(1),6_2_grt,global_route,6_1_cts,flow/backend_settings.tcl flow/routing.tcl))
 $(eval $(call stage,$(1),6_3_route,route,6_2_grt,flow/backend_settings.tcl flow/routing.tcl))
 $(eval $(call stage,$(1),6_final,finish,$(FINAL_FROM_$(1)),flow/backend_settings.tcl flow/parasitics.tcl))
 
@@ -32,9 +32,6 @@ $(eval $(call stage,similaun_tr,6_5_hold,hold,6_4_balance,flow/backend_settings.
 LEFS_similaun_tr = $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef build/slice_engine/slice_engine.lef
 CELLS_similaun_tr = $(PLATFORM_DIR)/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds build/slice_engine/6_final.gds
 
-# the chip's global route stage leaves out repair (flow/global_route_chip.tcl)
-GRT_SCRIPT_slice_engine = global_route
-GRT_SCRIPT_similaun_tr = global_route_chip
 STREAM_slice_engine = 6_streamed.gds
 STREAM_similaun_tr = 6_streamed.gds
 

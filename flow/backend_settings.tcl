@@ -6,13 +6,27 @@ set cts_buffer_distance 200
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer sg13g2_buf_16
 set cts_split_buffer sg13g2_buf_8
+# a designed trunk (flow/clock_trunk.tcl) places its buffers this far apart at most, and delays the taps nearer the
+# pad until their registers' median comes within the tolerance of the latest tap's; each delay buffer adds about
+# the step at the slow corner
+set clock_trunk_buffer sg13g2_buf_16
+set clock_trunk_repeat 400
+set clock_tap_delay sg13g2_buf_8
+set clock_tap_step 0.1
+set clock_tap_tolerance 0.06
+set clock_tap_rounds 3
+# a clock gate whose registers' median comes more than the allowance after the core clock's moves up the tree
+set clock_gate_allowance 0.08
+set clock_gate_rounds 3
+# leaves more than the bound before a clock's late registers (this percentile) get a buffer at their root, for a
+# few rounds, so that the registers arrive within the clock tree check's 0.3 ns
+set clock_leaf_bound 0.2
+set clock_leaf_reference 0.995
+set clock_leaf_buffer sg13g2_buf_8
+set clock_leaf_rounds 3
 set memory_clock_pin A_CLK
-# a hardened block's clock pin hangs on a tree net within reach, and its own buffer adds about the allowance and
-# the wire about the delay per mm; engine 1 lies over 2 mm from the clock pad, so the reach spans most of the die
+# a hardened block's clock pin
 set block_clock_pin clk
-set block_clock_reach 2500
-set block_clock_allowance 0.3
-set block_clock_wire_delay 0.25
 # after routing, a block's clock pin gets buffers of this kind, each about this much delay at the slow corner
 # beside a buffer of the tree, until its registers' median meets the top's (flow/balance.tcl)
 set balance_buffer sg13g2_buf_8
@@ -33,8 +47,8 @@ set final_from [dict get {slice_engine 6_3_route similaun_tr 6_5_hold} $level]
 set clock_root [dict get {slice_engine clk similaun_tr u_pad_west_core_clk/p2c} $level]
 
 # repair after the tree
-# the chip's router takes nets round the engines, up to a block's width longer than placement estimates them, and
-# the chip's global route stage has no repair, so long nets get repeaters here already
+# the chip's router takes nets round the engines, up to a block's width longer than placement estimates them, so
+# long nets get repeaters here already
 set repair_design_options [dict get {slice_engine {} similaun_tr {-max_wire_length 500}} $level]
 # four delay cells ahead of each stream output register: 1.5 ns of hold were missing at the slow corner and 0.65 ns
 # at the fast one, and each cell adds about 0.6 and 0.24 ns
@@ -47,7 +61,7 @@ set stream_hold_cells [dict get {slice_engine 0 similaun_tr 4} $level]
 # overflowed after 17 extra iterations.
 set layer_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.0 Metal5 0.0}
 # repair at global route in rounds, each legalized inside an incremental route, for at most this many rounds
-set grt_repair_rounds 3
+set grt_repair_rounds [dict get {slice_engine 3 similaun_tr 2} $level]
 # design repair at global route keeps this margin (%) under the capacitance and slew limits: on the routed engine,
 # register outputs that repair had left under the limit carried up to 19% over it at sign-off's slow corner
 set grt_load_margin 20

@@ -15,13 +15,42 @@ foreach inst [$block getInsts] {
   }
 }
 
+# registers below a clock net, through buffers and clock gates
+proc clock_sinks {net} {
+  set sinks {}
+  set open [list $net]
+  while {[llength $open]} {
+    set net [lindex $open 0]
+    set open [lrange $open 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf* $master] || $master eq "sg13g2_slgcp_1"} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend open [$output getNet]
+          }
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
 # the builder stops on its dummy loads (CTS-0118, no physical master for sg13g2_inv_4), so it goes without them
 repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -balance_levels \
-  -buf_list $cts_buffers -root_buf $cts_root_buffer \
-  -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter \
-  -distance_between_buffers $cts_buffer_distance
+if {[llength $clock_trunk]} {
+  source flow/clock_trunk.tcl
+} else {
+  clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -balance_levels \
+    -buf_list $cts_buffers -root_buf $cts_root_buffer \
+    -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
+    -distance_between_buffers $cts_buffer_distance
+}
 
 # the builder gives a few small gated trees a first stage of 16 buffers, so such a stage is split by position
 foreach inst [$block getInsts] {
@@ -100,13 +129,6 @@ foreach pin $memory_pins {
   puts "[[$pin getInst] getName] clock from [$best getName], [format %.0f [ord::dbu_to_microns $best_distance]] um away"
 }
 
-# hardened blocks: each clock pin moves to a tree net that leaves the block's registers level with the top's
-# the tree builder does not allow for a block's own tree, so the blocks' registers came about 1.3 ns late
-if {[llength $block_views]} {
-  estimate_parasitics -placement
-  source flow/block_clocks.tcl
-}
-
 # hold into the stream output registers
 # behind the divider their clock comes up to 1.9 ns after the core clock. With both corners loaded, the flow sees
 # the slow corner's divider latency at the fast corner too and would over-repair, so fixed delay cells go in here
@@ -119,6 +141,90 @@ if {$stream_hold_cells} {
       insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $data -buffer_name $name -net_name $name
     }
   }
+}
+
+# The builder hangs a clock gate on a leaf of the tree and builds the gated tree below it, so the gated registers
+# come late. A gate whose registers' median lies more than the allowance after the core clock's median moves one
+# level up the tree, to the net that feeds its buffer, where that net has room.
+for {set round 0} {$round < $clock_gate_rounds} {incr round} {
+  estimate_parasitics -placement
+  set register_arrivals {}
+  foreach pin [all_registers -clock [get_clocks $core_clock] -clock_pins] {
+    if {$core_clock ni [lmap arriving [get_property $pin clocks] {get_name $arriving}]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      dict set register_arrivals [sta::sta_to_db_pin $pin] $arrival
+    }
+  }
+  set values [lsort -real [dict values $register_arrivals]]
+  set median [lindex $values [expr {[llength $values] / 2}]]
+  set hoisted 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set arrivals {}
+    foreach iterm [clock_sinks [[$inst findITerm GCLK] getNet]] {
+      if {[dict exists $register_arrivals $iterm]} {
+        lappend arrivals [dict get $register_arrivals $iterm]
+      }
+    }
+    if {![llength $arrivals]} continue
+    set arrivals [lsort -real $arrivals]
+    if {[lindex $arrivals [expr {[llength $arrivals] / 2}]] <= $median + $clock_gate_allowance} continue
+    set clock_pin [$inst findITerm CLK]
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} continue
+    set upper [[[$driver getInst] findITerm A] getNet]
+    if {[llength [$upper getITerms]] > $cts_cluster_size} continue
+    $clock_pin disconnect
+    $clock_pin connect $upper
+    incr hoisted
+  }
+  puts [format "clock gates round %d: median register %.3f ns, %d gates moved up" $round $median $hoisted]
+  if {!$hoisted} break
+}
+
+# the builder balances gated branches coarsely: in the engine they came up to 0.35 ns after its earliest leaves.
+# Each leaf whose earliest register lies more than the bound before a clock's late registers (a high percentile,
+# so that a few stragglers do not set it) gets a buffer at its root, over a few rounds.
+set references {}
+for {set round 0} {$round < $clock_leaf_rounds} {incr round} {
+  estimate_parasitics -placement
+  set lifted 0
+  foreach clock [all_clocks] {
+    set earliest {}
+    set arrivals {}
+    foreach pin [all_registers -rise_clock [get_name $clock] -clock_pins] {
+      # all_registers passes the test clock muxes that case analysis closes
+      if {[get_name $clock] ni [lmap arriving [get_property $pin clocks] {get_name $arriving}]} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+      set rise [get_property $pin arrival_max_rise]
+      set fall [get_property $pin arrival_max_fall]
+      if {![string is double -strict $rise] || ![string is double -strict $fall]} continue
+      set arrival [expr {min($rise, $fall)}]
+      lappend arrivals $arrival
+      set net [get_full_name [get_nets -of_objects $pin]]
+      if {![dict exists $earliest $net] || $arrival < [dict get $earliest $net]} {
+        dict set earliest $net $arrival
+      }
+    }
+    if {![llength $arrivals]} continue
+    # the reference is taken in the first round only, since the lifted leaves would raise it
+    if {!$round} {
+      set arrivals [lsort -real $arrivals]
+      dict set references [get_name $clock] [lindex $arrivals [expr {int($clock_leaf_reference * ([llength $arrivals] - 1))}]]
+    }
+    set latest [dict get $references [get_name $clock]]
+    dict for {net arrival} $earliest {
+      if {$arrival >= $latest - $clock_leaf_bound} continue
+      set loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
+      set name cliftbuf_${round}_$lifted
+      insert_buffer -buffer_cell $clock_leaf_buffer -net $net -load_pins $loads -buffer_name $name -net_name $name
+      incr lifted
+    }
+    puts [format "%s round %d: latest register %.3f ns, %d leaves lifted" [get_name $clock] $round $latest $lifted]
+  }
+  if {!$lifted} break
 }
 
 estimate_parasitics -placement

@@ -15,7 +15,9 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair on global-route parasitics; cells that repair adds or resizes are legalized inside an incremental route,
-# which routes again only the nets that legalization moved
+# which routes again only the nets that legalization moved. A round that leaves the slack worse than the one
+# before ends the repair.
+set previous [sta::worst_slack -max]
 for {set round 1} {1} {incr round} {
   repair_design -cap_margin $grt_load_margin -slew_margin $grt_load_margin
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
@@ -28,7 +30,12 @@ for {set round 1} {1} {incr round} {
   estimate_parasitics -global_routing
   set slack [sta::worst_slack -max]
   puts "global route repair round $round: worst setup slack [format %.3f $slack] ns"
+  if {$slack < $previous} {
+    puts "global route repair round $round: slack fell from [format %.3f $previous] ns, repair ends"
+    break
+  }
   if {$slack >= 0.0 || $round >= $grt_repair_rounds} break
+  set previous $slack
 }
 
 # diodes go in while the rows still have room, ahead of decap

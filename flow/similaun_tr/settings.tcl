@@ -107,6 +107,39 @@ set supply_masters {
   vdd sg13g2_IOPadVdd vss sg13g2_IOPadVss iovdd sg13g2_IOPadIOVdd iovss sg13g2_IOPadIOVss
 }
 
+# core clock trunk: points {name x y parent} from the clock pad's pin east along engine 0's south edge, then into
+# the channel and down to the south strip, and a branch of its own from the pad to each engine's clock pin, where
+# the engine's tree starts; repeaters go in along edges longer than the repeater distance
+set clock_trunk {
+  west    420 1320 pad
+  middle  900 1320 west
+  east    1450 1320 middle
+  channel 1555 1650 east
+  centre  1450 900 east
+  strip   2100 470 centre
+  engine0_west 430 1330 pad
+  engine0 834 1340 engine0_west
+  engine1_west 440 1300 pad
+  engine1_east 1600 1300 engine1_west
+  engine1_south 1600 520 engine1_east
+  engine1 2183 535 engine1_south
+}
+set clock_block_points {u_core.u_engine0 engine0 u_core.u_engine1 engine1}
+# regions of the core clock's registers and clock gates {name box trunk point}: the south-west block in six, the
+# channel, the arm beside the notch and the south strip in two
+set clock_regions {
+  west_low     {380 380 830 870}      west
+  west_high    {380 870 830 1367}     west
+  middle_low   {830 380 1280 870}     middle
+  middle_high  {830 870 1280 1367}    middle
+  east_low     {1280 380 1730 870}    centre
+  east_high    {1280 870 1730 1367}   east
+  channel      {1380 1367 1730 1958}  channel
+  arm          {1380 1958 1556 2729}  channel
+  strip_west   {1730 378 2230 560}    strip
+  strip_east   {2230 378 2732 560}    strip
+}
+
 # forwarded byte clock
 # six delay cells centred the data after placement, but after the clock tree, timed one corner at a time, the
 # clock came 1.6 ns too late at the slow corner; one cell leaves about 1.5 ns of margin at each end of the window

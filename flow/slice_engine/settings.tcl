@@ -43,3 +43,8 @@ set scan_chains {
 # checks
 # half of the block is SRAM, so its outline is fuller than the chip's L; its rows are held as everywhere
 set max_outline_utilization 0.70
+
+# clock tree: the builder's own from the clock port
+set clock_trunk {}
+set clock_regions {}
+set clock_block_points {}
