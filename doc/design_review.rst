@@ -195,7 +195,11 @@ fix. Setup figures come from the chip's detail placement at the slow corner,
 with wires estimated at sign-off's scaling, at commit 134ac21. With all five
 changes (commit b4b15a2) every path of the dispatcher meets setup, the worst
 by 0.009 ns, and the chip's only misses are the stream output pins
-(-1.578 ns). These rows have not been reviewed by readers outside the change.
+(-1.578 ns). Rows T1 to T9 change the packet FIFO, the output stage and the
+multiplexer. With them (run top_fifo_detail, before the dispatcher's changes)
+every path of these units meets setup, the worst by 0.025 ns. The two sets
+have not been placed together. These rows have not been reviewed by readers
+outside the change.
 
 .. list-table::
    :header-rows: 1
@@ -305,3 +309,84 @@ by 0.009 ns, and the chip's only misses are the stream output pins
        ports is unchanged apart from one cycle more for registers other
        than ``CONFIG`` and ``CONTEXT``.
      - chip placement and its timing
+   * - T1
+     - high
+     - Paths from the parsers' slot requests into the free map and the
+       multiplexer's slot registers also passed the packet FIFO's search for
+       the lowest free slot and its count of free slots (``free_map``
+       -1.522 ns, 21 endpoints, with F3).
+     - The slot on offer and the congestion flag are registers, searched a
+       cycle ahead from the registered map. A released slot can be given
+       out from the second cycle after its release.
+     - ``similaun_tr_tb +test=full``, ``+test=reserve``, placement run
+       top_fifo_detail
+   * - T2
+     - high
+     - The multiplexer's slot grant came through the packet FIFO's arbiter
+       from both inputs' requests in the same cycle (``u_mux.scan_limit``
+       -1.340 ns, ``u_mux.state`` -1.217 ns, ``u_mux.close_pending``
+       -1.184 ns, the multiplexer's slot -1.437 ns).
+     - The multiplexer takes the slot on offer with each request and learns
+       of its grant in the next cycle. It asks only while the FIFO is not
+       congested and its engine is out of reset.
+     - ``similaun_tr_tb +test=workload``, ``+test=reserve``, placement run
+       top_fifo_detail
+   * - T3
+     - high
+     - The completion queue was written in the cycle of the grant, behind the
+       output stage's request (``queue`` -1.120 ns, 105 endpoints).
+     - A slot is queued in the cycle after the grant of its last write.
+     - ``similaun_tr_tb +test=reset_sending``, ``+test=workload``
+   * - T4
+     - high
+     - The output stage formed its read request and word from its fetch
+       state, and the packet FIFO added the slot base after the grant
+       (``packets_address`` -1.273 ns).
+     - The output stage's request, word and release are registers. The
+       packet FIFO forms each requester's address before the grant selects
+       one.
+     - ``similaun_tr_tb +test=workload``, ``+test=basic``
+   * - T5
+     - medium
+     - The ring counters took commits from the engine ports and releases from
+       registers placed toward the engines (``g_ring[].counter`` -0.830 ns
+       from the releases, -0.514 ns from the commits).
+     - Commits are registered once more in the multiplexer, decoded to their
+       ring, so it sees them a cycle later. A counter is picked by its ring's
+       one-hot flag, and the engines get each release a cycle after the ring
+       counters.
+     - ``similaun_tr_tb +test=workload``, ``+test=soft_reset``
+   * - T6
+     - medium
+     - The multiplexer saw each engine's reset through the register that
+       also feeds the dispatcher's many loads, far from the multiplexer
+       (``table_read_data`` -0.855 ns).
+     - The multiplexer has its own copy of that register.
+     - ``similaun_tr_tb +test=soft_reset``, ``+test=resets``
+   * - T7
+     - high
+     - The ring number chose a counter, a fresh flag and a PID in the cycle
+       that used them (``context_write_data`` -1.021 ns, ``context_address``
+       -0.784 ns).
+     - The ring number is also kept one-hot, and each ring has its own
+       ready flag. The fresh flag is kept with the grant, the program's PID
+       is read a cycle ahead, and the request, write flag and address toward
+       the context memory are registers.
+     - ``similaun_tr_tb +test=state``, ``+test=soft_reset``
+   * - T8
+     - high
+     - The packet builder decoded its state and compared its byte position
+       with the payload start in every step (``u_mux.position`` -1.108 ns,
+       the multiplexer's write data -0.572 ns).
+     - Flags mark the build state and the payload, set as the position
+       passes the header.
+     - ``similaun_tr_tb +test=workload``, ``+test=basic``
+   * - T9
+     - medium
+     - The output stage's request reached the multiplexer's ring bookkeeping
+       through the packet FIFO's arbiter, in the cycle of the trailer's
+       grant (``ring_release_words`` -0.726 ns, ``ring_release_program``
+       -0.511 ns).
+     - The multiplexer closes a packet's ring bookkeeping in the cycle after
+       its trailer is granted, and gives up the slot with the grant.
+     - ``similaun_tr_tb +test=workload``, ``+test=reset_sending``

@@ -463,28 +463,31 @@ Core resources
        the inputs have read out their matrices (up to two of 16 words each)
    * - slot allocation
      - input A, input B, the dispatcher's matrix reserve, multiplexer
-     - One slot is given a cycle, the free slot with the lowest number. The
-       inputs ask in alternate cycles, so they never meet. The matrix reserve
-       is asked for only in input A's cycles, after input A, so it never
-       takes a slot that an input asks for. The multiplexer is given a slot
-       only while more than six are free (``ring_congested`` low) and
-       otherwise asks again in a later cycle. An input that finds no free
-       slot drops its pass-through packet, which is counted in its
-       ``DROP_COUNT`` and flagged in ``IRQ_STATUS`` bit 0/1.
+     - One slot is given a cycle. The slot on offer is the lowest-numbered
+       one that was free at the start of the previous cycle and was not given
+       out in it. The inputs ask in alternate cycles, so they never meet. The
+       matrix reserve is asked for only in input A's cycles, after input A,
+       so it never takes a slot that an input asks for. The multiplexer is
+       given a slot only while more than six are free (``ring_congested``
+       low) and otherwise asks again in a later cycle. It learns of its grant
+       in the cycle after its request. An input that finds no slot on offer
+       drops its pass-through packet, which is counted in its ``DROP_COUNT``
+       and flagged in ``IRQ_STATUS`` bit 0/1.
      - inputs none (they drop), matrix reserve until a slot is free,
        multiplexer until seven slots are free
    * - slot release
      - inputs, multiplexer, output stage
      - Every release takes effect, several in one cycle included, and a slot
-       released in one cycle can be given out in the next. The output stage
-       releases a slot with the read of its last word, and that read reaches
-       the SRAM before any write of the slot's next owner.
+       released in one cycle can be given out from the second cycle after
+       it. The output stage releases a slot with the read of its last word,
+       and that read reaches the SRAM before any write of the slot's next
+       owner.
      - none
    * - completion order
      - input A, input B, multiplexer
-     - A slot is queued when the write of its word 47 is granted. Packets
-       that complete in one cycle are therefore queued, and sent, in the
-       order input A, input B, multiplexer.
+     - A slot is queued in the cycle after the write of its word 47 is
+       granted. Packets that complete in one cycle are therefore queued, and
+       sent, in the order input A, input B, multiplexer.
      - none
    * - ring read port of an engine
      - host code table read, multiplexer

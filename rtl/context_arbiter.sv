@@ -33,14 +33,13 @@ module context_arbiter #(
     end
   end
 
+  // an AND-OR select, so that a late request passes two gates rather than a chain of muxes
   always_comb begin
     granted_address = 8'd0;
     granted_data = 48'd0;
     for (int client = 0; client < CLIENTS; client++) begin
-      if (grant[client]) begin
-        granted_address = address[client*8 +: 8];
-        granted_data = write_data[client*48 +: 48];
-      end
+      granted_address = granted_address | (grant[client] ? address[client*8 +: 8] : 8'd0);
+      granted_data = granted_data | (grant[client] ? write_data[client*48 +: 48] : 48'd0);
     end
   end
 

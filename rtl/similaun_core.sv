@@ -62,7 +62,9 @@ module similaun_core (
   logic [1:0] byte_rst_n;
   logic [1:0] engine_rst_n;
   logic [1:0] engine_ready;
+  logic [1:0] mux_ready;
   wire [1:0] input_busy;
+  wire [1:0] mux_busy;
 
   reset_sync u_core_reset (
     .clk(clk),
@@ -97,7 +99,18 @@ module similaun_core (
       end
     end
 
+    // The multiplexer's own copy, placed by its loads. It loads the reset net, which is high whenever it loads,
+    // rather than a constant, only so that synthesis keeps it apart from engine_ready.
+    always_ff @(posedge clk or negedge engine_rst_n[input_index]) begin
+      if (!engine_rst_n[input_index]) begin
+        mux_ready[input_index] <= 1'b0;
+      end else begin
+        mux_ready[input_index] <= engine_rst_n[input_index];
+      end
+    end
+
     assign input_busy[input_index] = !engine_ready[input_index];
+    assign mux_busy[input_index] = !mux_ready[input_index];
   end
 
   // inputs
@@ -660,7 +673,7 @@ module similaun_core (
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
-    .engine_busy(input_busy),
+    .engine_busy(mux_busy),
     .ring_read_request(ring_read_request),
     .ring_read_table(ring_read_table),
     .ring_read_address(ring_read_address),

@@ -60,6 +60,7 @@ module ts_mux (
   localparam logic [2:0] STATE_BUILD = 3'd4;
   localparam logic [2:0] STATE_TRAILER = 3'd5;
   localparam logic [2:0] STATE_SAVE = 3'd6;
+  localparam logic [2:0] STATE_CLOSE = 3'd7;
 
   // ring counters, index {engine, program}
   wire  [6:0]  unread [32];
@@ -68,13 +69,17 @@ module ts_mux (
 
   logic [2:0]  state;
   logic [4:0]  ring;
+  logic [31:0] ring_select;
+  logic [6:0]  ring_unread;
   logic        engine;
   logic [3:0]  ring_program;
+  logic [31:0] ready_map;
   logic        ring_ready;
+  logic        ring_fresh;
+  logic [12:0] ring_pid;
   logic        slot_held;
   logic [4:0]  slot;
-  logic        load_requested;
-  logic        save_requested;
+  logic        building;
   logic        packet_built;
 
   // saved state of the ring: read pointer, next continuity counter, PID, split record
@@ -142,7 +147,8 @@ module ts_mux (
   logic [31:0] write_data;
   logic [7:0]  af_length;
   logic [1:0]  adaptation_control;
-  logic [7:0]  payload_start;
+  logic [7:0]  header_last;
+  logic        in_payload;
   logic [7:0]  header_byte;
   logic        byte_ready;
   logic [7:0]  packet_byte;
@@ -151,21 +157,72 @@ module ts_mux (
 
   assign engine = ring[4];
   assign ring_program = ring[3:0];
-  assign ring_ready = unread[ring] >= 7'd48 || close_pending[ring];
+  // the ring is also kept one-hot, so that each ring's flags and counter are picked beside them
+  assign ring_ready = (ready_map & ring_select) != 32'd0;
 
-  // ring counters: per engine one commit and one release a cycle, each through its own adder
+  always_comb begin
+    ring_unread = 7'd0;
+    for (int index = 0; index < 32; index++) begin
+      ring_unread = ring_unread | (ring_select[index] ? unread[index] : 7'd0);
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) ring_select == 32'd1 << ring);
+  assert property (@(posedge clk) disable iff (!rst_n) building == (state == STATE_BUILD));
+
+  // Commits are registered here once more, decoded to their ring, so the counters see them a cycle later.
+  // Releases come from the multiplexer's own registers, and the engines get them a cycle after the counters do.
+  logic [31:0] commit_hit;
+  logic [7:0]  commit_words;
+  logic [1:0]  commit_close;
+  logic [1:0]  release_valid;
+  logic [31:0] release_hit;
+  logic [7:0]  release_program;
+  logic [13:0] release_words;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      commit_hit <= '0;
+      commit_words <= 8'd0;
+      commit_close <= 2'b00;
+      ring_release_valid <= 2'b00;
+      ring_release_program <= 8'd0;
+      ring_release_words <= 14'd0;
+    end else begin
+      for (int index = 0; index < 32; index++) begin
+        commit_hit[index] <= ring_commit_valid[index / 16]
+                             && ring_commit_program[(index / 16) * 4 +: 4] == 4'(index % 16);
+      end
+      commit_words <= ring_commit_words;
+      commit_close <= ring_commit_close;
+      ring_release_valid <= release_valid;
+      ring_release_program <= release_program;
+      ring_release_words <= release_words;
+    end
+  end
+
+  // Ring counters: per engine one commit and one release a cycle, each through its own adder. The counter is
+  // picked by AND-OR with the one-hot hits, and a commit's net change is formed beside it.
+  logic [6:0]  commit_unread [2];
+  logic [6:0]  release_unread [2];
+  logic [6:0]  commit_change [2];
   logic [6:0]  commit_value [2];
   logic [6:0]  release_value [2];
   logic [1:0]  commit_released;
 
   always_comb begin
     for (int port = 0; port < 2; port++) begin
-      commit_released[port] = ring_release_valid[port]
-                              && ring_release_program[port*4 +: 4] == ring_commit_program[port*4 +: 4];
-      commit_value[port] = unread[{port[0], ring_commit_program[port*4 +: 4]}]
-                           + {3'd0, ring_commit_words[port*4 +: 4]}
-                           - (commit_released[port] ? ring_release_words[port*7 +: 7] : 7'd0);
-      release_value[port] = unread[{port[0], ring_release_program[port*4 +: 4]}] - ring_release_words[port*7 +: 7];
+      commit_unread[port] = 7'd0;
+      release_unread[port] = 7'd0;
+      for (int index = port * 16; index < port * 16 + 16; index++) begin
+        commit_unread[port] = commit_unread[port] | (commit_hit[index] ? unread[index] : 7'd0);
+        release_unread[port] = release_unread[port] | (release_hit[index] ? unread[index] : 7'd0);
+      end
+      commit_released[port] = (commit_hit[port*16 +: 16] & release_hit[port*16 +: 16]) != 16'd0;
+      commit_change[port] = {3'd0, commit_words[port*4 +: 4]}
+                            - (commit_released[port] ? release_words[port*7 +: 7] : 7'd0);
+      commit_value[port] = commit_unread[port] + commit_change[port];
+      release_value[port] = release_unread[port] - release_words[port*7 +: 7];
     end
   end
 
@@ -176,8 +233,8 @@ module ts_mux (
     logic       counter_clk;
     logic [6:0] counter;
 
-    assign committed = ring_commit_valid[PORT] && ring_commit_program[PORT*4 +: 4] == 4'(index % 16);
-    assign released = ring_release_valid[PORT] && ring_release_program[PORT*4 +: 4] == 4'(index % 16);
+    assign committed = commit_hit[index];
+    assign released = release_hit[index];
 
     clock_gate u_counter_gate (
       .clk(clk),
@@ -199,6 +256,7 @@ module ts_mux (
     end
 
     assign unread[index] = counter;
+    assign ready_map[index] = counter >= 7'd48 || close_pending[index];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -207,18 +265,16 @@ module ts_mux (
       fresh <= '1;
     end else begin
       for (int index = 0; index < 32; index++) begin
-        if (ring_commit_valid[index / 16] && ring_commit_close[index / 16]
-            && ring_commit_program[(index / 16) * 4 +: 4] == 4'(index % 16)) begin
+        if (commit_hit[index] && commit_close[index / 16]) begin
           close_pending[index] <= 1'b1;
-        end else if (state == STATE_SELECT && ring == 5'(index) && ring_ready && !congested && alloc_grant) begin
+        end else if (state == STATE_SELECT && ring_select[index] && alloc_grant) begin
           // cleared when its scan starts: a closing record committed from now on is seen again
           close_pending[index] <= 1'b0;
-        end else if (state == STATE_TRAILER && write_pending && write_complete && access_grant
-                     && ring == 5'(index)) begin
+        end else if (state == STATE_CLOSE && ring_select[index]) begin
           // the packet may have stopped in front of a closing record, so the ring is looked at again
           close_pending[index] <= 1'b1;
         end
-        if (state == STATE_LOAD && context_read_valid && ring == 5'(index)) begin
+        if (state == STATE_LOAD && context_read_valid && ring_select[index]) begin
           fresh[index] <= 1'b0;
         end
         if (engine_busy[index / 16]) begin
@@ -301,14 +357,13 @@ module ts_mux (
     end
   end
 
-  // context word 7 + engine of the program
-  assign context_request = (state == STATE_LOAD && !load_requested) || (state == STATE_SAVE && !save_requested);
-  assign context_write = state == STATE_SAVE;
-  assign context_address = {ring_program, engine ? 4'd8 : 4'd7};
+  // context word 7 + engine of the program, whose request, write and address are registers, since the memory is
+  // far away
   assign context_write_data = {16'd0, skipped, split_offset, split_remaining, pid, continuity, read_pointer};
 
-  // packet FIFO
-  assign alloc_request = state == STATE_SELECT && ring_ready && !slot_held;
+  // packet FIFO: the slot on offer is taken with each request, and the grant comes in the next cycle
+  assign alloc_request = state == STATE_SELECT && ring_ready && !slot_held && !congested && !engine_busy[engine]
+                         && !alloc_grant;
   assign access_request = write_pending;
   assign access_complete = write_complete;
   assign access_slot = slot;
@@ -485,7 +540,7 @@ module ts_mux (
   assign adaptation_control = has_pcr && packet_bytes == 8'd0 ? 2'b10
                             : packet_bytes == 8'd184 ? 2'b01 : 2'b11;
   assign af_length = 8'd183 - packet_bytes;
-  assign payload_start = 8'd188 - packet_bytes;
+  assign header_last = 8'd187 - packet_bytes;
   assign walk_word = prefetch[prefetch_head];
 
   always_comb begin
@@ -511,7 +566,7 @@ module ts_mux (
     byte_ready = 1'b1;
     packet_byte = header_byte;
     prefetch_pop = 1'b0;
-    if (position >= payload_start) begin
+    if (in_payload) begin
       byte_ready = prefetch_count != 3'd0 && !walk_header;
       case (walk_offset)
         2'd0:    packet_byte = walk_word[31:24];
@@ -520,8 +575,8 @@ module ts_mux (
         default: packet_byte = walk_word[7:0];
       endcase
     end
-    generator_step = state == STATE_BUILD && byte_ready && !(write_pending && !access_grant);
-    if (state == STATE_BUILD && position >= payload_start && prefetch_count != 3'd0) begin
+    generator_step = building && byte_ready && !(write_pending && !access_grant);
+    if (building && in_payload && prefetch_count != 3'd0) begin
       prefetch_pop = walk_header || (generator_step && (walk_offset == 2'd3 || walk_left == 6'd1));
     end
   end
@@ -529,6 +584,7 @@ module ts_mux (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       position <= 8'd0;
+      in_payload <= 1'b0;
       build_issued <= 7'd0;
       prefetch_head <= 2'd0;
       prefetch_count <= 3'd0;
@@ -542,6 +598,7 @@ module ts_mux (
       write_data <= 32'd0;
     end else if (state != STATE_BUILD && state != STATE_TRAILER) begin
       position <= 8'd0;
+      in_payload <= 1'b0;
       build_issued <= 7'd0;
       prefetch_head <= 2'd0;
       prefetch_count <= 3'd0;
@@ -560,11 +617,11 @@ module ts_mux (
       end
 
       // header words are skipped in a cycle of their own
-      if (state == STATE_BUILD && position >= payload_start && prefetch_count != 3'd0 && walk_header) begin
+      if (building && in_payload && prefetch_count != 3'd0 && walk_header) begin
         walk_left <= walk_word[5:0] > 6'd32 ? 6'd32 : walk_word[5:0];
         walk_header <= walk_word[5:0] == 6'd0;
         walk_offset <= 2'd0;
-      end else if (generator_step && position >= payload_start) begin
+      end else if (generator_step && in_payload) begin
         walk_offset <= walk_offset + 2'd1;
         walk_left <= walk_left - 6'd1;
         if (walk_left == 6'd1) begin
@@ -579,6 +636,9 @@ module ts_mux (
       end
       if (generator_step) begin
         position <= position + 8'd1;
+        if (position == header_last) begin
+          in_payload <= 1'b1;
+        end
         assembled <= {assembled[15:0], packet_byte};
         if (position[1:0] == 2'd3) begin
           write_pending <= 1'b1;
@@ -620,10 +680,13 @@ module ts_mux (
     if (!rst_n) begin
       state <= STATE_SELECT;
       ring <= 5'd0;
+      ring_select <= 32'd1;
       slot_held <= 1'b0;
       slot <= 5'd0;
-      load_requested <= 1'b0;
-      save_requested <= 1'b0;
+      building <= 1'b0;
+      context_request <= 1'b0;
+      context_write <= 1'b0;
+      context_address <= 8'd0;
       packet_built <= 1'b0;
       read_pointer <= 6'd0;
       continuity <= 4'd0;
@@ -633,42 +696,50 @@ module ts_mux (
       split_offset <= 2'd0;
       split_start <= 1'b0;
       scan_limit <= 7'd0;
-      ring_release_valid <= 2'b00;
-      ring_release_program <= 8'd0;
-      ring_release_words <= 14'd0;
+      ring_fresh <= 1'b0;
+      release_valid <= 2'b00;
+      release_hit <= '0;
+      release_program <= 8'd0;
+      release_words <= 14'd0;
     end else if (engine_busy[engine] && state != STATE_SELECT) begin
       state <= STATE_SELECT;
+      building <= 1'b0;
+      context_request <= 1'b0;
       slot_held <= 1'b0;
-      ring_release_valid <= 2'b00;
+      release_valid <= 2'b00;
+      release_hit <= '0;
     end else begin
-      ring_release_valid <= 2'b00;
+      release_valid <= 2'b00;
+      release_hit <= '0;
       case (state)
         STATE_SELECT: begin
-          load_requested <= 1'b0;
-          save_requested <= 1'b0;
           packet_built <= 1'b0;
-          if (ring_ready && !congested && !engine_busy[engine]) begin
-            if (alloc_grant) begin
-              slot_held <= 1'b1;
-              slot <= alloc_slot;
-              scan_limit <= unread[ring];
-              state <= STATE_LOAD;
-            end
+          if (alloc_grant) begin
+            slot_held <= 1'b1;
+            scan_limit <= ring_unread;
+            ring_fresh <= (fresh & ring_select) != 32'd0;
+            context_request <= 1'b1;
+            context_write <= 1'b0;
+            context_address <= {ring_program, engine ? 4'd8 : 4'd7};
+            state <= STATE_LOAD;
+          end else if (alloc_request) begin
+            slot <= alloc_slot;
           end else begin
             ring <= ring + 5'd1;
+            ring_select <= {ring_select[30:0], ring_select[31]};
           end
         end
 
         STATE_LOAD: begin
           if (context_grant) begin
-            load_requested <= 1'b1;
+            context_request <= 1'b0;
           end
           if (context_read_valid) begin
-            if (fresh[ring]) begin
+            if (ring_fresh) begin
               read_pointer <= 6'd0;
               continuity <= 4'd0;
               skipped <= 1'b0;
-              pid <= program_pid[ring_program*13 +: 13];
+              pid <= ring_pid;
               split_remaining <= 6'd0;
               split_offset <= 2'd0;
               split_start <= 1'b0;
@@ -698,17 +769,20 @@ module ts_mux (
             if (lead_init) begin
               continuity <= {3'd0, lead_break};
               skipped <= lead_break;
-              pid <= program_pid[ring_program*13 +: 13];
+              pid <= ring_pid;
             end else if (lead_break && !skipped) begin
               continuity <= continuity + 4'd1;
               skipped <= 1'b1;
             end
             state <= scan_found ? STATE_BUILD : STATE_SAVE;
+            building <= scan_found;
+            context_request <= !scan_found;
+            context_write <= 1'b1;
             if (!scan_found) begin
               read_pointer <= read_pointer + lead_words[5:0];
               split_start <= 1'b0;
               if (lead_words != 7'd0) begin
-                release_words(lead_words);
+                release_ring(lead_words);
               end
             end
           end
@@ -716,27 +790,36 @@ module ts_mux (
 
         STATE_BUILD: begin
           if (generator_step && position == 8'd187) begin
+            building <= 1'b0;
             state <= STATE_TRAILER;
           end
         end
 
+        // The slot is queued with the grant of its trailer, so it is no longer held from then on. The ring's
+        // bookkeeping follows a cycle later, to keep the grant's fanout small.
         STATE_TRAILER: begin
           if (write_pending && write_complete && access_grant) begin
-            packet_built <= 1'b1;
             slot_held <= 1'b0;
-            if (packet_bytes != 8'd0) begin
-              continuity <= continuity + 4'd1;
-              skipped <= 1'b0;
-            end
-            read_pointer <= read_pointer + end_pointer[5:0];
-            split_remaining <= end_remaining;
-            split_offset <= end_offset;
-            split_start <= end_remaining != 6'd0;
-            if (end_pointer != 7'd0) begin
-              release_words(end_pointer);
-            end
-            state <= STATE_SAVE;
+            state <= STATE_CLOSE;
           end
+        end
+
+        STATE_CLOSE: begin
+          packet_built <= 1'b1;
+          if (packet_bytes != 8'd0) begin
+            continuity <= continuity + 4'd1;
+            skipped <= 1'b0;
+          end
+          read_pointer <= read_pointer + end_pointer[5:0];
+          split_remaining <= end_remaining;
+          split_offset <= end_offset;
+          split_start <= end_remaining != 6'd0;
+          if (end_pointer != 7'd0) begin
+            release_ring(end_pointer);
+          end
+          context_request <= 1'b1;
+          context_write <= 1'b1;
+          state <= STATE_SAVE;
         end
 
         default: begin
@@ -744,25 +827,36 @@ module ts_mux (
             slot_held <= 1'b0;
           end
           if (context_grant) begin
-            save_requested <= 1'b1;
+            context_request <= 1'b0;
             state <= STATE_SELECT;
             ring <= ring + 5'd1;
+            ring_select <= {ring_select[30:0], ring_select[31]};
           end
         end
       endcase
     end
   end
 
-  task automatic release_words(input logic [6:0] words);
-    ring_release_valid[engine] <= 1'b1;
+  task automatic release_ring(input logic [6:0] words);
+    release_valid[engine] <= 1'b1;
+    release_hit <= ring_select;
     // constant selects: Verilator gets the netlist that Yosys writes for a variable one wrong
     if (engine) begin
-      ring_release_program[7:4] <= ring_program;
-      ring_release_words[13:7] <= words;
+      release_program[7:4] <= ring_program;
+      release_words[13:7] <= words;
     end else begin
-      ring_release_program[3:0] <= ring_program;
-      ring_release_words[6:0] <= words;
+      release_program[3:0] <= ring_program;
+      release_words[6:0] <= words;
     end
   endtask
+
+  // the program's PID a cycle late, since the table sits with the host registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_pid <= 13'd0;
+    end else begin
+      ring_pid <= program_pid[ring_program*13 +: 13];
+    end
+  end
 
 endmodule

@@ -36,6 +36,11 @@ module ts_output (
   logic [4:0]  fetch_slot;
   logic [5:0]  fetch_index;
   logic [1:0]  in_flight;
+  logic        fetch_active_next;
+  logic [5:0]  fetch_index_next;
+  logic [1:0]  in_flight_next;
+  logic [1:0]  buffer_count_next;
+  logic        read_request_next;
   logic        returning_trailer [3];
   logic [5:0]  returning_word [3];
   wire  [31:0] buffer [2];
@@ -123,11 +128,40 @@ module ts_output (
 
   // slot reads, word 47 first, then words 0 to 46 into a two-word buffer
   assign read_slot = fetch_slot;
-  assign read_word = fetch_index == 6'd0 ? 6'd47 : fetch_index - 6'd1;
-  assign read_request = fetch_active && (fetch_index == 6'd0 || {1'b0, buffer_count} + {1'b0, in_flight} < 3'd2);
   assign send_pop = !fetch_active && send_available;
-  assign free_request = read_request && fetch_index == 6'd47;
   assign free_slot = fetch_slot;
+
+  // The request, its word and the release leave from registers, set from the fetch state of the next cycle,
+  // because the packet FIFO's arbiter and address adder follow them in the same cycle.
+  always_comb begin
+    fetch_active_next = fetch_active;
+    fetch_index_next = fetch_index;
+    if (send_pop) begin
+      fetch_active_next = 1'b1;
+      fetch_index_next = 6'd0;
+    end else if (read_request) begin
+      fetch_index_next = fetch_index + 6'd1;
+      if (fetch_index == 6'd47) begin
+        fetch_active_next = 1'b0;
+      end
+    end
+    in_flight_next = in_flight + {1'b0, read_request && fetch_index != 6'd0} - {1'b0, buffer_push};
+    buffer_count_next = buffer_count + {1'b0, buffer_push} - {1'b0, buffer_pop};
+    read_request_next = fetch_active_next
+                        && (fetch_index_next == 6'd0 || {1'b0, buffer_count_next} + {1'b0, in_flight_next} < 3'd2);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_request <= 1'b0;
+      read_word <= 6'd47;
+      free_request <= 1'b0;
+    end else begin
+      read_request <= read_request_next;
+      read_word <= fetch_index_next == 6'd0 ? 6'd47 : fetch_index_next - 6'd1;
+      free_request <= read_request_next && fetch_index_next == 6'd47;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -142,17 +176,12 @@ module ts_output (
       returning_word[1] <= 6'd0;
       returning_word[2] <= 6'd0;
     end else begin
+      fetch_active <= fetch_active_next;
+      fetch_index <= fetch_index_next;
       if (send_pop) begin
-        fetch_active <= 1'b1;
         fetch_slot <= send_slot;
-        fetch_index <= 6'd0;
-      end else if (read_request) begin
-        fetch_index <= fetch_index + 6'd1;
-        if (fetch_index == 6'd47) begin
-          fetch_active <= 1'b0;
-        end
       end
-      in_flight <= in_flight + {1'b0, read_request && fetch_index != 6'd0} - {1'b0, buffer_push};
+      in_flight <= in_flight_next;
       returning_trailer[0] <= read_request && fetch_index == 6'd0;
       returning_trailer[1] <= returning_trailer[0];
       returning_trailer[2] <= returning_trailer[1];
@@ -185,7 +214,7 @@ module ts_output (
       if (buffer_pop) begin
         buffer_head <= !buffer_head;
       end
-      buffer_count <= buffer_count + {1'b0, buffer_push} - {1'b0, buffer_pop};
+      buffer_count <= buffer_count_next;
     end
   end
 
