@@ -67,7 +67,8 @@ Each test was run once, alone, on the unchanged RTL.
      -
    * - ``table_both`` (``table_reset``)
      - ``CODE_TABLE_BOTH`` writes while input A and then input B are held in
-       soft reset
+       soft reset, checked then for the write to stay pending until the
+       reset ends
      - pass
      -
    * - ``overflow`` (``overflow``)
@@ -313,3 +314,16 @@ design file, the same command passes: line coverage 99.14%, branch coverage
 caught. The survivors (the encoder's offset at a context clear, input B's
 ``start_q`` stuck at 1, and the comparison in ``diff_base`` of ``ts_output``)
 are those of the chip mutant record. The gate-level runs were not made.
+
+Code table writes in soft reset
+-------------------------------
+
+The interface specification now states that an input held in soft reset takes
+no code table write, since its table is cleared when the reset ends. A
+``CODE_TABLE_BOTH`` write completes on the running input alone, and a write
+to the table of the input in reset is dropped without setting ``IRQ_STATUS``
+bit 8. The test ``table_both`` was rewritten to this outcome: after each
+write it expects ``STATUS`` bit 0 clear, zero in the table of the input in
+reset before and after the reset, and the value in the running input's table.
+The version above, which expected the write to stay pending, failed on the new
+RTL with 9 errors.

@@ -42,3 +42,39 @@ What the freeze leaves open:
   last change to ``rtl/input_parser.sv``, before this commit, so its final netlist is not the
   frozen RTL (runs/top_backend.rst).
 * The engine's routed timing misses (runs/engine_floorplan.rst).
+
+Changes after the freeze
+------------------------
+
+Each change below names the report line or failing test that called for it.
+Setup figures are the chip's detail placement at the slow corner with wires
+estimated at sign-off's scaling, placed against a fixed copy of the engine's
+views, or the engine's own sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - called for by
+   * - two registered copies of each input's soft reset in every parser,
+       one stored inverted so that synthesis keeps both; ``busy`` no longer
+       in the parser's step
+     - ``u_core.engine_ready[0]`` to ``header_kind[0]``, ``-2.095 slack
+       (VIOLATED)``, and 395 endpoints from the same register (``chunk_data``
+       -1.980 ns, ``queue`` -1.533 ns)
+   * - one more register on the dispatcher's engine command port
+     - ``byte_value`` to ``u_core.chunk_data``, -1.473 ns, and ``byte_index``
+       to ``chunk_data``, -1.271 ns
+   * - slot releases from the parsers through a register
+     - ``engine_ready`` to ``u_packet_fifo_control.free_map``, -1.522 ns
+       (21 endpoints)
+   * - the payload position kept as a flag with the byte index; the credit
+       count after a returned credit formed before the push count
+     - ``payload_start`` to ``pack``, -0.966 ns, ``byte_index`` to ``pack``,
+       -0.960 ns, ``emit_intra`` to ``credits``, -1.236 ns
+   * - a reserve slot of the dispatcher for quantiser matrix loads; a load
+       that finds it taken waits
+     - a matrix load that found no free packet FIFO slot was not collected,
+       and the engine requantized with the old matrix; the chip bench's run
+       ``test=matrix_full``: ``PID 00000100 packet 7: byte 4 is 20, expected
+       1e`` (runs/directed_tests.rst)

@@ -1341,10 +1341,11 @@ module similaun_tr_tb;
     spi_expect(ADDRESS_STATUS, 32'h0, "STATUS after the clear");
   endtask
 
-  // CODE_TABLE_BOTH writes while one input is held in soft reset: pending until the reset ends, a second
-  // write lost meanwhile, and the entry in both engines afterwards. First input A is reset while input B
-  // brings video, then input B once its traffic has ended and its expected packets have left. The entries
-  // are of table 1, which the case's slices never look up
+  // CODE_TABLE_BOTH writes while one input is held in soft reset: the input in reset takes no part of it and
+  // the running input takes it at once, a plain write to the table of the input in reset is dropped without a
+  // flag, and after the reset the cleared table holds none of them. First input A is reset while input B brings
+  // video, then input B once its traffic has ended and its expected packets have left. The entries are of
+  // table 1, which the case's slices never look up
   task automatic table_both_writes();
     logic [31:0] status;
     wait (running[1] && line[1] > 1500);
@@ -1352,36 +1353,39 @@ module similaun_tr_tb;
       logic [9:0] entry;
       logic [9:0] second;
       logic [31:0] value;
+      logic [15:0] reset_table;
+      logic [15:0] running_table;
       string name;
       entry = index == 0 ? 10'h3E5 : 10'h3C7;
       second = index == 0 ? 10'h3D2 : 10'h3B4;
       value = index == 0 ? 32'h000C_0A5B : 32'h0009_01C3;
       name = index == 0 ? "A" : "B";
+      reset_table = index == 0 ? ADDRESS_CODE_TABLE0 : ADDRESS_CODE_TABLE1;
+      running_table = index == 0 ? ADDRESS_CODE_TABLE1 : ADDRESS_CODE_TABLE0;
       if (index == 1) wait (inputs_finished() && outputs_complete());
 
       spi_write(ADDRESS_CONTROL, 32'(1 << index));
       #2000.0;
       spi_write(ADDRESS_CODE_TABLE_BOTH + 16'(entry), value);
-      spi_expect(ADDRESS_STATUS, 32'h1, {"STATUS just after a CODE_TABLE_BOTH write with input ", name, " in soft reset"});
       #20000.0;
-      spi_expect(ADDRESS_STATUS, 32'h1, {"STATUS 20 us after a CODE_TABLE_BOTH write with input ", name, " in soft reset"});
-      spi_expect((index == 0 ? ADDRESS_CODE_TABLE0 : ADDRESS_CODE_TABLE1) + 16'(entry), 32'h0,
-                 {"code table of input ", name, " in soft reset"});
-      spi_expect((index == 0 ? ADDRESS_CODE_TABLE1 : ADDRESS_CODE_TABLE0) + 16'(entry), value,
+      spi_expect(ADDRESS_STATUS, 32'h0, {"STATUS 20 us after a CODE_TABLE_BOTH write with input ", name, " in soft reset"});
+      spi_expect(reset_table + 16'(entry), 32'h0, {"code table of input ", name, " in soft reset"});
+      spi_expect(running_table + 16'(entry), value,
                  {"code table of the running input while input ", name, " is in soft reset"});
 
-      // a second write while the first is pending is lost and flagged
-      spi_write(ADDRESS_CODE_TABLE1 + 16'(second), 32'h0003_0005);
+      // a write to the table of the input in reset is dropped, and flagged as no lost write
+      spi_write(reset_table + 16'(second), 32'h0003_0005);
+      #2000.0;
+      spi_expect(ADDRESS_STATUS, 32'h0, {"STATUS after a code table write to input ", name, " in soft reset"});
       spi_read(ADDRESS_IRQ_STATUS, status);
-      if (!status[8]) report_error($sformatf("IRQ_STATUS %h after a code table write while one was pending", status));
-      spi_write(ADDRESS_IRQ_STATUS, 32'h0000_0100);
+      if (status[8]) report_error($sformatf("IRQ_STATUS %h after a code table write to an input in soft reset", status));
 
       spi_write(ADDRESS_CONTROL, 32'h0);
       #20000.0;
       spi_expect(ADDRESS_STATUS, 32'h0, {"STATUS after the soft reset of input ", name, " ended"});
-      spi_expect(ADDRESS_CODE_TABLE0 + 16'(entry), value, {"engine 0 entry of a CODE_TABLE_BOTH write across the soft reset of ", name});
-      spi_expect(ADDRESS_CODE_TABLE1 + 16'(entry), value, {"engine 1 entry of a CODE_TABLE_BOTH write across the soft reset of ", name});
-      spi_expect(ADDRESS_CODE_TABLE1 + 16'(second), 32'h0, "entry of the lost code table write");
+      spi_expect(reset_table + 16'(entry), 32'h0, {"cleared entry of input ", name, " after its soft reset"});
+      spi_expect(running_table + 16'(entry), value, {"entry of the running input after the soft reset of ", name});
+      spi_expect(reset_table + 16'(second), 32'h0, {"entry written to input ", name, " in soft reset"});
     end
   endtask
 
