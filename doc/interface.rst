@@ -126,7 +126,9 @@ counts below.
      - 1
      - engine reset, active low, asynchronous assertion, released
        synchronously by the top; asserted by ``rst_n`` and by the soft reset of
-       the engine's input
+       the engine's input. The engine's units leave reset on the first clock
+       edge after it rises, and the first transfer is taken in the cycle
+       after that edge
    * - ``test_mode``
      - in
      - 1

@@ -603,7 +603,10 @@ Pipeline
        re-encoded or copied, bit counts
    * - pack
      - 13 to 14
-     - 32-bit packer with a 64-bit accumulator, records into the ring
+     - 32-bit packer with a 64-bit accumulator, records into the ring. A
+       completed word stays in the accumulator's upper half for the next
+       cycle, in which stage 14 writes it, so the accumulate loop ends at the
+       accumulator and closes in one cycle
 
 A code's re-encoded form reaches the packer at most 16 cycles after it
 entered the decoder, and each macroblock's count leaves the engine at most 20
@@ -625,6 +628,19 @@ other payload words come at most one every 8 cycles, since the two inputs
 share one byte a cycle, and at most two chunk closes fall in one switch, so a
 switch takes at most 74 cycles besides pipeline stalls. A chunk with the
 initialize mark loads initial values instead of the saved words.
+
+Reset
+~~~~~
+
+The top releases the engine's ``rst_n`` on the core clock. Each unit of the
+engine (the port registers, fetch, chunk controller, decoder, requantizer,
+encoder, packer and rate port) takes its reset from a register of its own,
+which ``rst_n`` clears at once and which is set on the first clock edge after
+``rst_n`` rises. Every unit thus leaves reset one cycle after ``rst_n``, and
+the port registers ignore the cycle in which ``rst_n`` rises. The release
+reaches each unit's registers from its reset register within one cycle, and
+in operation ``rst_n`` itself reaches only the eight reset registers. In test
+mode ``rst_n`` resets every unit directly, so that scan controls it.
 
 Capacity
 ~~~~~~~~

@@ -84,17 +84,23 @@ module engine_packer (
 
   logic [63:0] accumulator;
   logic [4:0]  fill;
+  logic        upper_full;
   logic        mark;
   logic [3:0]  mark_kind;
   assign mark = pack_token.kind == KIND_MARK;
   assign mark_kind = pack_token.info[3:0];
 
   // accumulate loop
+  // A completed word stays in the upper half of the accumulator for one more cycle, where stage 14 takes it,
+  // and is shifted out as the next bits merge. The word thus reaches the ring's write path from a register
+  // beside the shifter, and the shifter's own path ends at the accumulator.
+  logic [63:0] partial;
   logic [31:0] new_bits;
   logic [63:0] merged;
   logic [5:0]  filled;
+  assign partial = upper_full ? {accumulator[31:0], 32'd0} : accumulator;
   assign new_bits = pack_length[5] ? pack_bits : pack_bits & ~(32'hFFFF_FFFF >> pack_length[4:0]);
-  assign merged = accumulator | ({new_bits, 32'd0} >> fill);
+  assign merged = partial | ({new_bits, 32'd0} >> fill);
   assign filled = {1'b0, fill} + pack_length;
 
   // closing a record takes the whole bytes of the partial word
@@ -107,6 +113,7 @@ module engine_packer (
   assign close_mask = close_bytes[2] ? 32'hFFFF_FFFF : ~(32'hFFFF_FFFF >> close_shift);
 
   logic        word_valid;
+  logic        word_upper;
   logic [31:0] word_data;
   logic [2:0]  word_bytes;
   logic        word_record_first;
@@ -117,7 +124,8 @@ module engine_packer (
 
   always_comb begin
     word_valid = 1'b0;
-    word_data = merged[63:32];
+    word_upper = 1'b0;
+    word_data = pack_token.data;
     word_bytes = 3'd4;
     word_record_first = 1'b0;
     word_record_last = 1'b0;
@@ -135,11 +143,12 @@ module engine_packer (
         explicit_record = 1'b1;
       end else if (mark && (mark_kind == MARK_SLICE_END || mark_kind == MARK_CLOSE)) begin
         word_valid = close_bytes != 3'd0;
-        word_data = accumulator[63:32] & close_mask;
+        word_data = partial[63:32] & close_mask;
         word_bytes = close_bytes;
         closing = 1'b1;
       end else if (!mark) begin
         word_valid = filled[5];
+        word_upper = 1'b1;
       end
     end
   end
@@ -163,13 +172,26 @@ module engine_packer (
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      upper_full <= 1'b0;
+    end else if (context_clear || context_load[1]) begin
+      upper_full <= 1'b0;
+    end else if (advance && pack_valid) begin
+      if (mark && (mark_kind == MARK_SLICE_END || mark_kind == MARK_DROP || mark_kind == MARK_CLOSE))
+        upper_full <= 1'b0;
+      else if (!mark && pack_token.kind != KIND_WORD)
+        upper_full <= filled[5];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (context_clear) accumulator <= '0;
     else if (context_load[1]) accumulator <= {context_word, 32'd0};
     else if (advance && pack_valid) begin
       if (mark && (mark_kind == MARK_SLICE_END || mark_kind == MARK_DROP)) accumulator <= '0;
-      else if (mark && mark_kind == MARK_CLOSE) accumulator <= accumulator << close_shift;
-      else if (!mark && pack_token.kind != KIND_WORD) accumulator <= filled[5] ? {merged[31:0], 32'd0} : merged;
+      else if (mark && mark_kind == MARK_CLOSE) accumulator <= partial << close_shift;
+      else if (!mark && pack_token.kind != KIND_WORD) accumulator <= merged;
     end
   end
 
@@ -251,6 +273,7 @@ module engine_packer (
 
   // stage 14: records into the ring
   logic [31:0] record_data;
+  logic        record_upper;
   logic [2:0]  record_bytes_in;
   logic        record_first;
   logic        record_last;
@@ -268,6 +291,7 @@ module engine_packer (
 
   always_ff @(posedge record_clock) begin
     record_data <= word_data;
+    record_upper <= word_upper;
     record_bytes_in <= word_bytes;
     record_first <= word_record_first;
     record_last <= word_record_last;
@@ -377,43 +401,60 @@ module engine_packer (
   end
 
   // write buffer
-  // Ring reads take the port first. Four entries carry the packer through the reads of a whole record.
-  logic [42:0] entries [4];
+  // Ring reads take the port first. Four entries carry the packer through the reads of a whole record. The
+  // entries stay in place and two indices go round them, so that a ring read only moves the read index.
+  logic [3:0][42:0] entries;
+  logic [31:0] word_written;
   logic [2:0]  entry_count;
+  logic [1:0]  read_index;
+  logic [1:0]  write_index;
   logic        pop;
   logic [2:0]  pushes;
   logic [42:0] first_push;
   logic [42:0] second_push;
+  assign word_written = record_upper ? accumulator[63:32] : record_data;
   assign pop = entry_count != 3'd0 && !ring_read;
   assign pushes = {2'b00, push_word} + {2'b00, push_header};
-  assign first_push = push_word ? {1'b0, word_address, record_data} : {1'b1, header_address, header_word};
+  assign first_push = push_word ? {1'b0, word_address, word_written} : {1'b1, header_address, header_word};
   assign second_push = {1'b1, header_address, header_word};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_count <= '0;
+      read_index <= '0;
+      write_index <= '0;
     end else begin
       entry_count <= entry_count - {2'b00, pop} + pushes;
+      read_index <= read_index + {1'b0, pop};
+      write_index <= write_index + pushes[1:0];
     end
   end
 
-  logic [1:0] base;
-  assign base = 2'(entry_count - {2'b00, pop});
+  for (genvar entry = 0; entry < 4; entry++) begin : g_entry
+    logic first_here;
+    logic second_here;
+    logic entry_clock;
+    assign first_here = pushes != 3'd0 && write_index == 2'(entry);
+    assign second_here = pushes == 3'd2 && write_index + 2'd1 == 2'(entry);
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      entries[0] <= entries[1];
-      entries[1] <= entries[2];
-      entries[2] <= entries[3];
+    clock_gate u_entry_gate (.clk(clk), .enable(first_here || second_here), .scan_en(scan_en),
+                             .gated_clk(entry_clock));
+
+    always_ff @(posedge entry_clock) begin
+      entries[entry] <= first_here ? first_push : second_push;
     end
-    if (pushes != 3'd0) entries[base] <= first_push;
-    if (pushes == 3'd2) entries[base + 2'd1] <= second_push;
   end
+
+  logic [42:0] head;
+  assign head = entries[read_index];
+
+  // the stall keeps the waiting words within the entries
+  assert property (@(posedge clk) disable iff (!rst_n) entry_count <= 3'd4);
 
   assign buffer_enable = ring_read || pop;
   assign buffer_write = !ring_read;
-  assign buffer_address = ring_read ? ring_read_address : entries[0][41:32];
-  assign buffer_write_data = entries[0][31:0];
+  assign buffer_address = ring_read ? ring_read_address : head[41:32];
+  assign buffer_write_data = head[31:0];
 
   // a record is committed once its header is in the SRAM
   always_ff @(posedge clk or negedge rst_n) begin
@@ -424,11 +465,11 @@ module engine_packer (
       commit_bytes <= '0;
       commit_close <= 1'b0;
     end else begin
-      commit_valid <= pop && entries[0][42];
-      commit_program <= entries[0][41:38];
-      commit_bytes <= entries[0][5:0];
-      commit_words <= 4'd1 + 4'((entries[0][5:0] + 6'd3) >> 2);
-      commit_close <= entries[0][30:28] != 3'd0;
+      commit_valid <= pop && head[42];
+      commit_program <= head[41:38];
+      commit_bytes <= head[5:0];
+      commit_words <= 4'd1 + 4'((head[5:0] + 6'd3) >> 2);
+      commit_close <= head[30:28] != 3'd0;
     end
   end
 
@@ -462,7 +503,7 @@ module engine_packer (
   always_comb begin
     context_save = '0;
     context_save[5 * 32 +: 30] = {bits_out, fill, open_words, open, write_pointer};
-    context_save[6 * 32 +: 32] = accumulator[63:32];
+    context_save[6 * 32 +: 32] = partial[63:32];
     context_save[7 * 32 +: 21] = bits_in;
   end
 

@@ -32,8 +32,34 @@ module slice_engine (
   // scan chains are stitched in the layout flow
   assign scan_out = 2'b00;
 
+  // local resets
+  // Each unit takes its reset from a register of its own, set asynchronously by rst_n and released on the
+  // clock, so that the release reaches the unit's registers as an ordinary register path. The copies are kept
+  // apart in synthesis because each one is placed beside its unit.
+  localparam int UNITS = 8;
+  localparam int PORTS = 0;
+  localparam int FETCH = 1;
+  localparam int CONTROL = 2;
+  localparam int DECODER = 3;
+  localparam int REQUANTIZER = 4;
+  localparam int ENCODER = 5;
+  localparam int PACKER = 6;
+  localparam int RATE = 7;
+
+  logic [UNITS-1:0] released;
+  logic [UNITS-1:0] unit_rst_n;
+
+  for (genvar unit = 0; unit < UNITS; unit++) begin : g_unit_reset
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) released[unit] <= 1'b0;
+      else released[unit] <= 1'b1;
+    end
+
+    // in test mode the reset comes straight from the port so that scan controls it
+    assign unit_rst_n[unit] = test_mode ? rst_n : released[unit];
+  end
+
   // input port registers
-  logic        started;
   logic [1:0]  command;
   logic [31:0] command_data;
   logic        read_request;
@@ -46,9 +72,9 @@ module slice_engine (
   logic        answer_valid;
   logic [4:0]  answer_offset;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      started <= 1'b0;
+  // the port registers leave reset one cycle after rst_n rises, so the cycle in which it ends is ignored
+  always_ff @(posedge clk or negedge unit_rst_n[PORTS]) begin
+    if (!unit_rst_n[PORTS]) begin
       command <= '0;
       read_request <= 1'b0;
       read_table <= 1'b0;
@@ -60,17 +86,15 @@ module slice_engine (
       answer_valid <= 1'b0;
       answer_offset <= '0;
     end else begin
-      started <= 1'b1;
-      // the top may still drive the ports in the cycle in which the reset ends, so that cycle is ignored too
-      command <= started ? chunk_command : 2'd0;
-      read_request <= started && ring_read_request;
+      command <= chunk_command;
+      read_request <= ring_read_request;
       read_table <= ring_read_table;
       read_address <= ring_read_address;
-      release_valid <= started && ring_release_valid;
+      release_valid <= ring_release_valid;
       release_program <= ring_release_program;
       release_words <= ring_release_words;
       congested <= ring_congested;
-      answer_valid <= started && rc_answer_valid;
+      answer_valid <= rc_answer_valid;
       answer_offset <= rc_answer_offset;
     end
   end
@@ -174,7 +198,7 @@ module slice_engine (
 
   engine_fetch u_fetch (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(unit_rst_n[FETCH]),
     .chunk_command(command),
     .chunk_data(command_data),
     .chunk_credit(chunk_credit),
@@ -249,7 +273,7 @@ module slice_engine (
 
   engine_control u_control (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(unit_rst_n[CONTROL]),
     .advance(advance_front),
     .head_valid(head_valid),
     .head_word(head_word),
@@ -308,7 +332,7 @@ module slice_engine (
 
   engine_decoder u_decoder (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(unit_rst_n[DECODER]),
     .advance(advance_front),
     .feed_valid(feed_valid),
     .feed_word(feed_word),
@@ -354,7 +378,7 @@ module slice_engine (
 
   engine_requantizer u_requantizer (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(unit_rst_n[REQUANTIZER]),
     .scan_en(scan_en),
     .advance(advance_front),
     .in_valid(token_valid),
@@ -394,7 +418,7 @@ module slice_engine (
 
   engine_encoder u_encoder (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(unit_rst_n[ENCODER]),
     .scan_en(scan_en),
     .advance_front(advance_front),
     .advance(advance),
@@ -433,7 +457,7 @@ module slice_engine (
 
   engine_packer u_packer (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(unit_rst_n[PACKER]),
     .scan_en(scan_en),
     .advance(advance),
     .in_valid(encoded_valid),
@@ -472,7 +496,7 @@ module slice_engine (
   // rate controller port
   engine_rate u_rate (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(unit_rst_n[RATE]),
     .step(step),
     .request(request),
     .macroblock_end(macroblock_end),
@@ -501,8 +525,8 @@ module slice_engine (
   logic [1:0] reads;
   logic [1:0] table_reads;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge unit_rst_n[PORTS]) begin
+    if (!unit_rst_n[PORTS]) begin
       reads <= '0;
       table_reads <= '0;
       ring_read_valid <= 1'b0;
@@ -536,8 +560,8 @@ module slice_engine (
                         && advance && encoded_valid;
   assign count_leaves = unit_followed && counts_out == unit_index && rc_message_valid && rc_message_kind == 2'd0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge unit_rst_n[PORTS]) begin
+    if (!unit_rst_n[PORTS]) begin
       tokens_in <= '0;
       tokens_out <= '0;
       code_followed <= 1'b0;
@@ -573,9 +597,9 @@ module slice_engine (
   end
 
   // a code reaches the packer at most 16 cycles after it entered the decoder
-  assert property (@(posedge clk) disable iff (!rst_n) !(code_arrives && code_cycles > 5'd16));
+  assert property (@(posedge clk) disable iff (!unit_rst_n[PORTS]) !(code_arrives && code_cycles > 5'd16));
 
   // a macroblock's count leaves the engine at most 20 cycles after its last step
-  assert property (@(posedge clk) disable iff (!rst_n) !(count_leaves && unit_cycles > 5'd20));
+  assert property (@(posedge clk) disable iff (!unit_rst_n[PORTS]) !(count_leaves && unit_cycles > 5'd20));
 
 endmodule
