@@ -14,6 +14,8 @@ set flow_corners {slow fast}
 # floorplan
 set site CoreSite
 set row_height 3.78
+# scan chains are stitched up and down vertical strips of this width (flow/stitch.tcl)
+set scan_strip_width 100
 set site_width 0.48
 set macro_halo 40
 set signal_layers {Metal2 Metal5}

@@ -81,15 +81,21 @@ foreach inst [$block getInsts] {
   }
 }
 
-# rows in alternating directions keep neighbours in the chain near each other
+# The chain runs up and down vertical strips in turn, and along each row of a strip in alternating directions, so
+# that neighbours in the chain stay near each other. Rows of the whole width had joined flops on either side of a
+# memory, and such hops left register outputs over the capacitance limit.
 set row_height_dbu [ord::microns_to_dbu $row_height]
+set strip_width_dbu [ord::microns_to_dbu $scan_strip_width]
 set snake {}
 foreach flop $flops {
   lassign $flop inst x y
+  set strip [expr {$x / $strip_width_dbu}]
   set row [expr {$y / $row_height_dbu}]
-  lappend snake [list $inst $row [expr {$row % 2 ? -$x : $x}]]
+  lappend snake [list $inst $strip [expr {$strip % 2 ? -$row : $row}] [expr {$row % 2 ? -$x : $x}]]
 }
-set ordered [lmap item [lsort -integer -index 2 [lsort -integer -index 1 $snake]] {lindex $item 0}]
+set snake [lsort -integer -index 3 $snake]
+set snake [lsort -integer -index 2 $snake]
+set ordered [lmap item [lsort -integer -index 1 $snake] {lindex $item 0}]
 
 # each asynchronous domain is stitched as one run between two runs of core flops, so that every hop out of a
 # domain goes to or from the core clock, where the crossing bounds hold; a hop between two asynchronous
