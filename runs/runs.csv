@@ -76,3 +76,9 @@ top_views,similaun_tr,rtl (e054d46),6_final from 6_5_hold (sign-off; hold repair
 engine_rc,slice_engine,rtl (frozen),6_final (sign-off of slack; electrical; antenna; routing; clocks; wire estimates at the corners' scaling; ports buffered),-0.662,-2.256,0.019,0,0,397546,26237,engine_closure.rst
 engine_incremental,slice_engine,rtl (frozen),6_final (sign-off; repair at global route in incremental rounds),-1.177,-2.674,0.045,0,0,398393,26279,engine_closure.rst
 top_rc_detail,similaun_tr,rtl (e054d46),6_detail (wire estimates at the corners' scaling; engine views of engine_incremental),-2.095,-596.51,-1.169,,,3577931,39097,engine_closure.rst
+top_baseline_detail,similaun_tr,rtl (134ac21),6_detail (the frozen RTL placed again; engine views of engine_incremental),-1.637,-163.18,-0.985,,,3580212,39157,top_pipelined.rst
+top_disp_detail,similaun_tr,rtl (dispatcher pipelined),6_detail (core clock met; the rest on the stream output pins),-1.578,-11.08,-1.090,,,3583215,39277,top_pipelined.rst
+top_fifo_detail,similaun_tr,rtl (packet FIFO; output; multiplexer pipelined),6_detail (core clock -0.013; the rest on the stream output pins),-1.761,-11.89,-1.001,,,3590636,39720,top_pipelined.rst
+top_host_detail,similaun_tr,rtl (host registers; rate controller; with the dispatcher's change),6_detail (21 endpoints below -0.19 ns; none in its units),-1.558,-18.36,-1.074,,,3593040,40181,top_pipelined.rst
+top_pipelined_detail,similaun_tr,rtl (494ccb5),6_detail (core clock +0.008; stream output pins -1.789 before their clock tree),-1.789,-12.27,-0.853,,,3612115,40785,top_pipelined.rst
+top_trunk_cts,similaun_tr,rtl (134ac21),6_1_cts (designed core clock trunk; core clock registers 3.47 to 3.95 ns at the slow corner),-4.128,-586.78,-3.656,,,3703907,43863,top_clock_trunk.rst
