@@ -254,8 +254,14 @@ outside the change.
        with its input stopped, until a new reserve is held. This is the one
        case in which an input waits for a full destination (R14).
      - chip bench runs with loaded matrices (``+test=basic``,
-       ``+test=workload``, ``+test=state``); no case yet fills the packet
-       FIFO during a load
+       ``+test=workload``, ``+test=state``) and ``+test=matrix_full``, in
+       which four loads take the reserve with the packet FIFO full and every
+       output packet matches the model. At commits c4f0e65 and 029970d that
+       run still fails, because the flood holds off the multiplexer for
+       445 us and the program then needs about 870 queue words, so its last
+       two packets are dropped for lack of credit (counted, as the interface
+       specification gives in section Shared resources). No case reaches
+       the wait for a taken reserve
    * - H1
      - medium
      - A read of ``CONFIG`` or ``CONTEXT`` whose host access waited more

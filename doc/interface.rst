@@ -523,6 +523,17 @@ input's FIFO, with the outcome that the specification gives (section Errors
 and overflows). The reserve and the programs' slots count as used when the
 multiplexer asks for a slot, so the multiplexer fills at most 14 slots.
 
+Pass-through packets that arrive faster than the output sends them fill the
+packet FIFO, and while 15 or more slots are in use the multiplexer is given
+none. The engines' rings then fill, an engine with a full ring reads no more
+chunks, and its queue takes the program packets of its input until the credit
+check of the specification (section Queue and credit) fails. Each packet of a
+program on that input that starts while the check fails is dropped for lack of
+credit, counted in the input's ``DROP_COUNT`` and flagged in ``IRQ_STATUS`` bit
+0/1 like a drop for want of a slot. The drop counter of a flooded input can
+therefore exceed the number of its pass-through packets that never left. Each
+collected load adds two matrix chunks of 17 queue words to this backlog.
+
 The waits at ``u_contexts`` follow from the access pattern of each client.
 Each input reads three words at byte 3 of a packet of a program and writes two
 at the packet's end. For the flush of a program that moved to the other input,
