@@ -327,3 +327,26 @@ write it expects ``STATUS`` bit 0 clear, zero in the table of the input in
 reset before and after the reset, and the value in the running input's table.
 The version above, which expected the write to stay pending, failed on the new
 RTL with 9 errors.
+
+Program packets dropped in matrix_full
+--------------------------------------
+
+With the dispatcher's reserve slot, every load of ``matrix_full`` is collected
+and every output packet matches the model, but the run still failed::
+
+   input A: 32 of 34 packets by rule left, drop counter 4, IRQ_STATUS 00000003
+   error: input A: drop counter 4, but 2 of 34 packets by rule never left
+   error: PID 00000100: 26 of 27 expected packets
+
+The flood holds the packet FIFO full for 445 us, so the multiplexer gets no
+slot, engine 0's ring fills, and the program's engine queue fills behind it.
+The specification drops a program packet that finds fewer than 96 credits,
+whole, and counts it in the same drop counter (specification, section Queue
+and credit). The two extra drops were the program's last two input packets,
+so its output ended one packet short. The check had taken every counted drop
+for a pass-through drop. It now lets the counter exceed the pass-through
+losses in ``matrix_full`` alone, and lets the program's output miss at most
+that many packets at its end, each packet that leaves still compared with the
+model. On the RTL of commit 029970d with the packet FIFO's pipelining, the run
+passes with 10 pass-through packets and 2 program packets dropped on input A.
+

@@ -101,6 +101,7 @@ module similaun_tr_tb;
   int host_total = 0;
   int pid_total = 0;
   int rule_total = 0;
+  int program_drops [2] = '{0, 0};
   int expect_used = 0;
   int arrival_total = 0;
 
@@ -1078,7 +1079,10 @@ module similaun_tr_tb;
 
   // pass-through packets of the PIDs checked by rule that never left were dropped for want of a slot.
   // Each input's drop counter must equal its own number of them, and its drop flag must be set exactly
-  // when that number is not zero. The case flags no other event
+  // when that number is not zero. The case flags no other event. In matrix_full the flood also fills the
+  // program's engine queue, and the specification drops a program packet that finds fewer than 96 credits,
+  // counted in the same counter: there the counter may exceed the pass-through losses, and the excess is
+  // the number of program packets that the final check lets the output miss at its end
   task automatic check_flood();
     int sent [2];
     int delivered [2];
@@ -1100,7 +1104,9 @@ module similaun_tr_tb;
     for (int index = 0; index < 2; index++) begin
       $display("input %s: %0d of %0d packets by rule left, drop counter %0d, IRQ_STATUS %h", index == 0 ? "A" : "B",
                delivered[index], sent[index], drops[index], status);
-      if (drops[index] != 32'(sent[index] - delivered[index]))
+      if (test_name == "matrix_full" && drops[index] >= 32'(sent[index] - delivered[index]))
+        program_drops[index] = int'(drops[index]) - (sent[index] - delivered[index]);
+      else if (drops[index] != 32'(sent[index] - delivered[index]))
         report_error($sformatf("input %s: drop counter %0d, but %0d of %0d packets by rule never left",
                                index == 0 ? "A" : "B", drops[index], sent[index] - delivered[index], sent[index]));
       if (status[index] != (drops[index] != 0))
@@ -1417,6 +1423,7 @@ module similaun_tr_tb;
 
   // bench state that one test leaves behind
   task automatic clear_bench();
+    program_drops = '{0, 0};
     for (int pid = 0; pid < 8192; pid++) begin
       pid_mode[pid] = UNEXPECTED;
       pid_head[pid] = -1;
@@ -1569,7 +1576,9 @@ module similaun_tr_tb;
     if (test_name == "overflow") check_overflow();
     if (test_name == "soft_reset" || test_name == "reset_sending") check_sending();
     for (int pid = 0; pid < 8192; pid++) begin
-      if (pid_mode[pid] == EXACT && expect_next[pid] != expect_packets[pid])
+      if (pid_mode[pid] == EXACT && expect_next[pid] != expect_packets[pid]
+          && !(expect_next[pid] < expect_packets[pid]
+               && expect_packets[pid] - expect_next[pid] <= program_drops[pid_inputs[pid][0] ? 0 : 1]))
         report_error($sformatf("PID %h: %0d of %0d expected packets", pid, expect_next[pid], expect_packets[pid]));
       if (pid_mode[pid] == PROBE && out_packets[pid] != 1)
         report_error($sformatf("probe PID %h seen %0d times", pid, out_packets[pid]));
