@@ -23,6 +23,18 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $top
 
+# an instance of a black box carries every parameter that the elaborator saw in the module, local parameters and
+# generate indices included, and the timing tools cannot read them from the netlist, so they are taken off
+foreach module $blackboxes {
+  tee -q -o $build/blackbox_$module.txt dump t:$module
+  set file [open $build/blackbox_$module.txt]
+  set names [lsort -unique [lmap {line name} [regexp -all -inline -line {^\s*parameter \\(\S+)} [read $file]] {set name}]]
+  close $file
+  foreach name $names {
+    setparam -unset $name t:$module
+  }
+}
+
 # generic synthesis
 synth -flatten -top $top -run :fine
 synth -top $top -run fine:check

@@ -36,9 +36,15 @@ module slice_engine (
   // Each unit takes its reset from a register of its own, set asynchronously by rst_n and released on the
   // clock, so that the release reaches the unit's registers as an ordinary register path. The copies are kept
   // apart in synthesis because each one is placed beside its unit.
-  // unit numbers as enumeration constants: the chip's synthesis keeps this module as a black box and would write
-  // local parameters into its instance, which the timing tools cannot read
-  typedef enum int {PORTS, FETCH, CONTROL, DECODER, REQUANTIZER, ENCODER, PACKER, RATE, UNITS} unit_t;
+  localparam int UNITS = 8;
+  localparam int PORTS = 0;
+  localparam int FETCH = 1;
+  localparam int CONTROL = 2;
+  localparam int DECODER = 3;
+  localparam int REQUANTIZER = 4;
+  localparam int ENCODER = 5;
+  localparam int PACKER = 6;
+  localparam int RATE = 7;
 
   logic [UNITS-1:0] released;
   logic [UNITS-1:0] unit_rst_n;
