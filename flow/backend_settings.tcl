@@ -18,10 +18,12 @@ set clock_tap_rounds 3
 # a clock gate whose registers' median comes more than the allowance after the core clock's moves up the tree
 set clock_gate_allowance 0.08
 set clock_gate_rounds 3
-# leaves more than the bound before a clock's late registers (this percentile) get a buffer at their root, for a
-# few rounds, so that the registers arrive within the clock tree check's 0.3 ns
-set clock_leaf_bound 0.2
-set clock_leaf_reference 0.995
+# leaves more than the bound before a clock's reference (this percentile of its registers' arrivals, taken once)
+# get a buffer at their root, for a few rounds. The engine's registers lie within 0.3 ns apart from a few early
+# leaves, which its late registers then set the level for; the chip's late tail is long, so its leaves are held
+# to its median instead, and its late branches go to the clock gates' step.
+set clock_leaf_bound [dict get {slice_engine 0.2 similaun_tr 0.12} $level]
+set clock_leaf_reference [dict get {slice_engine 0.995 similaun_tr 0.5} $level]
 set clock_leaf_buffer sg13g2_buf_8
 set clock_leaf_rounds 3
 set memory_clock_pin A_CLK
