@@ -394,7 +394,8 @@ to the net that feeds its buffer, because the builder hangs each gate on a leaf
 and builds the gated tree below it. Each leaf whose earliest register lies
 more than 0.2 ns before the late registers (the 99.5th percentile of the
 arrivals, taken once) then gets one ``sg13g2_buf_8`` at its root, in up to
-three rounds.
+three rounds. The chip takes the same two steps, but holds its leaves to the
+median arrival (a leaf 0.12 ns early is lifted), since its late tail is long.
 
 The chip's core clock has a designed trunk (``flow/clock_trunk.tcl``,
 points and regions in ``flow/similaun_tr/settings.tcl``). The core clock pad
@@ -453,8 +454,7 @@ about 2.2 ns at the slow corner, and its registers come about 1.46 ns later
 therefore placed at that arrival: each tap, and engine 0's pin, gets
 ``sg13g2_buf_8`` stages at its input (about 0.1 ns each) until its registers'
 median, or for an engine the pin's arrival plus the engine's latency, comes
-within 0.06 ns of the latest. The chip then takes the engine's two steps for
-its clock gates and leaves.
+within 0.06 ns of the latest. The steps for clock gates and leaves follow.
 
 After routing, a stage on the routed wires (``flow/balance.tcl``) measures
 the top's median again with the extracted wires and adds ``sg13g2_buf_8``
