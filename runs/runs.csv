@@ -82,3 +82,5 @@ top_fifo_detail,similaun_tr,rtl (packet FIFO; output; multiplexer pipelined),6_d
 top_host_detail,similaun_tr,rtl (host registers; rate controller; with the dispatcher's change),6_detail (21 endpoints below -0.19 ns; none in its units),-1.558,-18.36,-1.074,,,3593040,40181,top_pipelined.rst
 top_pipelined_detail,similaun_tr,rtl (494ccb5),6_detail (core clock +0.008; stream output pins -1.789 before their clock tree),-1.789,-12.27,-0.853,,,3612115,40785,top_pipelined.rst
 top_trunk_cts,similaun_tr,rtl (134ac21),6_1_cts (designed core clock trunk; core clock registers 3.47 to 3.95 ns at the slow corner),-4.128,-586.78,-3.656,,,3703907,43863,top_clock_trunk.rst
+top_pipelined_cts,similaun_tr,rtl (494ccb5),6_1_cts (designed trunk; core clock -0.044; the rest on the stream output pins across corners),-4.401,-39.31,-3.490,,,3743292,45705,top_pipelined.rst
+top_pipelined_grt,similaun_tr,rtl (494ccb5),6_2_grt (two repair rounds; core clock -0.542 into engine 1's rst_n against the old engine view),-4.057,-37.95,-3.578,0,,3746823,46125,top_pipelined.rst

@@ -84,6 +84,45 @@ tree at detail placement; after the clock tree and routing they met at every
 corner in the earlier passes (runs/top_stream_output.rst). They are judged
 there, not here.
 
-Not run on the pipelined RTL: the clock tree, routing and sign-off of the
-chip. The chip benches pass on it apart from the directed run's last test,
+Clock tree and global route (runs top_pipelined_cts, top_pipelined_grt)
+-----------------------------------------------------------------------
+
+The detail-placed database of top_pipelined_detail was taken on through the
+clock tree stage with the designed trunk (runs/top_clock_trunk.rst) and
+through global route with its repair rounds, at the flow of commit f5a08da,
+still against the engine views of engine_incremental.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - worst slack, core clock (ns)
+     - TNS (ns)
+     - notes
+   * - clock tree
+     - -0.044
+     - -39.31
+     - taps balanced to 3.633 to 3.719 ns, the engines' pins plus latency to
+       3.632 and 3.681 ns; 62 clock gates moved up, 211 leaves lifted; the
+       top's registers 3.53 to 4.08 ns
+   * - global route, two repair rounds
+     - -0.542
+     - -37.95
+     - no overflow (Metal2 32% used); 42 buffers and 180 resized cells in
+       repair; the worst path runs from input B's engine reset register into
+       engine 1's ``rst_n`` pin, timed against the old engine view, whose
+       ``rst_n`` was a reset tree with half a period of budget; the next is
+       a parser's queue at -0.293 ns
+
+Most of the TNS lies on the stream output pins, where the layout flow, with
+both corners loaded, times the launching divided clock at the slow corner
+against the forwarded clock at the fast one (-4.057 ns); sign-off times one
+corner at a time. The repair's stop rule reads the worst slack, which those
+pins hold, so both rounds ran. The top's registers still spread 0.55 ns at the
+clock tree stage: the late tail (353 registers after 3.95 ns) lies in gated
+branches of the dispatcher's entries and the multiplexer's ring counters that
+the clock gates' step could not lift further, since the nets above them were
+full.
+
+Not run on the pipelined RTL: detailed routing and sign-off of the chip. The chip benches pass on it apart from the directed run's last test,
 ``matrix_full`` (runs/directed_tests.rst).
