@@ -15,9 +15,14 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair on global-route parasitics; cells that repair adds or resizes are legalized inside an incremental route,
-# which routes again only the nets that legalization moved. A round that leaves the slack worse than the one
-# before ends the repair.
-set previous [sta::worst_slack -max]
+# which routes again only the nets that legalization moved. A round that leaves the core clock's slack worse than
+# the one before ends the repair; the chip's stream output pins are left out of that, since with both corners
+# loaded the flow times their launch at the slow corner against the forwarded clock at the fast one.
+proc core_slack {} {
+  set ends [find_timing_paths -path_delay max -path_group $::core_clock]
+  return [expr {[llength $ends] ? [[lindex $ends 0] slack] * 1e9 : 0.0}]
+}
+set previous [core_slack]
 for {set round 1} {1} {incr round} {
   repair_design -cap_margin $grt_load_margin -slew_margin $grt_load_margin
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
@@ -28,8 +33,8 @@ for {set round 1} {1} {incr round} {
   detailed_placement -max_displacement $max_displacement
   global_route -end_incremental -congestion_report_file $build/6_2_congestion_repair.rpt
   estimate_parasitics -global_routing
-  set slack [sta::worst_slack -max]
-  puts "global route repair round $round: worst setup slack [format %.3f $slack] ns"
+  set slack [core_slack]
+  puts "global route repair round $round: core clock setup slack [format %.3f $slack] ns"
   if {$slack < $previous} {
     puts "global route repair round $round: slack fell from [format %.3f $previous] ns, repair ends"
     break
