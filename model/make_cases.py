@@ -372,7 +372,9 @@ def workload():
     case = Case('workload', 2)
     case.code_tables(level_one_runs=16)
     count = 287
-    ratios = (96, 104, 112, 88, 100, 92, 108, 96)
+
+    # the ratios of input B are odd, so that bit 0 of engine 1's ratio shapes its output
+    ratios = (96, 104, 112, 88, 101, 93, 109, 97)
     for input in (0, 1):
         sources = []
         for number in range(4):

@@ -110,15 +110,16 @@ def soft_reset_sending():
             continue
 
         # program 4 sends sequences of one macroblock, each loading both matrices in its first packet,
-        # at three points of the burst while the packet FIFO fills. A matrix slot goes to another
+        # at four points of the burst while the packet FIFO fills. A matrix slot goes to another
         # packet as soon as the matrix has been read out, and input A holds back the last load by 100
-        # byte times, so that the packet that takes its slot is still queued at the reset. After the
-        # reset the next sequence header of program 4 loads both matrices again
+        # byte times, so that the packet that takes its slot is still queued at the reset. The loads
+        # take slots 3, 6, 10 and 7 (after slot 0 in the lead-in), none of which the reset may free
+        # again. After the reset the next sequence header of program 4 loads both matrices again
         audio = ts.AudioSource(0x0102, 1.0, case.rng)
         tail = ts.interleave([sources[2], audio, sources[3]], burst)
         matrices = ts.video_packets(base.elementary_stream(115, 1800, width=1, height=1, pictures=('I',),
                                                            matrices='sequence'), 0x0120, case.rng, 0)
-        for distance in (16, 9, 3):
+        for distance in (15, 9, 6, 3):
             position = len(tail) - distance
             tail[position:position] = matrices[:2]
             del matrices[:2]

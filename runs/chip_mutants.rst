@@ -148,3 +148,94 @@ Not checked: the catch of survivor 2 rests on the slot numbers that the packet
 FIFO gives out, which follow from the exact timing of both inputs and the
 output. Pauses of 90, 100, 110, 140 and 150 byte times catch it and a pause of
 125 does not, so a change of the case's timing can lose it again.
+
+Survivors after pipelining
+--------------------------
+
+The pipelined RTL changed both the draw and the timing of every case. The
+mutant check on commit f5a08da caught 24 of 30 mutants over all modules, two
+short of the bar, and 19 of 20 in control logic. Each survivor was followed
+through the RTL to the point where its change stops or reaches a pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - change and what exposes it
+     - outcome
+   * - ratio
+     - ``ratio[0]`` of engine 1's packer stuck at 0 (engine_packer.sv). Every
+       case gave the programs of input B an even ratio, so the bit never
+       counted.
+     - killed: in ``workload`` the programs of input B now have ratios of 101,
+       93, 109 and 97. The reference model gives all four a different output
+       when bit 0 is cleared.
+   * - slot 7
+     - ``matrix_slot == 5'(index)`` stuck at 0 for slot 7 of input A
+       (input_parser.sv), as in Dispatcher survivors. With the added pipeline
+       stages the three loads of ``soft_reset_sending`` took slots 3, 5 and 9,
+       and slot 7 only after the reset.
+     - killed: program 4 now loads its matrices four times in the burst, 15,
+       9, 6 and 3 packets before its end, and the loads take slots 3, 6, 10
+       and 7.
+   * - answer bit 14
+     - ``response_data[14]`` inverted on the hold path of host_regs.sv
+     - no input can expose it. The hold path is taken only in cycles without
+       an answer, and the SPI slave loads ``response_data`` only with
+       ``response_valid``. The answers that keep the held word (a
+       ``CONTEXT_HIGH`` write and a context write) end write frames, whose
+       word never reaches ``spi_miso``.
+   * - ring read bit 0
+     - ``ring_read_data[0]`` of engine 1 cleared on the hold path
+       (slice_engine.sv)
+     - no input can expose it. The chip's port register takes the word
+       through a clock gate enabled by ``ring_read_valid``, in the cycle
+       right after the load, when the word is still whole. The run below did
+       not draw it.
+   * - encoder offset, ``start_q``, PCR difference
+     - as in the first table (survivors 11, 21 and 94 there)
+     - no input can expose them. A copy of the RTL with ``byte_index ==
+       8'd0`` inverted in ts_output.sv passes the ``reserve`` and
+       ``basic,resets`` runs.
+
+Each new test was seen to fail on a mutated copy, and the unmutated RTL passes
+both changed runs::
+
+   ratio   hand copy, ratio <= {pack_token.data[16:10], 1'b0}
+           error: 397123.1 ns: PID 00000200 packet 3: byte 4 is 0f, expected 10
+   slot 7  mutant check bench, +signoff_mutant=2, test=reset_sending
+           error: 501564.7 ns: PID 00000210 packet 8: byte 6 is left out of the comparison but is no PCR byte
+
+A copy of the RTL that prints each matrix claim and release shows slot 7
+returned a second time at the soft reset. Two packets of input B then share
+the slot, and both leave damaged.
+
+The check (-j 3, 1123 s, with a load of about 19 on 15 cores) then passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - f5a08da
+     - after
+   * - mutants, all
+     - 24 of 30
+     - 27 of 30 (answer bit 14, encoder offset and ``start_q`` survive)
+   * - mutants, control logic
+     - 19 of 20
+     - 19 of 20 (PCR difference survives)
+   * - coverage
+     - 29 of 29
+     - 29 of 29
+   * - bench, 12 runs
+     - pass
+     - pass, 114.5 s summed wall time under that load
+   * - simulated time, ``reset_sending``
+     - 750 us
+     - 756 us
+
+Not checked: the slot 7 catch still rests on the order in which the packet
+FIFO gives out slots. Of twelve sets of load points tried, only 15, 9, 6 and
+3 reached slot 7 before the reset, so a change of the case's timing can lose
+it again. The bench's
+wall time was not measured on an idle machine.
