@@ -18,13 +18,15 @@ build/$(1)/$(STREAM_$(1)): build/$(1)/6_final.odb scripts/gds.py $(CELLS_$(1))
 	  > build/$(1)/gds.log 2>&1 || { tail -20 build/$(1)/gds.log; exit 1; }
 endef
 
-# the engine's final database is its routed one (runs/engine_closure.rst). The chip's has its clocks to the engines balanced on the routed
-# wires, against the latency that the engine's views give (flow/balance.tcl), and then delay cells wherever hold
-# misses in either mode at any corner (flow/hold.tcl)
-FINAL_FROM_slice_engine = 6_3_route
+# Each level's final database has delay cells wherever hold misses on the routed wires in either mode at any corner
+# (flow/hold.tcl). The chip's has its clocks to the engines balanced on the routed wires first, against the
+# latency that the engine's views give (flow/balance.tcl).
+FINAL_FROM_slice_engine = 6_5_hold
 FINAL_FROM_similaun_tr = 6_5_hold
 $(eval $(call stage,similaun_tr,6_4_balance,balance,6_3_route,flow/backend_settings.tcl flow/routing.tcl \
   flow/extract.tcl flow/parasitics.tcl flow/eco_steps.tcl))
+$(eval $(call stage,slice_engine,6_5_hold,hold,6_3_route,flow/backend_settings.tcl flow/routing.tcl \
+  flow/extract.tcl flow/parasitics.tcl flow/eco_steps.tcl flow/hold_paths.tcl $(wildcard constraints/slice_engine/*.sdc)))
 $(eval $(call stage,similaun_tr,6_5_hold,hold,6_4_balance,flow/backend_settings.tcl flow/routing.tcl \
   flow/extract.tcl flow/parasitics.tcl flow/eco_steps.tcl flow/hold_paths.tcl $(wildcard constraints/similaun_tr/*.sdc)))
 

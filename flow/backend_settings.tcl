@@ -42,9 +42,8 @@ set hold_cell_delay {slow 0.55 typ 0.36 fast 0.25}
 set hold_cell_late 0.75
 # sign-off's extraction gave the stream inputs' synchronizers up to 0.06 ns less hold slack than the flow's
 set eco_hold_margin 0.1
-# the stage whose database becomes the final one: the chip's clocks to the engines are balanced and its hold is
-# repaired in both modes after routing
-set final_from [dict get {slice_engine 6_3_route similaun_tr 6_5_hold} $level]
+# the stage whose database becomes the final one: hold is repaired in both modes after routing, at both levels
+set final_from 6_5_hold
 # the engine's tree starts at its port, the chip's at the clock pad's core side
 set clock_root [dict get {slice_engine clk similaun_tr u_pad_west_core_clk/p2c} $level]
 

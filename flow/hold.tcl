@@ -1,26 +1,29 @@
-# hold on the routed chip, in both modes at every corner: delay cells ahead of each data pin that misses. The tree
-# stage repairs hold in mode func only, with placement's parasitics, and mode shift runs the stream inputs'
-# synchronizers on the scan clock through their own trees, 1.2 ns after the core registers that feed them.
+# hold on the routed level, in both modes at every corner: delay cells ahead of each data pin that misses. The tree
+# stage repairs hold in mode func only, with placement's parasitics; in the chip mode shift runs the stream inputs'
+# synchronizers on the scan clock through their own trees, 1.2 ns after the core registers that feed them, and in
+# the engine the router's wires left the packer's write data 0.04 ns short of the output buffer's hold at the fast
+# corner.
 source flow/common.tcl
 source flow/backend_settings.tcl
 set ::clock_tree_built 1
 set flow_corners {slow}
+set hold_from [dict get {slice_engine 6_3_route similaun_tr 6_4_balance} $level]
 
-load_stage 6_4_balance {test_mode scan_en}
+load_stage $hold_from {test_mode scan_en}
 source flow/routing.tcl
 source flow/eco_steps.tcl
 set_thread_count $route_threads
 
-exec env STAGE=6_4_balance openroad -no_init -exit flow/extract.tcl > $build/6_4_balance_extract.log 2>@1
+exec env STAGE=$hold_from openroad -no_init -exit flow/extract.tcl > $build/${hold_from}_extract.log 2>@1
 # the slow corner's scaling of the extracted wires (flow/parasitics.tcl)
-read_spef $build/6_4_balance_slow.spef
+read_spef $build/${hold_from}_slow.spef
 
 # the cells each pin needs, at the corner and in the mode that need the most
 set needed {}
 foreach mode {func shift} {
   foreach corner {slow typ fast} {
     set file $build/6_5_hold_${mode}_$corner.txt
-    exec env STAGE=6_4_balance MODE=$mode CORNER=$corner OUT=$file openroad -no_init -exit flow/hold_paths.tcl \
+    exec env STAGE=$hold_from MODE=$mode CORNER=$corner OUT=$file openroad -no_init -exit flow/hold_paths.tcl \
       > $build/hold_paths_${mode}_$corner.log 2>@1
     set channel [open $file]
     foreach line [split [string trim [read $channel]] \n] {

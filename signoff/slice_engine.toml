@@ -46,10 +46,5 @@ reason = "the flow swaps every flip-flop for its scan twin and stitches the chai
 # inputs that the engine's netlist does not read
 [[allow]]
 what = "unread_input"
-names = ["test_mode"]
-reason = "the engine has no clock mux or reset bypass: its scan flops shift on its own clock under scan_en, and test_mode stays a port so that the block's test controls match the top's"
-
-[[allow]]
-what = "unread_input"
 names = ["ring_release_words[6]"]
 reason = "the top releases at most one packet's 48 words at a time, so bit 6 is never set, and the 6-bit ring pointers wrap modulo 64"
