@@ -582,8 +582,10 @@ Engine resources
        to the code table hold for that cycle. A host read that meets a table
        write returns the old entry. Table writes and encoder reads come in
        queue order, so a table write applies to every code of the chunks that
-       follow it. The clear takes the 1024 cycles after the engine's reset
-       ends, which is two cycles after its ``CONTROL`` bit returns to 0. The
+       follow it. The clear takes the 1024 cycles after the engine's units
+       leave reset, which is three cycles after its ``CONTROL`` bit returns
+       to 0 (two in the chip's reset synchronizer, one in the unit's reset
+       register). The
        register interface answers every host read of the table with zero,
        without reading it, while that bit is 1 and for 1040 cycles after it
        returns to 0 or after ``rst_n`` ends, so the table reads as cleared
