@@ -62,6 +62,9 @@ include flow/backend.mk
 # the project's own checks beside the sign-off command
 include flow/signoff.mk
 
+# the late change as an ECO on a patched copy of the sources (eco/)
+include eco/eco.mk
+
 # floorplan and scan targets on each placed level
 check: $(addprefix check-,$(LEVELS))
 check-%: build/%/6_detail.odb

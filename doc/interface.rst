@@ -379,6 +379,43 @@ ring; the first chunk after it carries the initialize mark. When the new entry
 does not take that packet (a program disabled, or moved to another PID or
 input), the packet passes through unchanged.
 
+Configuration word of the ECO (dead zone)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO database gives bits 14:9 of ``CONFIG[p]`` a function. Address,
+access, storage and read-back are as in the frozen design, where the same
+bits are stored with no effect.
+
+.. list-table:: ``CONFIG[p]`` in the ECO database
+   :header-rows: 1
+
+   * - bits
+     - field
+     - function
+   * - 0
+     - transrating enable
+     - as in the frozen design
+   * - 8:1
+     - ratio
+     - output bits per 256 input bits
+   * - 14:9
+     - ``DEAD_ZONE``
+     - first scan position at which the requantizer zeroes levels of
+       magnitude one; 0 turns the dead zone off (specification, section Dead
+       zone (ECO))
+   * - 31:15
+     - none
+     - read as zero
+
+``CONFIG[p]`` has no reset value of its own, because it is a word of
+``u_contexts``; the host writes it before it enables the program, and a host
+that writes bits 14:9 as zero gets the frozen design's output. The engine
+takes ``DEAD_ZONE`` from the header of each slice start chunk, that is from
+the ``CONFIG[p]`` word that the dispatcher read at the start of the packet
+that carries the slice start code. A write therefore never changes the dead
+zone inside a slice, and takes effect from the first slice that starts in a
+later packet of the program.
+
 SPI frames
 ~~~~~~~~~~
 

@@ -274,6 +274,55 @@ coefficient, at level 1 with its original sign and with the run that reaches
 its scan position. It is sent just ahead of the end_of_block code. So
 coded_block_pattern never changes.
 
+Dead zone (ECO)
+---------------
+
+The dead zone is the late change to the frozen design. It exists only in the
+ECO database, whose sources are the frozen ones with the patches of ``eco/``;
+the frozen database stores the field below and ignores it.
+
+Each program has a dead zone start S, bits 14 to 9 of its configuration word
+(``CONFIG[p]``, field ``DEAD_ZONE``). Like the ratio, S is taken from the
+header of the slice start chunk and holds for the whole slice, across chunks
+and program switches. A requantized coefficient at scan position S or later
+whose QF2 is +1 or -1 is zeroed. It is then dropped exactly as a coefficient
+whose QF2 is zero, and its run plus one is added to the run of the next
+coefficient kept in the block. The rule applies to QF2 whether the
+macroblock's quantiser_scale_code changed or was kept.
+
+Scan positions count from 0 at the first coefficient of the block in the
+block's own scan (zigzag or alternate), so the first AC coefficient of an
+intra block is at position 1. A start of 1 therefore zeroes every
+magnitude-one level except one at position 0 of a non-intra block, and a
+start of 63 zeroes a magnitude-one level only at position 63.
+
+The following cases complete the rule:
+
+* S = 0 turns the dead zone off. The output is then bit for bit that of the
+  frozen design, so a configuration word with bits 14 to 9 clear behaves as
+  before the change.
+* The DC coefficient of an intra block is not requantized and is never
+  zeroed. An intra block may lose every AC coefficient and keep only its DC
+  coefficient and end_of_block.
+* A coded block of a non-intra macroblock that loses every coefficient,
+  through requantization, the dead zone or both, keeps its last original
+  coefficient as described under Requantization: level 1 with its original
+  sign, at its own scan position, even where that position lies in the dead
+  zone.
+* A merged run can reach 63. A kept coefficient whose merged run exceeds 31,
+  and a kept last coefficient beyond position 31, are sent as escapes, as
+  under Re-encoding.
+* The macroblock's count to the rate controller uses the output bits after
+  the dead zone. Steps, requests and their order do not change.
+
+The start travels to the requantizer in the picture parameters mark that the
+control unit sends at every slice start and after every program switch, and
+the control unit saves it in bits 31 to 26 of the program's context word 2.
+The requantizer compares the scan position with S in stage 2, carries the
+result with the coefficient, and zeroes the level in stage 9 with the zero
+detection. The pipeline keeps its depth, so the latencies under Pipeline
+hold.
+
 Re-encoding
 -----------
 

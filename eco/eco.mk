@@ -1,0 +1,54 @@
+# the dead zone ECO: the frozen sources with the patches of eco/ in build/eco/src, its cases and its sign-off
+ECO_SRC := build/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_LEVELS := slice_engine similaun_tr
+.PHONY: eco-src eco-cases eco-bench $(addprefix eco-bench-,$(ECO_LEVELS))
+
+# patch applies each hunk at its own context only, so a base that moved under a hunk stops the copy here
+$(ECO_SRC)/.patched: $(ECO_PATCHES) $(wildcard rtl/*.sv model/*.py tb/*.sv)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb tests $(ECO_SRC)/
+	for file in $(ECO_PATCHES); do patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d $(ECO_SRC) < $$file; done
+	touch $@
+eco-src: $(ECO_SRC)/.patched
+
+# every case again from the patched model, into the copy's own tests/cases
+$(ECO_SRC)/.cases: $(ECO_SRC)/.patched
+	python3 $(ECO_SRC)/model/make_cases.py > $(ECO_SRC)/cases.log
+	tail -1 $(ECO_SRC)/cases.log
+	touch $@
+eco-cases: $(ECO_SRC)/.cases
+
+# the functional sign-off of the patched copy at each level
+eco-bench: $(addprefix eco-bench-,$(ECO_LEVELS))
+$(addprefix eco-bench-,$(ECO_LEVELS)): eco-bench-%: $(ECO_SRC)/.cases
+	signoff run signoff/$*_eco.toml -j 3 --only design,bench,mutants,coverage
+
+# the ECO's layout: the patched RTL synthesized as the frozen one was, its functional patch against the frozen
+# netlists, and the patch laid into the frozen routed engine (flow/eco_dead_zone.tcl)
+ECO_ENGINE := build/slice_engine_eco
+ECO_CHANGED := 'u_encoder\.merge_zero\$$.*/D' 'u_requantizer\.value_token\[(39|4[0-4])\]\$$.*/D' \
+  'u_input_buffer\.u_macro/A_DIN\[(2[6-9]|3[01])\]'
+.PHONY: eco-layout
+
+$(ECO_ENGINE)/1_synth.v: $(ECO_SRC)/.patched flow/synth.tcl flow/settings.tcl flow/slice_engine/settings.tcl
+	mkdir -p $(ECO_ENGINE)
+	LEVEL=slice_engine BUILD=$(ECO_ENGINE) \
+	  RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("designs/slice_engine_eco.json"))["files"]))')" \
+	  yosys -q -l $(ECO_ENGINE)/synth.log -c flow/synth.tcl
+	grep -E "cells$$|Chip area" $(ECO_ENGINE)/1_synth_stat.rpt | tail -2
+
+# the pins that the RTL change reaches but random values seldom tell apart (a level of one, a parameters mark)
+$(ECO_ENGINE)/eco_patch.tcl: $(ECO_ENGINE)/1_synth.v build/slice_engine/1_synth.v build/slice_engine/6_final.odb \
+  eco/dead_zone_patch.py
+	python3 eco/dead_zone_patch.py $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib build/slice_engine/1_synth.v \
+	  $< build/slice_engine/6_final.v --tcl $@ --changed $(ECO_CHANGED) > $(ECO_ENGINE)/eco_patch.log
+	grep "cells copied" $(ECO_ENGINE)/eco_patch.log
+
+$(ECO_ENGINE)/6_6_dead_zone.odb: $(ECO_ENGINE)/eco_patch.tcl flow/eco_dead_zone.tcl flow/eco_steps.tcl \
+  flow/backend_settings.tcl flow/routing.tcl
+	LEVEL=slice_engine BUILD=$(ECO_ENGINE) FROZEN=build/slice_engine/6_final.odb PATCH=$< THREADS=4 \
+	  openroad -no_init -exit flow/eco_dead_zone.tcl > $(ECO_ENGINE)/6_6_dead_zone.log 2>&1 \
+	  || { tail -40 $(ECO_ENGINE)/6_6_dead_zone.log; exit 1; }
+eco-layout: $(ECO_ENGINE)/6_6_dead_zone.odb

@@ -1,0 +1,215 @@
+ECO dead zone, functional sign-off
+==================================
+
+Run eco_dead_zone took the frozen sources with the patches of ``eco/``
+(``make -f Makefile -f eco/eco.mk eco-cases``), generated every case again
+from the patched model, and ran ``signoff run signoff/slice_engine_eco.toml``
+and ``signoff run signoff/similaun_tr_eco.toml`` with ``--only
+design,bench,mutants,coverage`` (-j 3 each). It ran first on main at commit
+134ac21 and again after the branch was moved onto commit 21ccbc0, whose chip
+bench takes lists of tests; patches 03 and 07 were made again for that base.
+Every run ends in SIGNOFF PARTIAL with the four checks passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - frozen, 134ac21 (records)
+     - ECO on 134ac21
+     - ECO on 21ccbc0
+   * - engine runs passing
+     - 12 of 12
+     - 12 of 12, and the dead zone run
+     - 12 of 12, and the dead zone run
+   * - engine lines, branches
+     - 99.94%, 99.78%
+     - 99.94%, 99.78%
+     - 99.94%, 99.67%
+   * - engine mutants, all and control
+     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20 (survivors 2, 18, 98)
+     - 28 of 30, 19 of 20 (survivors 2, 20, 100)
+   * - engine decode rate
+     - 108 M codes/s
+     - 108 M codes/s
+     - 108 M codes/s
+   * - chip runs passing
+     - 12 of 12
+     - 12 of 12, and the dead zone run
+     - 12 of 12, the dead zone inside the twelfth
+   * - chip lines, branches
+     - 99.07%, 98.45%
+     - 99.06%, 98.47%
+     - 98.86%, 98.36%
+   * - chip mutants, all and control
+     - 27 of 30, 19 of 20
+     - 28 of 30, 19 of 20 (survivors 11, 21, 95)
+     - 26 of 30, 19 of 20 (survivors 2, 3, 12, 21, 96)
+   * - carried rate, both inputs
+     - 432 Mbit/s
+     - 432 Mbit/s
+     - 432 Mbit/s
+
+The twelve runs of each design description are the frozen ones, reading the
+copy's cases through ``+cases``. A design description holds at most twelve
+runs (sign-off's design check failed with 13: ``fail bench/runs: 13 runs (at
+most 12)``). On 21ccbc0 the chip's twelfth run holds a list of tests, and the
+dead zone case is its last (``test dead_zone: pass``). The engine's bench
+takes one case a run, so ``engine_dead_zone`` runs as an ``[[extra_bench]]``
+entry. The bench check does not list an extra bench; coverage and mutants run
+it, and every run must pass there without a mutant. It was also run by hand
+from the bench's command lines and passed (``BENCH PASS``, 2,078 ring words
+and 647 messages in 22,848 cycles).
+
+Only ``engine_basic`` changes among the frozen cases. Its program 5 has
+bits 14:9 of its configuration word at 0x2A, which the frozen design ignores,
+so its dead zone starts at position 42 in the ECO. The other cases are
+bit for bit the frozen ones.
+
+Start lost at an initialize
+---------------------------
+
+The first engine run of the dead zone case failed on program 1:
+
+.. code-block:: text
+
+   error: cycle 4220: ring word 213: ring 1 data e3911e32, expected ring 1 data e39100c8
+   error: cycle 4250: count 10 is 3ff858d, expected 03ff238d
+   BENCH FAIL: 10 errors in dead_zone
+
+The control unit saved the start in context word 7, which is written after
+the pipeline drains. A switch to a program with the initialize mark clears the
+start while the early words are loaded, before the late save, so the old
+program's start was saved as zero. The start now goes into bits 31 to 26 of
+word 2, which is saved before any load, as the ratio in word 1 is. Program 1
+had an open slice when program 6 began with its initialize chunk.
+
+Record split at a PCR chunk
+---------------------------
+
+The chip's dead zone case then failed on input A while the engine's passed:
+
+.. code-block:: text
+
+   error: 264830.5 ns: PID 00000100 packet 3: byte 4 is 7b, expected 7c
+   error: 299644.4 ns: PID 00000110 packet 7: byte 4 is 51, expected 52
+
+The engine's chunks from the chip model, run on the engine bench, showed the
+same bytes in both outputs with a record boundary one byte apart: at a PCR
+chunk in mid-slice, the engine closed its record with 32 bytes and the model
+with 31. The model holds back macroblock_type, the motion type and dct_type
+until the last of them, because its quant flag depends on the code that
+follows, and the engine sends each at its own step (it reads the code from
+the window of the macroblock_type step). When the decoder waits for input
+between macroblock_type and the next mode step and a PCR or PES start chunk
+closes the record there, the two can differ by a whole byte. This is not the
+dead zone's doing. With the dead zone off, two of eight generated chip cases
+gave streams on which the frozen RTL and the frozen model disagree:
+
+.. code-block:: text
+
+   case tests/cases/engine_latent1: 1057 chunk lines, 682 ring words, 216 messages, test dbg
+   error: cycle 6276: ring word 564: ring 3 data 00000003, expected ring 3 data 00000002
+
+The model now sends each element at its own step (``eco/00-slice_engine_model_header.patch``).
+No frozen case changes with it, and the failing streams and the chip's dead
+zone case pass. The specification does not say when the bits of a step are
+produced; that sentence, and this patch, belong to the frozen design as well.
+
+Changes to the dead zone logic
+------------------------------
+
+Neither mutant draw of the check (the default one, and ``--seed 7``) put a
+mutant into the new lines, so six changes were made by hand in copies of the
+patched RTL and the dead zone run was repeated on each. Every one failed it
+(``BENCH FAIL: 10 errors in dead_zone``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - unit
+   * - start compared with ``>`` instead of ``>=``
+     - requantizer, stage 2
+   * - one position earlier (``position + 1 >= S``)
+     - requantizer, stage 2
+   * - levels up to 2 zeroed instead of 1
+     - requantizer, stage 9
+   * - start not saved in context word 2
+     - control unit
+   * - start kept from the slice before when transrating is enabled
+     - control unit
+   * - start taken from every continuation chunk
+     - control unit
+
+The review draw ``--seed 7`` catches 22 of 30 mutants over all modules on
+the patched engine, under the bar of 26, with twelve survivors (0, 3, 5, 6,
+16, 19, 28, 31, 92, 95, 97, 103). The frozen engine gives exactly the same
+figure and survivors with that seed, so the gap lies in the frozen bench and
+not in the change.
+
+Layout stage (draft)
+--------------------
+
+The patched RTL was synthesized with the frozen synthesis script (21,412
+cells against the frozen 21,260, 300,203 um2 against 299,855 um2).
+``eco/dead_zone_patch.py`` then compared it with the frozen synthesized
+netlist. A structural comparison of the cones found 2,948 changed register
+pins, because ABC maps unchanged logic differently, and a Yosys equivalence
+run on the two netlists had not finished its 50,000 points after 25 minutes,
+so both were dropped. The script now simulates both netlists from the same
+random values at register, memory and clock gate outputs and at the ports,
+with sparse and dense patterns. That found 25 changed pins. It missed
+``merge_zero`` (the level of one in stage 9) and the parameters mark's bits
+into ``value_token``, which random values almost never reach, and even
+reused the frozen ``u_encoder.in_zero`` net for the new ``out_zero``; the
+pins that the RTL change reaches are therefore named on its command line,
+and a net is reused only where its cone reads the same registers. The patch
+then has 33 changed pins, 18 new registers (one replacing
+``matrix_write_data[24]``, whose mapping changed) and 161 copied cells.
+
+``flow/eco_dead_zone.tcl`` laid the patch into a copy of the frozen
+``6_final.odb`` as built from 134ac21; the layout stage was not repeated on
+21ccbc0, whose synthesis and clock tree scripts changed. It ran through the patch, the scan chains (each new register
+after a register on its clock net), the sweep and the placement:
+
+.. code-block:: text
+
+   eco: matrix_write_data[24]$_DFF_P_ replaces matrix_write_data[24]$_SDFF_PP0_
+   eco: 179 cells added, 64 cells of the old cones removed
+   6_6_dead_zone: 328 nets routed again: ...
+
+The patched netlist was written out before routing (the same script up to
+its placement, then ``write_verilog``) and simulated with the engine
+testbench in Verilator, with cell models that Yosys wrote from the kit's
+Liberty, the bench's models of the SRAMs and of ``sg13g2_slgcp_1``, and
+``scan_en`` low. All twelve engine runs and the dead zone run passed on it.
+The frozen routed netlist, built the same way, fails the dead zone run
+(``error: cycle 2797: ring word 121: ring 1 data 53f98e81, expected ring 1
+data 53f98e98``) and passes ``escape``, so the runs tell the two netlists
+apart. This is a simulation of the patch, not a proof; sign-off's equiv check
+of the ECO database against the ECO's synthesized netlist is still to run.
+
+The detailed route then took its violations from 3,721 to 56 in fourteen
+iterations (1,439, 1,345, 614, 579, 385, 317, 205, 135, 86, 73, 73, 56, 56),
+from about eight minutes each at first to about 35 minutes in the stubborn
+tile iterations, and was stopped in its fifteenth iteration at 56
+violations, after two and a half hours, to end the run. Antenna repair,
+fill, the saved database
+and its reports were not reached, so no timing, DRC, LVS or frozen figure of
+the ECO database exists yet. A repeat of the stage up to its placement showed
+where the new cells start: 146 of the 179 lie on the edge of the sparse
+region below ``u_matrix``, most of them at its southwest corner (500, 800
+um), because the cells that they connect to lie outside it to the south and
+west. Crowding there, and nets that run from there across the block, are the
+likely cause of the slow route; placing the copied cones next to their own
+logic, and only the new registers below ``u_matrix``, is the next attempt.
+
+Not run
+-------
+
+Gate-level simulation, equivalence, crossings, structure and every layout,
+timing and deck check of the ECO configurations were not run, and neither
+was the chip's layout against the ECO engine. The ECO's final database,
+GDS and views are not built by make yet (``eco-layout`` ends at the routed
+stage ``6_6_dead_zone``).
