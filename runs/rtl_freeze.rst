@@ -78,3 +78,46 @@ views, or the engine's own sign-off.
        and the engine requantized with the old matrix; the chip bench's run
        ``test=matrix_full``: ``PID 00000100 packet 7: byte 4 is 20, expected
        1e`` (runs/directed_tests.rst)
+   * - the packet FIFO's free-slot search and congestion flag a cycle ahead;
+       the multiplexer's slot grant registered; the completion queue written
+       a cycle after a slot's last write; each requester's address formed
+       before the grant
+     - ``-1.522`` ns into ``free_map``, -1.437 ns into the multiplexer's
+       slot, -1.120 ns into ``queue[][]`` (105 endpoints), -1.273 ns into
+       ``packets_address``
+   * - the output stage's read request, word and release from registers
+     - the ``u_output.fetch_index`` paths, -1.273, -1.120 and -0.726 ns
+   * - the multiplexer: commits through a decoded stage, its own release
+       registers and copy of the engines' ready flags, the ring number also
+       one-hot, the context port from registers, build-state and payload
+       flags
+     - -0.830 ns and -0.514 ns into ``g_ring[].counter``, -0.855 ns into
+       ``table_read_data``, -1.021 ns into the multiplexer's context words,
+       -1.108 ns into ``position``
+   * - the context arbiter's grant selects by AND-OR
+     - -0.611 ns from the rate controller into ``contexts_write_data``
+   * - the host request decoded into registered flags a cycle ahead; the
+       rate controller's context port from registers and the head of its
+       queue in a register of its own
+     - -0.869 ns into ``context_address``, -0.745 ns into ``config_read``,
+       -0.611 ns from ``g_slot[].owner`` into ``contexts_write_data``
+   * - the SPI read's first word taken as its first bit leaves
+     - a ``CONFIG`` or ``CONTEXT`` read returned 0 as its first word once the
+       host's context access waited 17 cycles or more (simulated)
+   * - rate controller queues of 16 counts and 8 requests and switches with
+       an overflow assertion; the context port handed to the other engine's
+       waiting switch after each switch
+     - a message that found its queue full was dropped, and a switch could
+       wait behind several switches of the other engine
+   * - code table reads answered zero through the clear; an input in soft
+       reset takes no table write
+     - an entry not yet cleared read back its old content, and a
+       ``CODE_TABLE_BOTH`` write stayed pending through a soft reset
+   * - the engine packer's completed word written from the accumulator, its
+       write buffer indexed in place
+     - ``-1.177 slack (VIOLATED)``, ``packer_context[175]`` to
+       ``u_packer.record_data[14]`` at the engine's sign-off; -0.312 ns from
+       ``read_request`` to ``output_write_data[0]``
+   * - one reset register per engine unit, released on the clock, bypassed in
+       test mode
+     - recovery -0.140 ns from ``rst_n`` at the engine's sign-off
