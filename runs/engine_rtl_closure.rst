@@ -85,7 +85,46 @@ ahead of 156 pins (margin 0.1 ns), rerouted with no violation and no antenna
 net. Its structure check also failed on a stale allowance: ``test_mode``,
 read now by the reset registers' bypass, had been listed as an unread input.
 
-The sign-off of the final database is in runs/signoff.csv and the README.
+Sign-off of the final database (a whole run with ``--record``)::
+
+   PASS  slack        42 of 42 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS slice_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - engine_incremental
+     - engine_rtl
+   * - setup, slow corner
+     - -1.177 ns
+     - +0.489 ns
+   * - hold, fast corner
+     - +0.045 ns
+     - +0.093 ns
+   * - recovery
+     - -0.140 ns
+     - met
+   * - pins over 300 fF
+     - 4
+     - 0
+   * - IR drop
+     - 1.55 mV
+     - 1.74 mV (0.14%)
+   * - cell area
+     - 401,001 um2
+     - 397,227 um2
+
+The project's own checks on it: flat timing passes at both corners (setup
++0.484 ns, hold +0.099 ns at the fast corner), scan shift through both
+chains, four-state after reset, utilization (62.62% at the start, 66.30%
+final) and current density (0.121 of the limit) pass. The clock tree check
+fails at the slow corner with a spread of 0.322 ns (1.416 to 1.738 ns): all
+91 registers before 1.5 ns sit behind the requantizer's ``third_clock`` gate,
+about 0.14 ns before the bulk.
 
 Not tried: timing repair on the routed wires. The one attempt of the previous
 pass stands as recorded.
