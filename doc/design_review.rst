@@ -396,3 +396,18 @@ outside the change.
      - The multiplexer closes a packet's ring bookkeeping in the cycle after
        its trailer is granted, and gives up the slot with the grant.
      - ``similaun_tr_tb +test=workload``, ``+test=reset_sending``
+   * - C1
+     - high
+     - The builder's tree spread the chip's core clock registers from 3.0 to
+       4.1 ns at the slow corner, and engine 1's pin, 2.9 mm of wire from the
+       pad, could not be reached in time to level its registers with the
+       top's (runs/top_clock_trunk.rst).
+     - A designed trunk from the pad, ten region taps delayed to the latest,
+       and a branch of its own to each engine's pin, which sets the level.
+     - clock tree stage of top_pipelined_cts; the chip is not routed with it
+   * - C2
+     - medium
+     - The routed engine's packer write data missed the output buffer's
+       hold by 0.047 ns at the typical and fast corners.
+     - The engine runs the chip's hold stage on its routed wires.
+     - sign-off of engine_rtl
