@@ -4,7 +4,8 @@ macro_masters = $(shell sed -n 's/^set macro_masters {\(.*\)}/\1/p' flow/$(1)/se
 
 # clock tree, global route, detailed route and the final database, each from the one before
 define backend
-$(eval $(call stage,$(1),6_1_cts,cts,6_detail,flow/backend_settings.tcl flow/routing.tcl flow/clock_trunk.tcl))
+$(eval $(call stage,$(1),6_1_cts,cts,6_detail,flow/backend_settings.tcl flow/routing.tcl flow/clock_trunk.tcl \
+  flow/clock_sinks.tcl))
 $(eval $(call stage,$(1),6_2_grt,global_route,6_1_cts,flow/backend_settings.tcl flow/routing.tcl))
 $(eval $(call stage,$(1),6_3_route,route,6_2_grt,flow/backend_settings.tcl flow/routing.tcl))
 $(eval $(call stage,$(1),6_final,finish,$(FINAL_FROM_$(1)),flow/backend_settings.tcl flow/parasitics.tcl))
@@ -18,6 +19,7 @@ build/$(1)/$(STREAM_$(1)): build/$(1)/6_final.odb scripts/gds.py $(CELLS_$(1))
 	  > build/$(1)/gds.log 2>&1 || { tail -20 build/$(1)/gds.log; exit 1; }
 endef
 
+# The engine's clock gates whose registers come early on the routed wires get delay buffers first (flow/skew.tcl).
 # Each level's final database has delay cells wherever hold misses on the routed wires in either mode at any corner
 # (flow/hold.tcl). The chip's has its clocks to the engines balanced on the routed wires first, against the
 # latency that the engine's views give (flow/balance.tcl).
@@ -25,7 +27,9 @@ FINAL_FROM_slice_engine = 6_5_hold
 FINAL_FROM_similaun_tr = 6_5_hold
 $(eval $(call stage,similaun_tr,6_4_balance,balance,6_3_route,flow/backend_settings.tcl flow/routing.tcl \
   flow/extract.tcl flow/parasitics.tcl flow/eco_steps.tcl))
-$(eval $(call stage,slice_engine,6_5_hold,hold,6_3_route,flow/backend_settings.tcl flow/routing.tcl \
+$(eval $(call stage,slice_engine,6_4_skew,skew,6_3_route,flow/backend_settings.tcl flow/routing.tcl \
+  flow/extract.tcl flow/parasitics.tcl flow/eco_steps.tcl flow/clock_sinks.tcl))
+$(eval $(call stage,slice_engine,6_5_hold,hold,6_4_skew,flow/backend_settings.tcl flow/routing.tcl \
   flow/extract.tcl flow/parasitics.tcl flow/eco_steps.tcl flow/hold_paths.tcl $(wildcard constraints/slice_engine/*.sdc)))
 $(eval $(call stage,similaun_tr,6_5_hold,hold,6_4_balance,flow/backend_settings.tcl flow/routing.tcl \
   flow/extract.tcl flow/parasitics.tcl flow/eco_steps.tcl flow/hold_paths.tcl $(wildcard constraints/similaun_tr/*.sdc)))

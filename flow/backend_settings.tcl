@@ -34,6 +34,13 @@ set block_clock_pin clk
 set balance_buffer sg13g2_buf_8
 set balance_step 0.1
 set balance_max_buffers 10
+# after routing, a clock gate whose earliest register lies more than the bound before the level's latest register
+# gets buffers of this kind ahead of its clock pin, each about the step at the slow corner (flow/skew.tcl); the bound
+# keeps 0.04 ns of the clock tree check's 0.3 ns for the sign-off extraction
+set skew_bound 0.26
+set skew_buffer sg13g2_buf_1
+set skew_step 0.08
+set skew_max_buffers 3
 # delay cells for hold on the routed chip (flow/hold.tcl), and the least that each adds at each corner: about 0.62,
 # 0.41 and 0.29 ns at a light load, less the early derating
 set hold_cell sg13g2_dlygate4sd3_1
@@ -73,10 +80,13 @@ set antenna_margin 10
 # the router's results repeat only at one thread count, so it is fixed here for each level as for every other
 # stage; the chip's routing is the longest stage of the flow and gets twelve of the machine's fifteen cores
 set route_threads [dict get {slice_engine 8 similaun_tr 12} $level]
-# the chip's first passes take most of an hour, so its router stops earlier and leaves what remains to the ECO
-set route_end_iteration [dict get {slice_engine 20 similaun_tr 8} $level]
-# the engine's one round left 6 nets over the ratio (runs/engine_floorplan.rst), and a round there takes minutes
-set antenna_rounds [dict get {slice_engine 3 similaun_tr 1} $level]
+# The chip's router stopped at the eighth pass and left 6 markers through the later stages, a Metal3 short among
+# them (run top_views); the passes after the first few work only where markers remain, so both levels go on to
+# the twentieth, and more where the chip's markers remain
+set route_end_iteration [dict get {slice_engine 20 similaun_tr 30} $level]
+# the engine's one round left 6 nets over the ratio (runs/engine_floorplan.rst), and a round there takes minutes;
+# the chip's one round left 2 (run top_views). A round runs only while a net is over the ratio.
+set antenna_rounds [dict get {slice_engine 3 similaun_tr 3} $level]
 
 # decap and fill
 # decap goes in before detailed routing, where the router sees its Metal1; plain fill takes the rest after

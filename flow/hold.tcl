@@ -7,7 +7,7 @@ source flow/common.tcl
 source flow/backend_settings.tcl
 set ::clock_tree_built 1
 set flow_corners {slow}
-set hold_from [dict get {slice_engine 6_3_route similaun_tr 6_4_balance} $level]
+set hold_from [dict get {slice_engine 6_4_skew similaun_tr 6_4_balance} $level]
 
 load_stage $hold_from {test_mode scan_en}
 source flow/routing.tcl
@@ -59,6 +59,7 @@ dict for {pin cells} $needed {
 }
 puts "hold: $count delay cells ahead of $pins pins"
 
-# the rerouted nets from the drivers to the new cells broke the antenna rule on 32 nets in a trial
-eco_finish 6_5_hold 1
+# the rerouted nets from the drivers to the new cells broke the antenna rule on 32 nets in a trial, and one round
+# of diodes left 2 over the ratio in the chip (run top_views)
+eco_finish 6_5_hold $antenna_rounds
 save_stage 6_5_hold
