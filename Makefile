@@ -94,6 +94,7 @@ check-bad: build/slice_engine/6_detail.odb build/similaun_tr/6_detail.odb
 	grep -q "without a lockup latch" build/similaun_tr/check_bad.log
 	grep -q "is not clocked like" build/similaun_tr/check_bad.log
 	grep -q "row ROW_ACROSS_MACRO runs under" build/similaun_tr/check_bad.log
+	grep -q "^fail: pin 1 (VSS): the pad there is VDD" build/similaun_tr/check_bad.log
 
 # layout pictures of the placed levels
 pictures: $(foreach level,$(LEVELS),runs/$(level)_placed.png)

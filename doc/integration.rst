@@ -4,7 +4,9 @@ Integration notes
 Similaun-TR is delivered as a GDS of the whole die with its seal ring and fill,
 in a 68-lead QFN. This chapter gives what the board and the package need: the
 pad list with its package map, the clocks and resets that the chip expects,
-the host's start-up sequence, and the views that the build writes.
+the host's start-up sequence, the board loads, the test modes and scan
+chains, the corner of the core kept for the next revision, and the views that
+the build writes.
 
 Package map
 -----------
@@ -12,7 +14,11 @@ Package map
 Pins are numbered counter-clockwise from the top of the west side, as the die
 sits in the package with its north side up. Every signal pad is a 3.3 V kit
 pad cell. The order on each side follows the pad placement of the floorplan
-(flow/similaun_tr/settings.tcl), where each pad has its own position.
+(flow/similaun_tr/settings.tcl), where each pad has its own position. The
+floorplan check reads this table and compares it with the pads of the placed
+chip. Every pad must have one row, on its side, at its place in the
+counter-clockwise order and with its pad cell, and a difference or a table
+that cannot be read fails the check.
 
 .. list-table::
    :header-rows: 1
@@ -356,6 +362,181 @@ Timing at the pins
      - mode 0; ``spi_miso`` valid 15 ns after ``spi_sclk`` falls, driving
        10 pF; at least 40 ns from ``spi_cs_n`` falling to the first rising
        edge of ``spi_sclk``
+   * - test pins in operation
+     - ``scan_in[3:0]``, ``scan_en`` and ``test_mode`` change 0.2 to 4.63 ns
+       after the rising edge of ``core_clk``. Sign-off holds ``scan_en`` and
+       ``test_mode`` low
+   * - scan shift
+     - every input changes 10 ns after the rising edge of ``core_clk``, and
+       every output may be strobed from 5 ns before the next rising edge
+
+Board loads
+-----------
+
+Sign-off times the pins against the board below, in both modes. Every input
+is driven through a model of the kit's ``sg13g2_buf_4`` at its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - load
+     - source of the figure
+   * - ``ts_out_data[7:0]``, ``ts_out_valid``, ``ts_out_start``,
+       ``ts_out_clk``
+     - 10 pF
+     - specification
+   * - ``spi_miso``
+     - 10 pF
+     - specification
+   * - ``irq_n``, ``scan_out[3:0]``
+     - 2 pF
+     - the design's own assumption, since the specification gives none
+   * - every input
+     - driven by ``sg13g2_buf_4``
+     - the design's own assumption
+
+The 10 pF loads lie beyond the Liberty capacitance limit of the 16 mA output
+pads, and 2 pF beyond the 661 fF limit of the 4 mA pads at the slow corner,
+but both lie inside the pads' delay tables. The sign-off configuration
+therefore lists these pad pins as macro pins, each with its reason, which
+holds them to the range of their tables instead of the limit.
+
+Modes and test controls
+-----------------------
+
+The chip has two timed modes. In operation (mode ``func``) ``test_mode`` and
+``scan_en`` must be held low (tied low on the board). In scan shift (mode
+``shift``) both are held high and ``core_clk`` carries the scan clock at
+25 MHz (40 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - in operation
+     - in test
+   * - ``test_mode``
+     - low
+     - high. The clock muxes put ``core_clk`` on every domain (both byte
+       clocks, ``spi_sclk`` and the divided output clock), so ``ts_a_clk``,
+       ``ts_b_clk`` and ``spi_sclk`` are not used. Every reset comes from
+       ``rst_n`` directly instead of through its synchronizer. The soft
+       resets of ``CONTROL`` no longer reach the byte clock logic and the
+       engines, and a high ``spi_cs_n`` no longer clears the SPI shift logic
+   * - ``scan_en``
+     - low
+     - high while the chains shift: every scan flop takes its scan input
+       and every clock gate is open. Low for a capture cycle
+   * - ``scan_in[3:0]``
+     - not read
+     - chain inputs, read only while ``scan_en`` is high
+   * - ``scan_out[3:0]``
+     - held low by ``scan_en``
+     - chain outputs
+   * - ``rst_n``
+     - chip reset
+     - must be held high while the chains shift, because in test mode it
+       drives the asynchronous reset of every register that has one
+   * - ``core_clk``
+     - 108 MHz
+     - scan clock, 25 MHz
+
+Because ``scan_en`` gates the scan outputs, no functional path reaches their
+pads, and a board that leaves both test controls low never sees them move.
+Sign-off constrains only the two modes above. The capture cycle, with
+``test_mode`` high and ``scan_en`` low, has no mode of its own.
+
+Scan chains
+-----------
+
+Every register of both levels is a scan flop. The chip has four chains. Each
+runs from its scan input pad through a segment of the top's own flops, then
+through one chain of an engine, and leaves at its scan output pad through an
+AND gate with ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - enters at
+     - passes through
+     - leaves at
+   * - 0
+     - ``scan_in[0]``
+     - top segment 0, engine 0 chain 0
+     - ``scan_out[0]``
+   * - 1
+     - ``scan_in[1]``
+     - top segment 1, engine 0 chain 1
+     - ``scan_out[1]``
+   * - 2
+     - ``scan_in[2]``
+     - top segment 2, engine 1 chain 0
+     - ``scan_out[2]``
+   * - 3
+     - ``scan_in[3]``
+     - top segment 3, engine 1 chain 1
+     - ``scan_out[3]``
+
+Each level stitches its own chains in its placement stage, after global
+placement, in the order in which the flops stand. The die is cut into
+vertical strips 100 um wide. The order runs up one strip and down the next,
+and along each row of a strip in alternating directions, so that neighbours
+in a chain stand close together. In the top, the flops of every clock other
+than ``core_clk`` (both byte clocks, ``spi_sclk`` and the divided output
+clock) are each taken out of that order and put back as one run between two
+runs of core flops. The order is then cut into four segments of equal
+length, and the last takes what remains. A segment never ends on the first
+stage of a synchronizer. The engine cuts its own order into two chains of
+equal length in the same way.
+
+A lockup latch (``sg13g2_dllrq_1`` with its reset tied off) stands wherever a
+chain passes from one clock to another, and at the end of each top
+segment, because the engine's chain runs on the engine's own tree. The latch
+is transparent while the launching flop's clock is low, so the next tree may
+clock up to half a period late. A latch adds no shift cycle. Each chain is
+therefore shifted once per flop, for its top segment plus its engine chain.
+The stitch stage of each level lists every chain's flops in shift order in
+``scan_chains.rpt`` in the level's build folder.
+
+Empty northeast corner
+----------------------
+
+The northeast corner of the core is left empty for the clock synthesizer and
+video DAC of the next revision. It spans x 1,556 to 2,762 um and y 1,958 to
+2,762 um (1,206 by 804 um, a sixth of the 2,412 um box of the L) and reaches
+the box's north and east edges. Its size is derived in Floorplan and
+clocking, section Outline.
+
+In this revision it holds no cell, SRAM, supply shape or wire. A placement
+blockage and a routing obstruction on every routing layer, Metal1 to
+TopMetal2, cover it, and the rows end at its west edge. The floorplan check
+fails on a cell or a supply shape inside it and on a layer without its
+obstruction. The fill steps of the GDS take no keep-out for it.
+
+A block of the next revision placed there meets the following at its edges,
+as the floorplan and grid scripts build them:
+
+* Along the south edge the core ring's two TopMetal2 bands run the whole
+  width of the L, VSS from y 1,927 to 1,937 um and VDD from 1,939 to
+  1,949 um. The top's TopMetal1 straps below end 3 to 9 um short of the edge.
+* Along the west edge the ring's VDD band runs on TopMetal1 from x 1,537 to
+  1,547 um, beside a 2.2 um VSS strap from 1,526.18 to 1,528.38 um, and the
+  TopMetal2 pairs of the west column end at these two.
+* West of it lies the channel's arm (x 1,421 to 1,556 um), whose top logic a
+  partial blockage holds below 30% density. Engine 1, which blocks Metal2 to
+  Metal5 over its outline, ends 44.48 um below the south edge.
+* The north pads from x 1,570 um are the four scan outputs, whose nets run
+  west in the 30 um gap between the box and the pads. The east side's last
+  pad is centred at y 1,840 um, and no core supply pad faces the corner.
+  Both sides have room there for pad centres from 1,930 to 2,740 um, which
+  hold I/O fillers, although all 68 leads of the package are taken.
+
+A block there can take its supplies from the ring's bands along its edges.
+No route or supply shape of this revision crosses the corner, so every layer
+from Metal1 to TopMetal2 is free inside it once the blockage and the
+obstructions are removed.
 
 Views
 -----

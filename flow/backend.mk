@@ -88,6 +88,8 @@ build/$(1)/7_views.stamp: build/$(1)/7_views.key build/$(1)/$(VIEWS_FROM_$(1)).o
 	  CORNER=$$$$corner STAGE=$(VIEWS_FROM_$(1)) LEVEL=$(1) BUILD=build/$(1) openroad -no_init -exit flow/views.tcl \
 	    > build/$(1)/views_$$$$corner.log 2>&1 || { tail -40 build/$(1)/views_$$$$corner.log; exit 1; }; \
 	done
+	MODE=shift CORNER=slow STAGE=$(VIEWS_FROM_$(1)) LEVEL=$(1) BUILD=build/$(1) openroad -no_init -exit flow/views.tcl \
+	  > build/$(1)/views_shift.log 2>&1 || { tail -40 build/$(1)/views_shift.log; exit 1; }
 	touch $$@
 endef
 $(eval $(call views,slice_engine))

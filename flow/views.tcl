@@ -22,6 +22,13 @@ foreach view $block_views {
 }
 set ::clock_tree_built 1
 
+# mode shift's constraints, in a session of their own
+if {[info exists ::env(MODE)] && $::env(MODE) eq "shift"} {
+  read_sdc constraints/$level/shift.sdc
+  write_sdc -no_timestamp $build/${level}_shift.sdc
+  exit
+}
+
 # write_timing_model counts a port's driving cell into every arc from that port, the clock tree's paths too, and
 # the level above times its own driver into the pin. The driving cells are held back until the models are written.
 set driving_cells {}
@@ -66,8 +73,8 @@ if {$corner eq "slow"} {
       file copy -force $build/6_final_$c.spef $build/${level}_$c.spef
     }
   }
-  # the constraints as the layout flow read them, in one file
-  write_sdc -no_timestamp $build/$level.sdc
+  # mode func's constraints as the layout flow read them, in one file
+  write_sdc -no_timestamp $build/${level}_func.sdc
 
   # cells and memories inside the block, for the outline's utilization at the top
   set area 0.0

@@ -246,6 +246,154 @@ if {[info exists pads]} {
   }
 }
 
+# package map: the pin table of the integration notes against the placed pads
+if {$io_ring} {
+  set sides {west south east north}
+  set supply_signals {}
+  dict for {kind master} $supply_masters {
+    dict set supply_signals $master [string toupper $kind]
+  }
+
+  # pads in pin order, counter-clockwise from the top of the west side
+  set die [$block getDieArea]
+  set placed_pads {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isPad] || [$master getType] eq "PAD_SPACER"} continue
+    set box [$inst getBBox]
+    set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+    set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+    set gaps [list west [expr {$x - [um [$die xMin]]}] south [expr {$y - [um [$die yMin]]}] \
+      east [expr {[um [$die xMax]] - $x}] north [expr {[um [$die yMax]] - $y}]]
+    set side [lindex [lsort -real -stride 2 -index 1 $gaps] 0]
+    set along [dict get [list west [expr {-$y}] south $x east $y north [expr {-$x}]] $side]
+    if {[dict exists $supply_signals [$master getName]]} {
+      set signal [dict get $supply_signals [$master getName]]
+    } else {
+      set signal ""
+      set pad_pin [$inst findITerm pad]
+      if {$pad_pin ne "NULL" && [$pad_pin getNet] ne "NULL"} {
+        foreach bterm [[$pad_pin getNet] getBTerms] {
+          set signal [$bterm getName]
+        }
+      }
+    }
+    lappend placed_pads [list [lsearch $sides $side] $along $side $signal [$master getName] [$inst getName]]
+  }
+  set placed_pads [lsort -real -index 1 $placed_pads]
+  set placed_pads [lsort -integer -index 0 $placed_pads]
+
+  # the table's rows, header first, from the list table of its section
+  set package_map doc/integration.rst
+  set rows {}
+  if {[catch {open $package_map} file]} {
+    fail "package map: $package_map cannot be read"
+  } else {
+    set lines [split [read $file] \n]
+    close $file
+    set start -1
+    for {set index 0} {$index < [llength $lines] - 1} {incr index} {
+      if {[string trim [lindex $lines $index]] eq "Package map" && [regexp {^-+$} [lindex $lines $index+1]]} {
+        set start [expr {$index + 2}]
+        break
+      }
+    }
+    set in_table 0
+    for {set index $start} {$start >= 0 && $index < [llength $lines]} {incr index} {
+      set line [lindex $lines $index]
+      if {[regexp {^\S} $line] && [regexp {^[-=~]+$} [lindex $lines $index+1]]} break
+      if {[regexp {^\.\. list-table::} $line]} {
+        if {$in_table} break
+        set in_table 1
+      } elseif {!$in_table} {
+        continue
+      } elseif {[regexp {^\s+\* - (.*)$} $line -> cell]} {
+        lappend rows [list [string trim $cell]]
+      } elseif {[regexp {^\s+- (.*)$} $line -> cell] && [llength $rows]} {
+        lset rows end [concat [lindex $rows end] [list [string trim $cell]]]
+      } elseif {[regexp {^\s+(\S.*)$} $line -> more] && [llength $rows] && ![string match :* $more]} {
+        lset rows end end "[lindex $rows end end] $more"
+      } elseif {[regexp {^\S} $line]} {
+        break
+      }
+    }
+    if {$start < 0} {
+      fail "package map: $package_map has no section Package map"
+    } elseif {[llength $rows] < 2} {
+      fail "package map: no pin table in section Package map of $package_map"
+    }
+  }
+
+  set columns {}
+  foreach heading {pin side signal {pad cell}} {
+    set column [lsearch -exact [lindex $rows 0] $heading]
+    if {[llength $rows] >= 2 && $column < 0} {
+      fail "package map: the pin table has no column \"$heading\""
+    }
+    lappend columns $column
+  }
+  if {-1 in $columns} {
+    set rows {}
+  }
+}
+
+# each row against the pad at its place in the order; a table that could not be read has failed above
+if {$io_ring && [llength $rows]} {
+  set listed {}
+  set claimed {}
+  set expected 0
+  foreach row [lrange $rows 1 end] {
+    lassign [lmap column $columns {string map {`` ""} [lindex $row $column]}] pin side signal cell
+    incr expected
+    if {![string is integer -strict $pin] || $pin != $expected} {
+      fail "pin $pin ($signal) stands where pin $expected belongs"
+      continue
+    }
+    if {[dict exists $listed $signal] && $signal ni [dict values $supply_signals]} {
+      fail "pin $pin: $signal is listed again, after pin [dict get $listed $signal]"
+      continue
+    }
+    dict set listed $signal $pin
+    if {$signal in [dict values $supply_signals]} {
+      set index [expr {$pin - 1}]
+      if {$index >= [llength $placed_pads]} {
+        fail "pin $pin ($signal): the die has only [llength $placed_pads] pads"
+        continue
+      }
+      lassign [lrange [lindex $placed_pads $index] 3 end] found found_master found_inst
+      if {$found ne $signal} {
+        fail "pin $pin ($signal): the pad there is $found ($found_inst, $found_master)"
+        dict set claimed $index 1
+        continue
+      }
+    } else {
+      set index [lsearch -exact -index 3 $placed_pads $signal]
+      if {$index < 0} {
+        fail "pin $pin: no pad on the die carries $signal"
+        continue
+      }
+      if {$index != $pin - 1} {
+        fail "pin $pin ($signal): its pad is pin [expr {$index + 1}] in counter-clockwise order"
+      }
+    }
+    dict set claimed $index 1
+    lassign [lrange [lindex $placed_pads $index] 2 end] found_side found found_master found_inst
+    if {$found_side ne $side} {
+      fail "pin $pin ($signal): pad $found_inst is on the $found_side side, not the $side side"
+    }
+    if {$found_master ne $cell} {
+      fail "pin $pin ($signal): pad $found_inst is $found_master, not $cell"
+    }
+  }
+  for {set index 0} {$index < [llength $placed_pads]} {incr index} {
+    if {![dict exists $claimed $index]} {
+      lassign [lrange [lindex $placed_pads $index] 2 end] found_side found found_master found_inst
+      fail "pin [expr {$index + 1}]: pad $found_inst ($found, $found_master, $found_side side) is missing from the package map"
+    }
+  }
+  puts "package map: [expr {[llength $rows] - 1}] pins listed, [llength $placed_pads] pads on the die"
+}
+
 # scan: every flip-flop is a scan flop on one chain, chains are balanced and end on no synchroniser's first stage
 set flops {}
 foreach inst [$block getInsts] {

@@ -1,5 +1,6 @@
-# a placed chip with three faults the floorplan check must find: the first lockup latch bypassed, the second
-# clocked from another tree, and a row laid across the first macro
+# a placed chip with four faults the floorplan check must find: the first lockup latch bypassed, the second
+# clocked from another tree, a row laid across the first macro, and the two supply pads at the top of the west
+# side in each other's place
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 
@@ -43,5 +44,24 @@ set box [$macro getBBox]
 set sites [expr {[$box getDX] / [$site getWidth]}]
 odb::dbRow_create $block ROW_ACROSS_MACRO $site [$box xMin] [$box yMin] R0 HORIZONTAL $sites [$site getWidth]
 puts "row ROW_ACROSS_MACRO laid across [$macro getName]"
+
+set die [$block getDieArea]
+set west_supplies {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] getType] eq "PAD_POWER" && [$box getDX] > [$box getDY] && [$box xMax] < [$die xMax] / 2} {
+    lappend west_supplies [list [$box yMin] $inst]
+  }
+}
+lassign [lmap item [lrange [lsort -integer -decreasing -index 0 $west_supplies] 0 1] {lindex $item 1}] top next
+set top_place [$top getLocation]
+set next_place [$next getLocation]
+foreach {inst place} [list $top $next_place $next $top_place] {
+  set status [$inst getPlacementStatus]
+  $inst setPlacementStatus PLACED
+  $inst setLocation {*}$place
+  $inst setPlacementStatus $status
+}
+puts "supply pads [$top getName] and [$next getName] swapped"
 
 write_db $::env(DAMAGED)
