@@ -15,15 +15,15 @@ similaun_tr,synth_cells,35374
 similaun_tr,timed_endpoints,30873
 similaun_tr,wire_length_um,4.66571e+06
 slice_engine,bench_decode_mcodes_per_s,108
-slice_engine,cell_area_um2,397227
+slice_engine,cell_area_um2,396287
 slice_engine,core_area_um2,1.35367e+06
 slice_engine,die_area_um2,1.35367e+06
 slice_engine,excepted_endpoints,0
 slice_engine,exceptions,1
-slice_engine,hold_slack_ns,0.092552
+slice_engine,hold_slack_ns,0.092884
 slice_engine,period_ns,9.259
-slice_engine,power_mw,27.86
-slice_engine,setup_slack_ns,0.489234
+slice_engine,power_mw,27.8457
+slice_engine,setup_slack_ns,0.487907
 slice_engine,synth_cells,21153
 slice_engine,timed_endpoints,13424
-slice_engine,wire_length_um,1.37579e+06
+slice_engine,wire_length_um,1.37507e+06
