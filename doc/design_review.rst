@@ -411,3 +411,11 @@ outside the change.
        hold by 0.047 ns at the typical and fast corners.
      - The engine runs the chip's hold stage on its routed wires.
      - sign-off of engine_rtl
+   * - C3
+     - low
+     - On the routed engine the registers behind the requantizer's
+       third-stage clock gate came 0.1 ns before the rest, and the engine's
+       clock spread was 0.322 ns at the slow corner.
+     - A stage on the routed wires puts a buffer ahead of each clock gate
+       whose registers come early, before the hold stage.
+     - sign-off and ``clock_tree`` of engine_skew

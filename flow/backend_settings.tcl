@@ -34,6 +34,13 @@ set block_clock_pin clk
 set balance_buffer sg13g2_buf_8
 set balance_step 0.1
 set balance_max_buffers 10
+# and the top's registers on the routed wires are held within the skew bound of this percentile of their arrivals
+set clock_route_reference 0.99
+set clock_route_rounds 5
+# setup on the routed chip: gates slower than the bound on a failing path are made stronger, in rounds
+set route_resize_rounds 4
+set route_resize_paths 500
+set route_resize_delay 0.25
 # after routing, a clock gate whose earliest register lies more than the bound before the level's latest register
 # gets buffers of this kind ahead of its clock pin, each about the step at the slow corner (flow/skew.tcl); the bound
 # keeps 0.04 ns of the clock tree check's 0.3 ns for the sign-off extraction

@@ -22,21 +22,109 @@ foreach view $block_views {
   dict set block_latency [file tail $view] [view_latency $view]
 }
 
-# the top's registers' median arrival
-set arrivals {}
-foreach pin [all_registers -clock [get_clocks $core_clock] -clock_pins] {
-  if {[string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    lappend arrivals [get_property $pin arrival_max_rise]
-  }
-}
-set arrivals [lsort -real $arrivals]
-set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-puts "top registers: [llength $arrivals], median arrival [format %.3f $median] ns"
-
+source flow/clock_sinks.tcl
 set block [ord::get_db_block]
+
+# the top's own registers on the core clock, each at the edge that the clock's rising edge starts
+proc register_arrivals {} {
+  global core_clock
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $core_clock -clock_pins] {
+    if {$core_clock ni [lmap arriving [get_property $pin clocks] {get_name $arriving}]} continue
+    if {![string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set rise [get_property $pin arrival_max_rise]
+    set fall [get_property $pin arrival_max_fall]
+    if {[string is double -strict $rise] && [string is double -strict $fall]} {
+      dict set arrivals [sta::sta_to_db_pin $pin] [expr {min($rise, $fall)}]
+    }
+  }
+  return $arrivals
+}
+
+proc median {values} {
+  set values [lsort -real $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+proc tap_window {tap arrivals} {
+  set values {}
+  foreach iterm [clock_sinks [[$tap findITerm X] getNet]] {
+    if {[dict exists $arrivals $iterm]} {
+      lappend values [dict get $arrivals $iterm]
+    }
+  }
+  if {![llength $values]} {
+    return {}
+  }
+  set values [lsort -real $values]
+  return [list [lindex $values [expr {int(0.05 * ([llength $values] - 1))}]] [lindex $values end]]
+}
+
 eco_begin
 
-# buffers go in one at a time beside the block's clock buffer, each measured, until the pin is within half a
+# The routed trunk reaches the regions' taps up to 0.45 ns apart (run top_routed). A tap whose early registers (the
+# fifth percentile) lie more than the skew bound before the top's latest register gets delay buffers at its input,
+# one at a time and each measured, while its own latest register stays before the top's.
+set values [lsort -real [dict values [register_arrivals]]]
+set latest [lindex $values end]
+puts [format "taps: top registers %.3f to %.3f ns" [lindex $values 0] $latest]
+foreach inst [$block getInsts] {
+  if {![string match clktap_* [$inst getName]] || [string match *_repeat_* [$inst getName]]} continue
+  set window [tap_window $inst [register_arrivals]]
+  if {![llength $window]} continue
+  lassign $window early last
+  set start $early
+  set count 0
+  while {$early < $latest - $skew_bound && $last + $balance_step <= $latest && $count < $balance_max_buffers} {
+    set input [$inst findITerm A]
+    set name clkroute_${count}_[$inst getName]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $clock_tap_delay -net [[$input getNet] getName] \
+      -load_pins [get_pins [$inst getName]/A] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name $name -net_name $name
+    lassign [tap_window $inst [register_arrivals]] early last
+    incr count
+  }
+  puts [format "taps: %s from %.3f ns, %d buffers, now %.3f to %.3f ns" [$inst getName] $start $count $early $last]
+}
+
+# Leaves whose earliest register still lies more than the bound before the top's late registers (a high
+# percentile, so that a few stragglers do not set it) get a buffer at their root, where their own latest register
+# has room.
+set reference [lindex $values [expr {int($clock_route_reference * ([llength $values] - 1))}]]
+for {set round 0} {$round < $clock_route_rounds} {incr round} {
+  set arrivals [register_arrivals]
+  set earliest {}
+  set last {}
+  dict for {iterm arrival} $arrivals {
+    set net [$iterm getNet]
+    if {![dict exists $earliest $net] || $arrival < [dict get $earliest $net]} {
+      dict set earliest $net $arrival
+    }
+    if {![dict exists $last $net] || $arrival > [dict get $last $net]} {
+      dict set last $net $arrival
+    }
+  }
+  set lifted 0
+  dict for {net arrival} $earliest {
+    if {$arrival >= $reference - $skew_bound || [dict get $last $net] + $balance_step > $latest} continue
+    set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+    set name clkroutelift_${round}_$lifted
+    insert_buffer -buffer_cell $clock_leaf_buffer -net [$net getName] -load_pins $loads -buffer_name $name \
+      -net_name $name
+    incr lifted
+  }
+  puts [format "leaves round %d: reference %.3f ns, latest %.3f ns, %d leaves lifted" $round $reference $latest $lifted]
+  if {!$lifted} break
+}
+
+# the top's registers' median arrival
+set arrivals [lsort -real [dict values [register_arrivals]]]
+set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+puts [format "top registers: %d, from %.3f to %.3f ns, median %.3f ns" [llength $arrivals] [lindex $arrivals 0] \
+  [lindex $arrivals end] $median]
+
+# buffers go in one at a time beside the buffer that drives the block's clock pin, each measured, until the pin is within half a
 # buffer's delay of its target; a block that is late already is only reported
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -46,11 +134,11 @@ foreach inst [$block getInsts] {
   set target [expr {$median - [dict get $block_latency $master]}]
   set arrival [get_property $pin arrival_max_rise]
   set start $arrival
-  set source [$block findInst clkblock_$name]
-  if {$source eq "NULL"} {
-    error "no clock buffer clkblock_$name for $name"
+  set driver [[[$inst findITerm $block_clock_pin] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "no driver on the clock pin of $name"
   }
-  lassign [$source getLocation] x y
+  lassign [[$driver getInst] getLocation] x y
   set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   set step $balance_step
   set count 0
@@ -69,6 +157,62 @@ foreach inst [$block getInsts] {
   puts [format "%s: clock pin at %.3f ns, target %.3f ns (block median %.3f ns), %d buffers, now %.3f ns" \
     $name $start $target [dict get $block_latency $master] $count $arrival]
 }
+
+# Setup on the routed wires: a gate that takes more than the bound on a failing path, and the path's slowest gate,
+# get the next drive strength of their kind, for a few rounds. The resizer's own repair is not run on extracted wires, where it stopped with a
+# segmentation fault (run top_views).
+proc stronger {master} {
+  if {![regexp {^(sg13g2_\w+)_(\d+)$} $master -> kind strength]} {
+    return ""
+  }
+  foreach candidate {2 4 8 16} {
+    if {$candidate > $strength && [llength [get_lib_cells -quiet */${kind}_$candidate]]} {
+      return ${kind}_$candidate
+    }
+  }
+  return ""
+}
+for {set round 0} {$round < $route_resize_rounds} {incr round} {
+  set slow {}
+  foreach end [find_timing_paths -path_delay max -group_path_count $route_resize_paths -endpoint_path_count 1 \
+      -slack_max 0.0] {
+    set previous {}
+    set slowest {}
+    set longest 0.0
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && [get_property $pin direction] eq "output"} {
+        set cell [get_full_name [get_cells -of_objects $pin]]
+        set delay [expr {$arrival - $previous}]
+        if {$delay > $route_resize_delay} {
+          dict set slow $cell 1
+        }
+        if {$delay > $longest && [stronger [get_property [get_cells -of_objects $pin] ref_name]] ne ""} {
+          set slowest $cell
+          set longest $delay
+        }
+      }
+      set previous $arrival
+    }
+    # and the slowest stage that has a stronger kind, where no stage is over the bound
+    if {$slowest ne ""} {
+      dict set slow $slowest 1
+    }
+  }
+  set count 0
+  foreach name [dict keys $slow] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set master [stronger [[$inst getMaster] getName]]
+    if {$master eq ""} continue
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+    incr count
+  }
+  puts [format "resize round %d: worst setup %.3f ns, %d gates stronger" $round [sta::worst_slack -max] $count]
+  if {!$count} break
+}
+puts [format "resize: worst setup %.3f ns" [sta::worst_slack -max]]
 
 # antennas wait for the hold stage's round, since each round is another routing pass
 eco_finish 6_4_balance 0
