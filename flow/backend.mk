@@ -26,13 +26,13 @@ endef
 FINAL_FROM_slice_engine = 6_5_hold
 FINAL_FROM_similaun_tr = 6_5_hold
 $(eval $(call stage,similaun_tr,6_4_balance,balance,6_3_route,flow/backend_settings.tcl flow/routing.tcl \
-  flow/extract.tcl flow/parasitics.tcl flow/eco_steps.tcl))
+  flow/extract.tcl flow/parasitics.tcl flow/eco_steps.tcl flow/clock_sinks.tcl flow/resize.tcl))
 $(eval $(call stage,slice_engine,6_4_skew,skew,6_3_route,flow/backend_settings.tcl flow/routing.tcl \
   flow/extract.tcl flow/parasitics.tcl flow/eco_steps.tcl flow/clock_sinks.tcl))
 $(eval $(call stage,slice_engine,6_5_hold,hold,6_4_skew,flow/backend_settings.tcl flow/routing.tcl \
-  flow/extract.tcl flow/parasitics.tcl flow/eco_steps.tcl flow/hold_paths.tcl $(wildcard constraints/slice_engine/*.sdc)))
+  flow/extract.tcl flow/parasitics.tcl flow/eco_steps.tcl flow/hold_paths.tcl flow/resize.tcl $(wildcard constraints/slice_engine/*.sdc)))
 $(eval $(call stage,similaun_tr,6_5_hold,hold,6_4_balance,flow/backend_settings.tcl flow/routing.tcl \
-  flow/extract.tcl flow/parasitics.tcl flow/eco_steps.tcl flow/hold_paths.tcl $(wildcard constraints/similaun_tr/*.sdc)))
+  flow/extract.tcl flow/parasitics.tcl flow/eco_steps.tcl flow/hold_paths.tcl flow/resize.tcl $(wildcard constraints/similaun_tr/*.sdc)))
 
 # the chip's pads, bond pads and engines come from their own views
 LEFS_similaun_tr = $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef build/slice_engine/slice_engine.lef

@@ -59,6 +59,10 @@ dict for {pin cells} $needed {
 }
 puts "hold: $count delay cells ahead of $pins pins"
 
+# the delay cells and the extracted wires take setup back below zero on a few paths (run top_routed)
+source flow/resize.tcl
+resize_slow_gates
+
 # the rerouted nets from the drivers to the new cells broke the antenna rule on 32 nets in a trial, and one round
 # of diodes left 2 over the ratio in the chip (run top_views)
 eco_finish 6_5_hold $antenna_rounds
