@@ -133,8 +133,8 @@ early: build/slice_engine/5_place.odb build/similaun_tr/5_place.odb
 ci:
 	$(MAKE) ENGINE_VIEWS_FROM=6_detail bench early check-bad check
 
-# every level to GDS, then the sign-off command on each and the project's own checks; a level that fails does
-# not stop the others, and the target fails at the end
+# every level to GDS, then the sign-off command on each and the project's own checks, then the engine's ECO on
+# the frozen engine and its sign-off; a level that fails does not stop the others, and the target fails at the end
 signoff: build/slice_engine/6_final.gds build/slice_engine/7_views.stamp build/similaun_tr/6_final.gds
 	status=0; \
 	for level in $(LEVELS); do \
@@ -142,6 +142,9 @@ signoff: build/slice_engine/6_final.gds build/slice_engine/7_views.stamp build/s
 	  tail -1 build/signoff_$$level.log; \
 	done; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) eco-cases eco-final || status=1; \
+	signoff run signoff/slice_engine_eco.toml -j 4 > build/signoff_slice_engine_eco.log 2>&1 || status=1; \
+	tail -1 build/signoff_slice_engine_eco.log; \
 	exit $$status
 .PHONY: signoff
 

@@ -26,11 +26,12 @@ $(addprefix eco-bench-,$(ECO_LEVELS)): eco-bench-%: $(ECO_SRC)/.cases
 	signoff run signoff/$*_eco.toml -j 3 --only design,bench,mutants,coverage
 
 # the ECO's layout: the patched RTL synthesized as the frozen one was, its functional patch against the frozen
-# netlists, and the patch laid into the frozen routed engine (flow/eco_dead_zone.tcl)
+# netlists, the patch laid into the frozen routed engine (flow/eco_dead_zone.tcl), then the frozen engine's own
+# last stages on that database
 ECO_ENGINE := build/slice_engine_eco
 ECO_CHANGED := 'u_encoder\.merge_zero\$$.*/D' 'u_requantizer\.value_token\[(39|4[0-4])\]\$$.*/D' \
   'u_input_buffer\.u_macro/A_DIN\[(2[6-9]|3[01])\]'
-.PHONY: eco-layout
+.PHONY: eco-layout eco-final
 
 $(ECO_ENGINE)/1_synth.v: $(ECO_SRC)/.patched flow/synth.tcl flow/settings.tcl flow/slice_engine/settings.tcl
 	mkdir -p $(ECO_ENGINE)
@@ -52,3 +53,38 @@ $(ECO_ENGINE)/6_6_dead_zone.odb: $(ECO_ENGINE)/eco_patch.tcl flow/eco_dead_zone.
 	  openroad -no_init -exit flow/eco_dead_zone.tcl > $(ECO_ENGINE)/6_6_dead_zone.log 2>&1 \
 	  || { tail -40 $(ECO_ENGINE)/6_6_dead_zone.log; exit 1; }
 eco-layout: $(ECO_ENGINE)/6_6_dead_zone.odb
+
+# The frozen hold stage takes the database of the skew stage by name, so the ECO's routed database stands in for
+# it. Its router would take eight threads, and the ECO holds every stage to four.
+$(ECO_ENGINE)/6_4_skew.odb: $(ECO_ENGINE)/6_6_dead_zone.odb
+	ln -sf $(<F) $@
+$(ECO_ENGINE)/6_5_hold.odb: $(ECO_ENGINE)/6_4_skew.odb flow/hold.tcl flow/hold_paths.tcl flow/extract.tcl \
+  flow/parasitics.tcl flow/eco_steps.tcl flow/resize.tcl $(wildcard constraints/slice_engine/*.sdc)
+	LEVEL=slice_engine BUILD=$(ECO_ENGINE) openroad -no_init -exit <(echo 'rename set_thread_count flow_thread_count; \
+	  proc set_thread_count {count} {flow_thread_count [expr {min($$count, 4)}]}; source flow/hold.tcl') \
+	  > $(ECO_ENGINE)/hold.log 2>&1 || { tail -40 $(ECO_ENGINE)/hold.log; exit 1; }
+
+$(ECO_ENGINE)/6_final.odb: $(ECO_ENGINE)/6_5_hold.odb flow/finish.tcl flow/parasitics.tcl
+	LEVEL=slice_engine BUILD=$(ECO_ENGINE) openroad -no_init -exit flow/finish.tcl > $(ECO_ENGINE)/finish.log 2>&1 \
+	  || { tail -40 $(ECO_ENGINE)/finish.log; exit 1; }
+
+# streamed and filled as the frozen engine is (flow/backend.mk)
+$(ECO_ENGINE)/6_streamed.gds: $(ECO_ENGINE)/6_final.odb scripts/gds.py
+	klayout -zz -r scripts/gds.py -rd def_file=$(ECO_ENGINE)/6_final.def -rd gds_file=$@ -rd top=slice_engine \
+	  -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(call macro_masters,slice_engine),$(SRAM_DIR)/lef/$(m).lef)" \
+	  -rd cells="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(call macro_masters,slice_engine),$(SRAM_DIR)/gds/$(m).gds)" \
+	  > $(ECO_ENGINE)/gds.log 2>&1 || { tail -20 $(ECO_ENGINE)/gds.log; exit 1; }
+$(ECO_ENGINE)/6_final.gds: $(ECO_ENGINE)/6_streamed.gds scripts/fill.py
+	klayout -zz -r scripts/fill.py -rd input=$< -rd output=$@ -rd top=slice_engine -rd layers=$(ENGINE_FILL_LAYERS) \
+	  > $(ECO_ENGINE)/fill_final.log 2>&1 || { tail -20 $(ECO_ENGINE)/fill_final.log; exit 1; }
+
+$(ECO_ENGINE)/7_views.stamp: $(ECO_ENGINE)/6_final.odb flow/views.tcl flow/open_pins.tcl flow/pin_antennas.tcl
+	for corner in slow typ fast; do \
+	  CORNER=$$corner STAGE=6_final LEVEL=slice_engine BUILD=$(ECO_ENGINE) openroad -no_init -exit flow/views.tcl \
+	    > $(ECO_ENGINE)/views_$$corner.log 2>&1 || { tail -40 $(ECO_ENGINE)/views_$$corner.log; exit 1; }; \
+	done
+	MODE=shift CORNER=slow STAGE=6_final LEVEL=slice_engine BUILD=$(ECO_ENGINE) openroad -no_init -exit flow/views.tcl \
+	  > $(ECO_ENGINE)/views_shift.log 2>&1 || { tail -40 $(ECO_ENGINE)/views_shift.log; exit 1; }
+	touch $@
+eco-final: $(ECO_ENGINE)/6_final.gds $(ECO_ENGINE)/7_views.stamp

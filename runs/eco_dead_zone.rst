@@ -148,8 +148,8 @@ the patched engine, under the bar of 26, with twelve survivors (0, 3, 5, 6,
 figure and survivors with that seed, so the gap lies in the frozen bench and
 not in the change.
 
-Layout stage (draft)
---------------------
+Layout stage
+------------
 
 The patched RTL was synthesized with the frozen synthesis script (21,412
 cells against the frozen 21,260, 300,203 um2 against 299,855 um2).
@@ -190,7 +190,7 @@ data 53f98e98``) and passes ``escape``, so the runs tell the two netlists
 apart. This is a simulation of the patch, not a proof; sign-off's equiv check
 of the ECO database against the ECO's synthesized netlist is still to run.
 
-The detailed route then took its violations from 3,721 to 56 in fourteen
+The detailed route of that draft took its violations from 3,721 to 56 in fourteen
 iterations (1,439, 1,345, 614, 579, 385, 317, 205, 135, 86, 73, 73, 56, 56),
 from about eight minutes each at first to about 35 minutes in the stubborn
 tile iterations, and was stopped in its fifteenth iteration at 56
@@ -202,14 +202,235 @@ where the new cells start: 146 of the 179 lie on the edge of the sparse
 region below ``u_matrix``, most of them at its southwest corner (500, 800
 um), because the cells that they connect to lie outside it to the south and
 west. Crowding there, and nets that run from there across the block, are the
-likely cause of the slow route; placing the copied cones next to their own
-logic, and only the new registers below ``u_matrix``, is the next attempt.
+likely cause of the slow route.
+
+Placement in the sparse region
+------------------------------
+
+The draft placed each new cell at the mean of the cells on its nets,
+clipped to the region. The old logic that the patch joins lies south and west
+of the region (the control unit near 200, 600 um), so nearly every clipped
+place fell on the region's west or south edge, and the legalizer packed the
+cells into the rows there. Each new register also took its clock, reset and
+scan enable from its reference register in its own unit, and joined the scan
+chain right after it, so that six registers put six more loads on one clock
+leaf (12 where the Liberty allows 8) and every scan hop crossed the block
+twice. Of the nets that touched new cells, 17 were over the fanout limit.
+
+The stage now places the new cells in four steps, all inside the region:
+
+* Each cell goes to the mean of its nets, where a net counts as the mean of
+  its other pins and new cells stand at their last place, for 40 rounds.
+  The pins of a register's trees and chain pull no cell.
+* The cells are spread over bins of 25 um. A bin takes new cells up to 15%
+  of its area, and only while its cells stay under 70%. Each cell, registers
+  first, goes to the nearest bin with room.
+* Each new register takes its clock, reset and scan enable from the nearest
+  net of its reference's buffer tree at the same depth with a load to spare,
+  and joins the scan chain between the two linked registers nearest to it.
+* A fence of the region holds the new cells while the legalizer moves them,
+  since without it 24 cells of the full edge rows moved up to a row outside.
+
+Before legalizing, the loads of a net beyond the fanout limit go behind a
+sg13g2_buf_2 in the region (six nets on the current engine).
+
+On the previous frozen engine (engine_rtl) the same patch, placed by the
+first three steps, routed clean in 13 minutes:
+
+.. code-block:: text
+
+   6_6_dead_zone: 373 nets routed again: ...
+   [INFO DRT-0199]   Number of violations = 1994.
+   [INFO DRT-0199]   Number of violations = 889.
+   [INFO DRT-0199]   Number of violations = 878.
+   [INFO DRT-0199]   Number of violations = 35.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 10 net violations.
+
+One antenna round then took 9 minutes, and the stage 30 minutes in all.
+
+Long nets
+---------
+
+On the current frozen engine (commit 4bbc0ca, with the skew stage) the patch
+has the same 33 changed pins and 18 new registers, with 174 copied cells (the
+synthesized ECO netlist has 21,241 cells). The stage routed clean again, and
+the frozen hold and finish stages took its database to the end. Its setup then missed by 1.504 ns at the slow corner on 139
+endpoints (TNS -60.457 ns), 60 of them in ``u_fetch.queue`` and 28 at the
+input buffer's ``A_DIN``:
+
+.. code-block:: text
+
+      0.397    3.917 v _19936_/Y (sg13g2_nor2_1)
+      1.596    5.513 ^ _19940_/Y (sg13g2_nor2_1)
+      ...
+     -1.504   slack (VIOLATED)
+
+The copied cones reuse nets of the old logic, and a nor2_1 sized for a few
+local loads now also drove several hundred micrometres of wire into the
+region. The cones' own cells drove wires of the same length back to the
+changed registers and memory pins (``A_DIN[29]`` at 1.45 ns of slew against
+0.6). A placement estimate of the stage read -1.97 ns, where the frozen
+database reads +0.48 ns as at sign-off.
+
+Where a net crosses between old and new cells and a load on the far side lies
+more than 100 um from the driver, those loads now go behind a sg13g2_buf_4
+next to the driver (134 nets). For an old driver this buffer lies outside the
+region, beside the old logic, because there it takes the wire off the old
+cell. The copied cones' own buffers become sg13g2_buf_4, and new registers
+take clock nets as deep in the tree as their references'. An early clock
+net, higher in the tree, had come 0.8 ns early to the requantizer's new
+registers. The placement estimate then read +0.18 ns.
+
+Final database
+--------------
+
+``make eco-final`` (``eco/eco.mk``) runs the ECO's own stages and then the
+frozen engine's last stages on its database: the hold stage on the routed
+wires (which reads the database by the skew stage's name), the final
+database with its extraction, the GDS streamed and filled as the frozen
+engine's, and the views at each corner. The hold stage's router would take
+eight threads, so the target holds its thread count to four. On the current
+frozen engine the whole target took 40 minutes: the ECO stage 22.5, the hold
+stage 13, the rest 4.
+
+.. code-block:: text
+
+   eco: 192 cells added, 68 cells of the old cones removed
+   eco: 134 long nets of new cells driven by buffers
+   6_6_dead_zone: 505 nets routed again: ...
+   [INFO DRT-0199]   Number of violations = 2129.
+   [INFO DRT-0199]   Number of violations = 0.
+   hold: func slow u_matrix.u_macro/A_DIN[24] -0.219 ns, 1 cells
+   hold: 9 delay cells ahead of 9 pins
+   worst slack setup 0.193 ns
+   worst slack hold 0.100 ns
+
+The hold stage's cells went ahead of the matrix's new write data bit, the
+input buffer's ``A_DIN`` and three scan inputs next to new registers. Every
+cell of the frozen engine that the patch keeps stays in its place and size
+(69 removed, none moved or resized). Apart from the buffers beside old
+drivers (123) and three antenna diodes, which lie at the gates that they
+protect, every new cell lies inside the region.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - draft, engine of 134ac21
+     - engine_rtl, before the long-net buffers
+     - current engine, before the long-net buffers
+     - current engine, final
+   * - cells placed by the ECO stage
+     - 179
+     - 200
+     - 200
+     - 332
+   * - nets routed again
+     - 328
+     - 373
+     - 374
+     - 505
+   * - violations after the first iteration
+     - 3,721
+     - 1,994
+     - 2,079
+     - 2,129
+   * - detailed route
+     - 56 violations left after 14 iterations, 2.5 h
+     - clean after 5 iterations, 13 min
+     - clean after 5 iterations, 13 min
+     - clean after 5 iterations, 10 min
+   * - antenna nets, then after one round
+     - not reached
+     - 10, then 0
+     - 12, then 0
+     - 7, then 0
+   * - ECO stage in all
+     - not finished
+     - 30 min
+     - 28 min
+     - 22.5 min
+   * - setup, slow corner, final database
+     - none
+     - none
+     - -1.504 ns (139 endpoints)
+     - +0.193 ns
+   * - hold, final database
+     - none
+     - none
+     - +0.100 ns (7 delay cells)
+     - +0.100 ns (9 delay cells)
+
+Sign-off of the ECO database
+----------------------------
+
+``signoff run signoff/slice_engine_eco.toml -j 4 --record`` on that database
+(run eco_layout, 37 minutes) ended in SIGNOFF PASS with 29 checks passed, and
+its figures went into ``runs/signoff.csv``. Its lock check found no locked
+copy beside the checkout it ran in and was not applicable, as were rebuilt,
+levels, faults and record. A first start failed structure on an
+unread-input allowance for ``test_mode``, which the frozen engine reads since
+its reset registers' bypass, and the allowance was taken out.
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 131 s
+   PASS  frozen       5 of 5 items passed, 241 s
+   PASS  slack        42 of 42 items passed, 656 s
+   PASS  drc          3 of 3 items passed, 2132 s
+   SIGNOFF PASS slice_engine_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - frozen engine, its sign-off at 4bbc0ca
+     - ECO (eco_layout)
+   * - setup, slow corner, both modes
+     - +0.488 ns
+     - +0.194 ns (``encoded_token[58]`` to ``u_requantizer.dead_zone[4]``)
+   * - hold, fast corner
+     - +0.093 ns
+     - +0.092 ns
+   * - recovery, slow corner
+     - met
+     - +2.733 ns
+   * - clock skew (sign-off's figure)
+     - 0.213 ns
+     - 0.220 ns
+   * - static IR drop, VDD
+     - 0.14%
+     - 0.14% (1.71 mV)
+   * - DRC, LVS, router
+     - clean
+     - clean
+   * - cells added, removed, moved, resized
+     - none
+     - 341, 69, 0, 0
+   * - nets routed again (sign-off's count)
+     - none
+     - 879
+   * - lines, branches, mutants (all, control)
+     - 99.94%, 99.67%, 28 of 30, 19 of 20
+     - 99.94%, 99.67%, 28 of 30, 19 of 20
+   * - power, workload run
+     - 27.85 mW
+     - 28.06 mW
+
+Sign-off counts more nets routed again (879) than the stage prints (505),
+since the antenna round and the hold stage route more nets, and the router
+moves neighbours' wires.
 
 Not run
 -------
 
-Gate-level simulation, equivalence, crossings, structure and every layout,
-timing and deck check of the ECO configurations were not run, and neither
-was the chip's layout against the ECO engine. The ECO's final database,
-GDS and views are not built by make yet (``eco-layout`` ends at the routed
-stage ``6_6_dead_zone``).
+The chip was not laid out against the ECO engine's views, and the chip's ECO
+configuration was not run past its functional checks. The project's own
+checks (flat timing across both levels, the scan shift through every chain,
+the clock spread and the IR drop of both levels added) were not run on the ECO
+database. The equivalence check compares the ECO database only with
+``scan_en`` low, so the scan chains through the new registers are
+unchecked until the scan shift simulation runs. The region's use was judged
+from a picture of the new cells over the placed block, which is not
+committed.

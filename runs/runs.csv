@@ -86,3 +86,4 @@ top_pipelined_cts,similaun_tr,rtl (494ccb5),6_1_cts (designed trunk; core clock 
 top_pipelined_grt,similaun_tr,rtl (494ccb5),6_2_grt (two repair rounds; core clock -0.542 into engine 1's rst_n against the old engine view),-4.057,-37.95,-3.578,0,,3746823,46125,top_pipelined.rst
 engine_rtl,slice_engine,rtl (029970d; hold stage 871d35b),6_final from 6_5_hold (whole sign-off: SIGNOFF PASS),0.489,0.000,0.093,0,0,397227,26246,engine_rtl_closure.rst
 engine_skew,slice_engine,rtl (029970d; skew and hold stages 4bbc0ca),6_final from 6_5_hold after 6_4_skew (whole sign-off: SIGNOFF PASS),0.488,0.000,0.093,0,0,396287,26193,engine_skew.rst
+eco_engine,slice_engine_eco,rtl with eco/ patches (on engine_skew's final database),6_final from 6_5_hold after 6_6_dead_zone (whole ECO sign-off: SIGNOFF PASS),0.194,0.000,0.092,0,0,400454,,eco_dead_zone.rst

@@ -27,3 +27,16 @@ slice_engine,setup_slack_ns,0.487907
 slice_engine,synth_cells,21153
 slice_engine,timed_endpoints,13424
 slice_engine,wire_length_um,1.37507e+06
+slice_engine_eco,bench_decode_mcodes_per_s,108
+slice_engine_eco,cell_area_um2,400454
+slice_engine_eco,core_area_um2,1.35367e+06
+slice_engine_eco,die_area_um2,1.35367e+06
+slice_engine_eco,excepted_endpoints,0
+slice_engine_eco,exceptions,1
+slice_engine_eco,hold_slack_ns,0.091847
+slice_engine_eco,period_ns,9.259
+slice_engine_eco,power_mw,28.0545
+slice_engine_eco,setup_slack_ns,0.194443
+slice_engine_eco,synth_cells,21237
+slice_engine_eco,timed_endpoints,13526
+slice_engine_eco,wire_length_um,1.44714e+06

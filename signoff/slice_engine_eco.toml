@@ -10,21 +10,23 @@ gds = "build/slice_engine_eco/6_final.gds"
 [frozen]
 start = "build/slice_engine/6_final.odb"
 keep = ["outline", "pins", "pin_order", "placement"]
-reason = "the ECO adds the dead zone to the routed engine of the frozen RTL, and the chip places that engine unchanged; the cells under except are the old cones that the patch leaves without a load (flow/eco_dead_zone.tcl prints each), and the address register whose mapping changed with its new function"
+reason = "the ECO adds the dead zone to the routed engine of the frozen RTL, and the chip places that engine unchanged; the cells under except are the old cones that the patch leaves without a load (flow/eco_dead_zone.tcl prints each), and the write data register whose mapping changed with its new function"
 except = [
-  "_20152_", "_20153_", "_20154_", "_20376_", "_20377_", "_20378_", "_20382_", "_20383_", "_20384_",
-  "_20385_", "_20386_", "_20722_", "_20723_", "_20724_", "_20725_", "_20726_", "_20727_", "_20728_", "_20729_",
-  "_20737_", "_20738_", "_20740_", "_20741_", "_20742_", "_20743_", "_20744_", "_20745_", "_20746_", "_20747_",
-  "_20748_", "_20750_", "_20752_", "_20753_", "_20754_", "_20755_", "_20756_", "_25456_", "_25458_", "_25459_",
-  "_25461_", "_25462_", "_25463_", "_25464_", "_25465_", "_25466_", "_25467_", "_26103_", "_26105_", "_26419_",
-  "_26420_", "_26421_", "_26422_", "_26424_", "_26425_", "_26426_", "_26427_", "_33237_", "hold5385", "wire3095",
-  "wire3120", "wire3121", "wire3122", "wire3130", "wire4034", "matrix_write_data*24*$_SDFF_PP0_"
+  "_20040_", "_20043_", "_20044_", "_20047_", "_20146_", "_20155_", "_20156_", "_20157_", "_20158_", "_20309_",
+  "_20313_", "_20314_", "_20315_", "_20316_", "_20318_", "_20319_", "_20320_", "_20324_", "_20325_", "_20326_",
+  "_20327_", "_20328_", "_20329_", "_20330_", "_20331_", "_20332_", "_20333_", "_20334_", "_20335_", "_20336_",
+  "_20338_", "_20339_", "_20340_", "_25397_", "_25398_", "_25400_", "_25401_", "_25402_", "_25403_", "_25404_",
+  "_25405_", "_25406_", "_25407_", "_25408_", "_25409_", "_26370_", "_26372_", "_26384_", "_26385_", "_26386_",
+  "_26387_", "_26388_", "_26389_", "_26390_", "_26391_", "_26392_", "_33082_", "hold5230", "hold_165413",
+  "hold_395436", "hold_875484", "wire2990", "wire3020", "wire3031", "wire4061", "wire5287", "wire5288", "wire5290",
+  "matrix_write_data*24*$_SDFF_PP0_"
 ]
 
-# the ECO's own bounds: the change is a few dozen registers and their cones
+# the ECO's own bounds: the change is a few dozen registers and their cones, with a buffer on each long net between
+# them and the old logic
 [[goal]]
 figure = "cells_added"
-max = 300
+max = 500
 
 [[goal]]
 figure = "cells_moved"
@@ -72,11 +74,6 @@ stage = "layout"
 reason = "the flow swaps every flip-flop for its scan twin and stitches the chains after global placement"
 
 # inputs that the engine's netlist does not read
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "the engine has no clock mux or reset bypass: its scan flops shift on its own clock under scan_en, and test_mode stays a port so that the block's test controls match the top's"
-
 [[allow]]
 what = "unread_input"
 names = ["ring_release_words[6]"]
