@@ -39,7 +39,7 @@ module similaun_tr_tb;
 
   // pins
   logic core_clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic ts_a_clk = 1'b0;
   logic ts_a_valid = 1'b0;
   logic ts_a_start = 1'b0;
@@ -247,6 +247,10 @@ module similaun_tr_tb;
   function automatic real low_half(input real period);
     return $floor(period * 500.0) / 1000.0;
   endfunction
+
+  // rst_n falls after time zero, so that every asynchronous reset sees its edge: gate models that act on the
+  // edge would otherwise keep their random start values up to the first clock edge
+  initial #1.0 rst_n = 1'b0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
