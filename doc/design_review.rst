@@ -419,3 +419,12 @@ outside the change.
      - A stage on the routed wires puts a buffer ahead of each clock gate
        whose registers come early, before the hold stage.
      - sign-off and ``clock_tree`` of engine_skew
+   * - C4
+     - high
+     - On the routed chip the trunk's taps lay 0.45 ns apart at the slow
+       corner, and setup missed by 0.753 ns on a path from the middle of the
+       west block to the east (runs/top_routed.rst).
+     - The balance stage on the routed wires delays early taps and leaves,
+       then balances the engines, and makes slow gates on failing paths
+       stronger; the hold stage repeats the last step.
+     - flat timing and sign-off of top_routed

@@ -396,6 +396,13 @@ more than 0.2 ns before the late registers (the 99.5th percentile of the
 arrivals, taken once) then gets one ``sg13g2_buf_8`` at its root, in up to
 three rounds. The chip takes the same two steps, but holds its leaves to the
 median arrival (a leaf 0.12 ns early is lifted), since its late tail is long.
+After routing, the engine measures its registers again on the extracted wires
+(``flow/skew.tcl``). A clock gate whose earliest register lies more than
+0.26 ns before the engine's latest gets ``sg13g2_buf_1`` stages ahead of its
+clock pin, while its own latest register stays before the engine's latest.
+In run engine_skew one buffer moved the requantizer's third-stage gate, and
+the engine's registers spread 0.225 ns at the slow corner (1.513 to
+1.738 ns, counted from the ``clk`` port with its driving cell).
 
 The chip's core clock has a designed trunk (``flow/clock_trunk.tcl``,
 points and regions in ``flow/similaun_tr/settings.tcl``). The core clock pad
@@ -456,12 +463,22 @@ therefore placed at that arrival: each tap, and engine 0's pin, gets
 median, or for an engine the pin's arrival plus the engine's latency, comes
 within 0.06 ns of the latest. The steps for clock gates and leaves follow.
 
-After routing, a stage on the routed wires (``flow/balance.tcl``) measures
-the top's median again with the extracted wires and adds ``sg13g2_buf_8``
-stages ahead of each engine's pin until its registers meet the top's median
-at the slow corner to within half a buffer's delay. The balance holds at one
-corner only: the engines' trees and the top's differ in depth and wire, so the
-offset changes with the corner (runs/top_balance.rst, runs/top_views.rst).
+The routed wires move the taps: in run top_routed they lay 0.45 ns apart at
+the slow corner, and the top's core clock registers spread from 2.765 to
+3.642 ns. A stage on the routed wires (``flow/balance.tcl``) therefore
+measures them again with the extracted wires and evens them out in three
+steps. Each tap whose fifth percentile lies more than 0.26 ns before the top's
+latest register gets ``sg13g2_buf_8`` stages at its input, while its own
+latest register stays before the top's. Each leaf whose earliest register
+still lies that far before the 99th percentile then gets one at its root, in
+up to five rounds. Last, ``sg13g2_buf_8`` stages go ahead of each engine's pin
+until its registers meet the top's median to within half a buffer's delay.
+In run top_routed the steps took 21 tap buffers, 344 leaf buffers and five at
+engine 1, and the top's registers then lay from 3.374 to 3.642 ns, with the
+engines' medians 0.022 ns before and 0.054 ns after the top's. The balance
+holds at one corner only: the engines' trees and the top's differ in depth and
+wire, so the offset changes with the corner (runs/top_balance.rst,
+runs/top_views.rst, runs/top_routed.rst).
 
 Hold is repaired after the clock tree in mode ``func``, and once more on the
 routed chip in both modes at every corner (``flow/hold.tcl``), each mode and

@@ -546,3 +546,32 @@ slow, typical and fast corners (each from a session of its own), the final
 netlist, SPEF and the SDC of each mode. The static IR-drop limit of 3% a
 rail is shared between the levels: 2% for the top from the pads, and 1% for
 each engine from its TopMetal1 supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file, in ``build/LEVEL/``
+     - make target
+   * - GDS with fill (the chip's with its seal ring)
+     - ``6_final.gds``
+     - ``build/LEVEL/6_final.gds``
+   * - LEF abstract
+     - ``LEVEL.lef``
+     - ``build/LEVEL/7_views.stamp``
+   * - Liberty, slow, typical and fast
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - ``build/LEVEL/7_views.stamp``
+   * - netlist
+     - ``LEVEL.v``
+     - ``build/LEVEL/7_views.stamp``
+   * - SPEF, nominal and scaled to each corner
+     - ``LEVEL.spef``, ``LEVEL_slow.spef``, ``LEVEL_typ.spef``,
+       ``LEVEL_fast.spef``
+     - ``build/LEVEL/7_views.stamp``
+   * - SDC of modes func and shift
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - ``build/LEVEL/7_views.stamp``
+
+The engine's ECO writes the same views into ``build/slice_engine_eco/``
+(``make eco-final``).

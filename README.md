@@ -9,68 +9,72 @@ restamped PCR. The core runs at 108 MHz, with two hardened slice engines
 (`slice_engine`, placed twice in the chip `similaun_tr`), ten single-port
 SRAMs, an SPI host interface and 68 pads.
 
-![routed chip (run top_views, final GDS with its fill hidden): engine 0 west, engine 1 east over the strip, the empty notch to the northeast](runs/similaun_tr_routed.png)
+![routed chip (run top_routed, final GDS with its fill hidden): engine 0 west, engine 1 east over the strip, the empty notch to the northeast](runs/similaun_tr_routed.png)
 
-**Status: not signed off.** The RTL was frozen at commit e054d46 and has since
-changed only for the reasons listed in runs/rtl_freeze.rst (section Changes
-after the freeze): the chip's dispatcher, packet FIFO control, output stage,
-multiplexer, host registers and rate controller were pipelined for the core
-clock, four functional faults were fixed (matrix loads with the packet FIFO
-full, the SPI read's first word, the rate controller's queues and switch
-order, code table writes in soft reset), and the engine's packer and reset
-were restructured. The engine (run engine_rtl) was laid out again from
-synthesis and passed its whole `signoff run` with SIGNOFF PASS (29 checks,
-runs/engine_rtl_closure.rst); of the project's own checks its clock spread
-misses by 0.022 ns. The chip was placed again on the new RTL
-and meets the core clock at detail placement (+0.008 ns at the slow corner,
-was -2.095 ns, runs/top_pipelined.rst), and it was taken through a designed
-clock trunk and global route with repair (core clock -0.044 and -0.542 ns),
-but it has not been routed or signed off again: its routed figures below still
-come from top_views, laid out on the frozen RTL against an older engine.
-Every miss stands in `signoff/pending` with its figure. Figures below come
-from the runs named with them (records in `runs/`): the engine's from commit
-871d35b, the chip's placement, tree and global route from the RTL of commit
-494ccb5, and the chip's routed ones from top_views (commit eddfe07).
+**Status: the engine is signed off; the chip is not.** The RTL was frozen at
+commit e054d46 and has since changed only for the reasons listed in
+runs/rtl_freeze.rst (section Changes after the freeze). The engine (run
+engine_skew) passed its whole `signoff run` with SIGNOFF PASS, and every one
+of the project's own checks on it passes. The chip was laid out again on the
+pipelined RTL against that engine and routed clean (run top_routed). Its whole
+sign-off run is recorded in runs/top_routed.rst with its verdict. The chip
+cannot reach SIGNOFF PASS while the locked routing limit stands: it allows no
+signal above Metal5, and the kit's pad cells join their bond pads on
+TopMetal2. Its clock spread and its starting utilization also miss. The
+requantizer's dead zone is built as an ECO on the frozen engine and passes
+its own whole sign-off (run eco_engine). The chip's ECO and release 1.0 are
+not done. Every miss stands in `signoff/pending` with its figure. Figures
+below name their runs (records in `runs/`). The engine's come from commit
+24db5d9, the chip's from commit 20aa3e6 (its layout from the flow of commit
+0809335), and the ECO's from commit ee28f12.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, setup, after placement | within 5% of 9.259 ns (0.46 ns), 0.3 ns uncertainty, 5% OCV | engine +0.024 ns; chip +0.008 ns on the pipelined RTL (was -2.095 ns on the frozen RTL), with every wire estimate at sign-off's corner scaling; the chip's stream output pins -1.789 ns before their forwarded clock has a tree | engine_rtl, top_pipelined_detail, top_rc_detail |
-| core clock, slow corner, setup, after the clock tree and at global route | 9.259 ns | engine -0.094 ns and +0.005 ns; chip with the designed trunk -0.044 ns and -0.542 ns (into engine 1's `rst_n` against the previous engine's view) | engine_rtl, top_pipelined_cts, top_pipelined_grt |
-| core clock, slow corner, setup, routed | 9.259 ns | engine +0.489 ns (sign-off, both modes at every corner); chip on the frozen RTL -2.930 ns (1,018 endpoints), not routed since | sign-off of engine_rtl and top_views |
-| recovery, slow | met | engine met (a register path inside the engine since its reset registers; -0.140 ns in engine_incremental) | sign-off of engine_rtl |
-| hold, slow and fast | 50 ps uncertainty | engine +0.093 ns at the fast corner after its hold stage on the routed wires (-0.047 ns before it); chip on the frozen RTL met in both modes at every corner (+0.085 ns) | sign-off of engine_rtl and top_views |
-| clock skew | within the 0.3 ns of uncertainty | engine 0.322 ns at the slow corner (1.416 to 1.738 ns); chip's core clock 0.55 ns at its clock tree stage with the designed trunk (1.043 ns routed on the builder's tree), byte clocks and SCLK within 0.22 ns there | `clock_tree` on engine_rtl, top_pipelined_cts, top_views |
+| core clock, slow corner, setup, after placement | within 5% of 9.259 ns (0.46 ns), 0.3 ns uncertainty, 5% OCV | engine +0.024 ns; chip's core clock met at detail placement (the stream output pins read -1.656 ns with both corners in one session, before their clock has a tree) | engine_rtl, top_routed |
+| core clock, slow corner, setup, at global route | 9.259 ns | engine +0.005 ns; chip +0.002 ns after one repair round | engine_rtl, top_routed |
+| core clock, setup, routed | 9.259 ns | engine +0.488 ns (sign-off, both modes at every corner); chip: see runs/top_routed.rst, +0.005 ns in flat timing at the slow corner | sign-off of engine_skew and top_routed, `flat_timing` |
+| recovery, slow | met | engine +2.740 ns (a register path inside the engine since its reset registers) | sign-off of engine_skew |
+| hold, slow and fast | 50 ps uncertainty | engine +0.093 ns at the fast corner; chip +0.089 ns at the fast corner in flat timing | sign-off of engine_skew, `flat_timing` of top_routed |
+| clock skew | within the 0.3 ns of uncertainty | engine 0.225 ns at the slow corner (was 0.322 ns); chip's core clock 1.021 ns at the slow corner with its lockup latches, 0.350 ns without them; byte clocks 0.213 and 0.204 ns without their lockup latches | `clock_tree` on engine_skew and top_routed |
 | engine decode rate | 108 M codes/s | 108.0 (extra codes over extra cycles); 103.7 over all cycles of 60-bit macroblocks | engine bench `+test=throughput`, `+test=short_mb` |
 | both inputs at 27 MHz | 432 Mbit/s carried, no loss | 432.0 | chip bench `+test=workload` |
 | code to packer latency | 16 cycles | 12 cycles, RTL assertion | engine bench, every run |
 | macroblock count to rate controller | 20 cycles | at most 17, RTL assertion | engine bench, every run |
-| stream output | within 3 ns of the falling edge of `ts_out_clk`, 10 pF | checked on one edge (multicycle 0/-1) against the forwarded clock; met after routing at every corner on the frozen RTL | runs/top_stream_output.rst, sign-off of top_rows |
-| stream input, SPI | 8 ns setup and 2 ns hold; MISO 15 ns after SCLK falls | met in mode func after routing on the frozen RTL; in mode shift every port meets the tester's timing (inputs 10 ns into the 40 ns cycle, outputs strobed 5 ns before its end) | top_rows |
-| starting utilization of the L | 52%, to two figures (51.5% to 52.5%, doc/plan.rst) | chip 52.01% with the stream output's eleven pad drivers (box of 2,412 um), run top_rows; 51.99% without them at RTL freeze; not measured on the pipelined RTL's final database | `utilization`, doc/plan.rst, section Outline at RTL freeze |
-| routing | no violation | engine 0 (engine_rtl); chip 1 Metal3 short (VDD with a signal net) and 2 Metal2 spacing errors at the router's markers on the frozen RTL (top_views) | engine_rtl, top_views |
-| DRC, LVS | clean | engine clean with its fill, LVS clean (engine_rtl); chip LVS 24 of 25 items and DRC 3 of 4 items at the router's markers (top_views) | sign-off of engine_rtl and top_views |
-| static IR drop | 3% a rail, shared by the levels | engine 0.14% (1.74 mV, engine_rtl); the chip and both levels added stand as in top_views, with the previous engine; chip 1.06% (12.7 mV, fed at the supply pads, top_views) | sign-off of engine_rtl and top_views |
-| DC electromigration of the grid | technology LEF limits | engine 0.121 of the limit at worst, on Metal1 (engine_rtl); chip 0.340, on Metal1 (top_views) | `current_density` |
-| cells | about 32,000 (plan) | engine 21,157 and the top's own 36,866 after synthesis of the current RTL (21,256 and 35,396 frozen) | engine_rtl, top_pipelined_detail |
-| line and branch coverage | 90% | engine 99.94% and 99.67%; chip 98.86% and 98.36% | sign-off of engine_rtl, chip functional sign-off |
+| stream output | within 3 ns of the falling edge of `ts_out_clk`, 10 pF | checked on one edge (multicycle 0/-1) against the forwarded clock in sign-off, one corner a session | sign-off of top_routed |
+| stream input, SPI | 8 ns setup and 2 ns hold; MISO 15 ns after SCLK falls | timed by sign-off in mode func; in mode shift every port against the tester's timing (inputs 10 ns into the 40 ns cycle, outputs strobed 5 ns before its end) | sign-off of top_routed |
+| starting utilization of the L | 52%, to two figures (51.5% to 52.5%, doc/plan.rst) | chip 52.72% on the pipelined RTL (36,866 cells of the top's own against 35,396 at the freeze), outline kept as frozen; 51.99% at RTL freeze | `utilization` on top_routed |
+| routing | no violation, no signal above Metal5 | engine 0; chip 0 router violations, and 50 port nets on TopMetal2 where the pads join their bond pads | engine_skew, top_routed |
+| DRC, LVS | clean | engine clean with its fill, LVS clean; chip: see runs/top_routed.rst | sign-off of engine_skew and top_routed |
+| static IR drop | 3% a rail, shared by the levels | engine 0.14% (1.74 mV); chip: see runs/top_routed.rst | sign-off of engine_skew and top_routed |
+| DC electromigration of the grid | technology LEF limits | engine 0.121 of the limit at worst, on Metal1 | `current_density` on engine_skew |
+| cells | about 32,000 (plan) | engine 21,153 and the top's own 36,866 after synthesis (21,256 and 35,396 frozen) | engine_skew, top_routed |
+| line and branch coverage | 90% | engine 99.94% and 99.67%; chip 98.86% and 98.36% | sign-off of engine_skew and top_routed |
 | mutants | 26 of 30, 14 of 20 | engine 28 of 30 and 19 of 20; chip 27 of 30 and 19 of 20 | runs/engine_mutants.rst, runs/chip_mutants.rst |
+| dead zone ECO of the engine | signed off against the frozen engine | SIGNOFF PASS, 29 checks, setup +0.194 ns, hold +0.092 ns, 341 cells added and 69 removed | eco_engine (runs/eco_dead_zone.rst) |
 
 ## Open items
 
-- The chip has not been routed or signed off on the current RTL. Its
-  pipelined RTL meets the core clock at detail placement and reaches global
-  route at -0.542 ns against the previous engine's views
-  (runs/top_pipelined.rst); routing, the stages on the routed wires and
-  sign-off are the next run, against the engine of engine_rtl. Until then the
-  chip's routed figures come from top_views on the frozen RTL, with its
-  Metal3 short, its two Metal2 spacing errors and its two antenna nets.
-- The chip's core clock registers spread 0.55 ns at the clock tree stage
-  with the designed trunk, from gated branches in the dispatcher's entries and
-  the multiplexer's ring counters that stay late (runs/top_clock_trunk.rst).
-  The engine's spread 0.322 ns after routing, from the 91 registers behind one
-  clock gate of the requantizer.
+- The chip's sign-off: the locked routing limit allows no signal above
+  Metal5, and the pad cells' bond connections need TopMetal2 (50 port nets).
+  This limit misstates the requirements for a chip with a pad ring, and the
+  item stays pending.
+- The chip's clock spread at the slow corner is 1.021 ns with its lockup
+  latches and 0.350 ns without them, against 0.3 ns. The routed wires moved
+  the trunk's taps 0.45 ns apart, and the balance stage on the routed wires
+  brought the top's registers within 0.27 ns (runs/top_routed.rst). The late
+  sinks are the scan chains' lockup latches, the early one engine 0's first
+  register.
+- The chip's starting utilization is 52.72%, over the 52% of the
+  specification to two figures, because pipelining added 1,470 cells and the
+  outline stays as frozen.
+- The chip's ECO against the ECO engine's views, the hand-off timing and IR
+  tables of the chip's ECO, and release 1.0 (a clean-checkout `make signoff`
+  with its time, `signoff run --release` and the tag) are not done.
+- `make signoff` was not run from a clean checkout, so its wall time is not
+  known. In run top_routed the chip took 92 minutes from synthesis to its
+  routed database and about an hour more to its GDS, beside other runs.
 - The engine's GDS has no seal ring of its own: a ring round it would join
   the chip's wires and straps that cross its edge, and the chip's ring on the
   die's edge serves both levels.
@@ -78,10 +82,6 @@ from the runs named with them (records in `runs/`): the engine's from commit
   specification allows, because 48 ring words carry at most 172 bytes; this
   costs 7.0% to 9.5% of output rate for video (doc/plan.rst, section Output
   packets).
-- The dead zone ECO is drafted (eco/, runs/eco_dead_zone.rst): its patched
-  copy passes the functional sign-off at both levels, but its layout stage has
-  not finished routing, and the frozen databases it starts from are not the
-  current ones.
 
 ## Repository
 
@@ -112,9 +112,9 @@ its SIGNOFF PASS counts as signed off.
 | `make slice_engine`, `make similaun_tr` | each level's flow through detailed placement; a stage reruns only when its inputs' content changes |
 | `make check` | floorplan and scan check of both placed levels |
 | `make engine_layout` | the engine's clock tree, routing, final database, GDS and views |
-| `make signoff` | every level to its GDS, then `signoff run` on each and the project's own checks (`own-checks`); takes hours |
+| `make signoff` | every level to its GDS, then `signoff run` on each, the project's own checks (`own-checks`), and the engine's ECO with its sign-off; takes hours |
 | `make own-checks-bad` | shows each of the project's own checks failing on its bad input |
-| `make eco-bench`, `make eco-layout` | the dead zone ECO: the sources patched by `eco/` in `build/eco/src`, their functional sign-off, and the draft layout stage on the frozen engine |
+| `make eco-bench`, `make eco-final` | the dead zone ECO: the sources patched by `eco/` in `build/eco/src`, their functional sign-off, and the ECO engine laid into the frozen engine's routed database, through its hold and finish stages to GDS and views |
 
 The project's own checks cover what the sign-off command does not measure:
 flat timing across both levels, a scan shift through every chain, a
