@@ -66,9 +66,10 @@ build/similaun_tr/6_metal_fill.gds: build/similaun_tr/6_sealed.gds
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/filler.py \
 	  -rd output_file=$@ -rd no_activ $< > build/similaun_tr/fill.log 2>&1 || { tail -20 build/similaun_tr/fill.log; exit 1; }
 
-# Metal2, Metal3 and Metal5 also get finer fill than the kit's, because some windows stay under 25% with the kit's
-# fill alone. The engines get no fill from the top, since they carry their own and are signed off with it.
-CHIP_FILL_LAYERS = Activ,GatPoly,Metal2,Metal3,Metal5
+# Metal2 to Metal5 also get finer fill than the kit's, because some windows stay under 25% with the kit's fill
+# alone (Metal4 in four windows of the routed chip, run top_routed). The engines get no fill from the top, since
+# they carry their own and are signed off with it.
+CHIP_FILL_LAYERS = Activ,GatPoly,Metal2,Metal3,Metal4,Metal5
 CHIP_FILL_MACROS = RM_IHPSG13_\w+|sg13g2_(IOPad|Filler|Corner)\w*|bondpad\w*|slice_engine
 build/similaun_tr/6_final.gds: build/similaun_tr/6_metal_fill.gds scripts/fill.py
 	klayout -zz -r scripts/fill.py -rd input=$< -rd output=$@ -rd top=similaun_tr -rd layers=$(CHIP_FILL_LAYERS) \

@@ -1,19 +1,19 @@
 name,figure,value
 similaun_tr,bench_carried_mbps,432
-similaun_tr,cell_area_um2,785470
+similaun_tr,cell_area_um2,807283
 similaun_tr,core_area_um2,5.52993e+06
 similaun_tr,die_area_um2,9.68454e+06
-similaun_tr,excepted_endpoints,664
+similaun_tr,excepted_endpoints,670
 similaun_tr,exceptions,10
-similaun_tr,hold_slack_ns,0.085066
+similaun_tr,hold_slack_ns,0.084985
 similaun_tr,max_delays_ns,49.259
 similaun_tr,multicycles,-1
 similaun_tr,period_ns,9.259
-similaun_tr,power_mw,97.3141
-similaun_tr,setup_slack_ns,-2.93025
-similaun_tr,synth_cells,35374
-similaun_tr,timed_endpoints,30873
-similaun_tr,wire_length_um,4.66571e+06
+similaun_tr,power_mw,99.025
+similaun_tr,setup_slack_ns,0.013253
+similaun_tr,synth_cells,36844
+similaun_tr,timed_endpoints,33213
+similaun_tr,wire_length_um,3.25672e+06
 slice_engine,bench_decode_mcodes_per_s,108
 slice_engine,cell_area_um2,396287
 slice_engine,core_area_um2,1.35367e+06

@@ -130,3 +130,55 @@ The check itself was not changed, and the row stays in signoff/pending.
 The starting utilization of the L is 52.72%, because the pipelined RTL has
 36,866 cells of the top's own against 35,396 at the freeze, and the outline
 fixed at the freeze stays.
+
+Sign-off
+--------
+
+A whole ``signoff run --record`` (``-j 12``, 58 minutes) on the final
+database ends:
+
+.. code-block:: text
+
+   SIGNOFF FAIL similaun_tr (not signed off): 28 passed; failed: drc; open: routing; not applicable: frozen, rebuilt, faults, record
+   fail rule/M4Fil.h: 4 of '5.18. M4Fil.h: Min. Metal4 and Metal4:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (800.00, 800.00) ...
+   fail top_layer: 50 nets above Metal5: core_clk on TopMetal2 at 105.000 1600.000 um, ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top_views (frozen RTL)
+     - top_routed
+   * - setup, worst mode and corner
+     - -2.930 ns
+     - +0.013 ns
+   * - hold, worst mode and corner
+     - +0.085 ns
+     - +0.085 ns
+   * - antenna, electrical
+     - 2 nets over the ratio; 24 slew pins, 3 pins over 300 fF
+     - pass, pass
+   * - router violations, LVS
+     - 6 markers, a Metal3 short; LVS 24 of 25 items
+     - 0; LVS 25 of 25 items
+   * - DRC
+     - M2.b at a router marker
+     - M4Fil.h in four 800 um windows
+   * - static IR drop (VDD, VSS), both levels added
+     - 1.06%
+     - 12.74 and 13.11 mV against 32.4 mV (``ir_sum``)
+   * - grid current density
+     - 0.340 of the limit
+     - 0.348 of the limit, on Metal1
+
+Gate simulation, equivalence, crossings, structure, the benches (18 of 18),
+coverage, mutants and levels pass. The routing check's one failing item is
+its top layer: the pads' 50 port nets join their bond pads on TopMetal2,
+which the locked limit of Metal5 does not allow for, so that item stays
+pending.
+
+The chip's own fill covered Activ, GatPoly, Metal2, Metal3 and Metal5, and
+left Metal4 to the kit's fill, which reaches under 25% in four windows over
+the middle of the L. Metal4 now joins the chip's own fill
+(``flow/backend.mk``). That change came after the recorded run, and a
+sign-off of a GDS with it had not finished when this record was written.

@@ -17,10 +17,14 @@ runs/rtl_freeze.rst (section Changes after the freeze). The engine (run
 engine_skew) passed its whole `signoff run` with SIGNOFF PASS, and every one
 of the project's own checks on it passes. The chip was laid out again on the
 pipelined RTL against that engine and routed clean (run top_routed). Its whole
-sign-off run is recorded in runs/top_routed.rst with its verdict. The chip
-cannot reach SIGNOFF PASS while the locked routing limit stands: it allows no
-signal above Metal5, and the kit's pad cells join their bond pads on
-TopMetal2. Its clock spread and its starting utilization also miss. The
+sign-off run ends SIGNOFF FAIL with 28 checks passed: setup +0.013 ns and
+hold +0.085 ns in both modes at every corner, LVS, antenna and electrical
+clean, and flat timing across both levels met. DRC fails on Metal4 density
+in four windows, since the chip's own fill left Metal4 to the kit's (now
+added to the flow, not yet signed off). The chip cannot reach SIGNOFF PASS
+while the locked routing limit stands: it allows no signal above Metal5, and
+the kit's pad cells join their bond pads on TopMetal2. Its clock spread and
+its starting utilization also miss. The
 requantizer's dead zone is built as an ECO on the frozen engine and passes
 its own whole sign-off (run eco_engine). The chip's ECO and release 1.0 are
 not done. Every miss stands in `signoff/pending` with its figure. Figures
@@ -34,9 +38,9 @@ below name their runs (records in `runs/`). The engine's come from commit
 |---|---|---|---|
 | core clock, slow corner, setup, after placement | within 5% of 9.259 ns (0.46 ns), 0.3 ns uncertainty, 5% OCV | engine +0.024 ns; chip's core clock met at detail placement (the stream output pins read -1.656 ns with both corners in one session, before their clock has a tree) | engine_rtl, top_routed |
 | core clock, slow corner, setup, at global route | 9.259 ns | engine +0.005 ns; chip +0.002 ns after one repair round | engine_rtl, top_routed |
-| core clock, setup, routed | 9.259 ns | engine +0.488 ns (sign-off, both modes at every corner); chip: see runs/top_routed.rst, +0.005 ns in flat timing at the slow corner | sign-off of engine_skew and top_routed, `flat_timing` |
+| core clock, setup, routed | 9.259 ns | engine +0.488 ns, chip +0.013 ns (sign-off, both modes at every corner; was -2.930 ns on the frozen RTL); chip +0.005 ns in flat timing at the slow corner | sign-off of engine_skew and top_routed, `flat_timing` |
 | recovery, slow | met | engine +2.740 ns (a register path inside the engine since its reset registers) | sign-off of engine_skew |
-| hold, slow and fast | 50 ps uncertainty | engine +0.093 ns at the fast corner; chip +0.089 ns at the fast corner in flat timing | sign-off of engine_skew, `flat_timing` of top_routed |
+| hold, slow and fast | 50 ps uncertainty | engine +0.093 ns and chip +0.085 ns at the fast corner (sign-off); chip +0.089 ns in flat timing | sign-off of engine_skew and top_routed, `flat_timing` |
 | clock skew | within the 0.3 ns of uncertainty | engine 0.225 ns at the slow corner (was 0.322 ns); chip's core clock 1.021 ns at the slow corner with its lockup latches, 0.350 ns without them; byte clocks 0.213 and 0.204 ns without their lockup latches | `clock_tree` on engine_skew and top_routed |
 | engine decode rate | 108 M codes/s | 108.0 (extra codes over extra cycles); 103.7 over all cycles of 60-bit macroblocks | engine bench `+test=throughput`, `+test=short_mb` |
 | both inputs at 27 MHz | 432 Mbit/s carried, no loss | 432.0 | chip bench `+test=workload` |
@@ -46,9 +50,9 @@ below name their runs (records in `runs/`). The engine's come from commit
 | stream input, SPI | 8 ns setup and 2 ns hold; MISO 15 ns after SCLK falls | timed by sign-off in mode func; in mode shift every port against the tester's timing (inputs 10 ns into the 40 ns cycle, outputs strobed 5 ns before its end) | sign-off of top_routed |
 | starting utilization of the L | 52%, to two figures (51.5% to 52.5%, doc/plan.rst) | chip 52.72% on the pipelined RTL (36,866 cells of the top's own against 35,396 at the freeze), outline kept as frozen; 51.99% at RTL freeze | `utilization` on top_routed |
 | routing | no violation, no signal above Metal5 | engine 0; chip 0 router violations, and 50 port nets on TopMetal2 where the pads join their bond pads | engine_skew, top_routed |
-| DRC, LVS | clean | engine clean with its fill, LVS clean; chip: see runs/top_routed.rst | sign-off of engine_skew and top_routed |
-| static IR drop | 3% a rail, shared by the levels | engine 0.14% (1.74 mV); chip: see runs/top_routed.rst | sign-off of engine_skew and top_routed |
-| DC electromigration of the grid | technology LEF limits | engine 0.121 of the limit at worst, on Metal1 | `current_density` on engine_skew |
+| DRC, LVS | clean | engine clean with its fill, LVS clean; chip LVS clean, DRC 3 of 4 items (M4Fil.h, Metal4 density under 25% in four 800 um windows) | sign-off of engine_skew and top_routed |
+| static IR drop | 3% a rail, shared by the levels | engine 0.14% (1.74 mV); chip 0.92% on VDD and 1.04% on VSS at the engines' pins; both levels added 12.74 and 13.11 mV against 32.4 mV | sign-off of engine_skew and top_routed, `ir_sum` |
+| DC electromigration of the grid | technology LEF limits | engine 0.121 and chip 0.348 of the limit at worst, on Metal1 | `current_density` on engine_skew and top_routed |
 | cells | about 32,000 (plan) | engine 21,153 and the top's own 36,866 after synthesis (21,256 and 35,396 frozen) | engine_skew, top_routed |
 | line and branch coverage | 90% | engine 99.94% and 99.67%; chip 98.86% and 98.36% | sign-off of engine_skew and top_routed |
 | mutants | 26 of 30, 14 of 20 | engine 28 of 30 and 19 of 20; chip 27 of 30 and 19 of 20 | runs/engine_mutants.rst, runs/chip_mutants.rst |
@@ -56,6 +60,9 @@ below name their runs (records in `runs/`). The engine's come from commit
 
 ## Open items
 
+- The chip's DRC fails M4Fil.h in four 800 um windows (runs/top_routed.rst).
+  Metal4 now joins the chip's own fill, and a GDS with it has not been
+  signed off.
 - The chip's sign-off: the locked routing limit allows no signal above
   Metal5, and the pad cells' bond connections need TopMetal2 (50 port nets).
   This limit misstates the requirements for a chip with a pad ring, and the
