@@ -133,20 +133,35 @@ early: build/slice_engine/5_place.odb build/similaun_tr/5_place.odb
 ci:
 	$(MAKE) ENGINE_VIEWS_FROM=6_detail bench early check-bad check
 
-# every level to GDS, then the sign-off command on each and the project's own checks, then the engine's ECO on
-# the frozen engine and its sign-off; a level that fails does not stop the others, and the target fails at the end
-signoff: build/slice_engine/6_final.gds build/slice_engine/7_views.stamp build/similaun_tr/6_final.gds
-	status=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j 4 > build/signoff_$$level.log 2>&1 || status=1; \
-	  tail -1 build/signoff_$$level.log; \
+# Every level to GDS and the sign-off command on each, the project's own checks, then the ECO of both levels on
+# the frozen databases and its sign-off. make -j 3 runs the engine's sign-off and its ECO beside the chip's layout.
+# Each sign-off run leaves its exit status, so a level that fails does not stop the others, and the target fails at
+# the end. A chip's run reads its engine's report, so it waits for that run.
+SIGNOFF_RUNS = slice_engine similaun_tr slice_engine_eco similaun_tr_eco
+# the engine's runs share the cores with the chip's layout, the chip's two runs with each other
+SIGNOFF_CORES = $(if $(findstring similaun_tr,$(1)),6,4)
+build/signoff_slice_engine.status: build/slice_engine/6_final.gds build/slice_engine/7_views.stamp
+build/signoff_similaun_tr.status: build/similaun_tr/6_final.gds build/signoff_slice_engine.status
+build/signoff_slice_engine_eco.status: build/eco/src/.cases $(ECO_ENGINE)/6_final.gds $(ECO_ENGINE)/7_views.stamp
+build/signoff_similaun_tr_eco.status: $(ECO_CHIP)/6_final.gds build/signoff_slice_engine_eco.status
+$(foreach run,$(SIGNOFF_RUNS),build/signoff_$(run).status): build/signoff_%.status:
+	if signoff run signoff/$*.toml -j $(call SIGNOFF_CORES,$*) > build/signoff_$*.log 2>&1; then status=0; else status=$$?; fi; \
+	  echo $$status > $@; echo "$*: $$(tail -1 build/signoff_$*.log)"
+build/own_checks.status: build/similaun_tr/6_final.gds build/slice_engine/6_final.gds
+	if $(MAKE) own-checks > build/own_checks.log 2>&1; then status=0; else status=$$?; fi; \
+	  echo $$status > $@; grep -E "^(PASS|FAIL) " build/own_checks.log || true
+
+signoff-runs: $(foreach run,$(SIGNOFF_RUNS),build/signoff_$(run).status) build/own_checks.status
+signoff:
+	rm -f build/signoff_*.status build/own_checks.status
+	start=$$(date +%s); status=0; $(MAKE) -k -j 3 signoff-runs || status=1; \
+	for file in $(foreach run,$(SIGNOFF_RUNS),build/signoff_$(run).status) build/own_checks.status; do \
+	  if [ ! -f $$file ]; then echo "$$file: not reached"; status=1; \
+	  elif [ "$$(cat $$file)" != 0 ]; then echo "$$file: exit status $$(cat $$file)"; status=1; fi; \
 	done; \
-	$(MAKE) own-checks || status=1; \
-	$(MAKE) eco-cases eco-final || status=1; \
-	signoff run signoff/slice_engine_eco.toml -j 4 > build/signoff_slice_engine_eco.log 2>&1 || status=1; \
-	tail -1 build/signoff_slice_engine_eco.log; \
+	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) minutes of wall time"; \
 	exit $$status
-.PHONY: signoff
+.PHONY: signoff signoff-runs
 
 clean:
 	rm -rf $(addprefix build/,$(LEVELS))

@@ -88,3 +88,47 @@ $(ECO_ENGINE)/7_views.stamp: $(ECO_ENGINE)/6_final.odb flow/views.tcl flow/open_
 	  > $(ECO_ENGINE)/views_shift.log 2>&1 || { tail -40 $(ECO_ENGINE)/views_shift.log; exit 1; }
 	touch $@
 eco-final: $(ECO_ENGINE)/6_final.gds $(ECO_ENGINE)/7_views.stamp
+
+# The chip's ECO. Its own logic already carries bits 14:0 of each program's configuration word into every chunk
+# header (the chunk header word of the specification), so the dead zone changes no cell of the top: the top is
+# synthesized again from the patched copy and must give the frozen netlist, the ECO engine's abstract must equal
+# the frozen one, and the chip's database is then the frozen one, with the ECO engine's views and GDS in the
+# engines' places. A difference in either check stops here, since the chip would then need a layout stage of its
+# own at the engines' edges.
+ECO_CHIP := build/similaun_tr_eco
+.PHONY: eco-chip
+
+$(ECO_CHIP)/1_synth.v: $(ECO_SRC)/.patched build/similaun_tr/1_synth.v flow/synth.tcl flow/settings.tcl \
+  flow/similaun_tr/settings.tcl
+	mkdir -p $(ECO_CHIP)
+	LEVEL=similaun_tr BUILD=$(ECO_CHIP) \
+	  RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("designs/similaun_tr_eco.json"))["files"]))')" \
+	  yosys -q -l $(ECO_CHIP)/synth.log -c flow/synth.tcl
+	grep -E "cells$$|Chip area" $(ECO_CHIP)/1_synth_stat.rpt | tail -2
+	cmp build/similaun_tr/1_synth.v $@ || { echo "the patched sources change the top's netlist"; rm $@; exit 1; }
+
+$(ECO_CHIP)/6_final.odb: build/similaun_tr/6_final.odb $(ECO_ENGINE)/7_views.stamp $(ECO_CHIP)/1_synth.v
+	cmp build/slice_engine/slice_engine.lef $(ECO_ENGINE)/slice_engine.lef \
+	  || { echo "the ECO engine's abstract differs from the frozen engine's"; exit 1; }
+	cp build/similaun_tr/6_final.def build/similaun_tr/6_final.v $(ECO_CHIP)/
+	cp build/similaun_tr/6_final.odb $@
+
+# streamed, sealed and filled as the frozen chip is (flow/backend.mk), with the ECO engine's GDS
+$(ECO_CHIP)/6_streamed.gds: $(ECO_CHIP)/6_final.odb scripts/gds.py $(ECO_ENGINE)/6_final.gds
+	klayout -zz -r scripts/gds.py -rd def_file=$(ECO_CHIP)/6_final.def -rd gds_file=$@ -rd top=similaun_tr \
+	  -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(call macro_masters,similaun_tr),$(SRAM_DIR)/lef/$(m).lef) $(LEFS_similaun_tr)" \
+	  -rd cells="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(call macro_masters,similaun_tr),$(SRAM_DIR)/gds/$(m).gds) $(subst build/slice_engine/,$(ECO_ENGINE)/,$(CELLS_similaun_tr))" \
+	  > $(ECO_CHIP)/gds.log 2>&1 || { tail -20 $(ECO_CHIP)/gds.log; exit 1; }
+$(ECO_CHIP)/6_sealed.gds: $(ECO_CHIP)/6_streamed.gds
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	  -rd width=$(die_size) -rd height=$(die_size) -rd input=$< -rd output=$@ > $(ECO_CHIP)/sealring.log 2>&1 \
+	  || { tail -20 $(ECO_CHIP)/sealring.log; exit 1; }
+$(ECO_CHIP)/6_metal_fill.gds: $(ECO_CHIP)/6_sealed.gds
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/filler.py \
+	  -rd output_file=$@ -rd no_activ $< > $(ECO_CHIP)/fill.log 2>&1 || { tail -20 $(ECO_CHIP)/fill.log; exit 1; }
+$(ECO_CHIP)/6_final.gds: $(ECO_CHIP)/6_metal_fill.gds scripts/fill.py
+	klayout -zz -r scripts/fill.py -rd input=$< -rd output=$@ -rd top=similaun_tr -rd layers=$(CHIP_FILL_LAYERS) \
+	  -rd macros='$(CHIP_FILL_MACROS)' \
+	  > $(ECO_CHIP)/fill_final.log 2>&1 || { tail -20 $(ECO_CHIP)/fill_final.log; exit 1; }
+eco-chip: $(ECO_CHIP)/6_final.gds
