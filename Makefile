@@ -147,15 +147,22 @@ build/signoff_similaun_tr_eco.status: $(ECO_CHIP)/6_final.gds build/signoff_slic
 $(foreach run,$(SIGNOFF_RUNS),build/signoff_$(run).status): build/signoff_%.status:
 	if signoff run signoff/$*.toml -j $(call SIGNOFF_CORES,$*) > build/signoff_$*.log 2>&1; then status=0; else status=$$?; fi; \
 	  echo $$status > $@; echo "$*: $$(tail -1 build/signoff_$*.log)"
-build/own_checks.status: build/similaun_tr/6_final.gds build/slice_engine/6_final.gds
+# the checks read the sign-off runs' IR reports
+build/own_checks.status: build/signoff_similaun_tr.status
 	if $(MAKE) own-checks > build/own_checks.log 2>&1; then status=0; else status=$$?; fi; \
 	  echo $$status > $@; grep -E "^(PASS|FAIL) " build/own_checks.log || true
 
-signoff-runs: $(foreach run,$(SIGNOFF_RUNS),build/signoff_$(run).status) build/own_checks.status
+build/own_checks_eco.status: $(ECO_ENGINE)/scan_chains.rpt build/signoff_similaun_tr_eco.status
+	if $(MAKE) own-checks-eco > build/own_checks_eco.log 2>&1; then status=0; else status=$$?; fi; \
+	  echo $$status > $@; grep -E "^(PASS|FAIL) " build/own_checks_eco.log || true
+
+SIGNOFF_STATUS = $(foreach run,$(SIGNOFF_RUNS),build/signoff_$(run).status) build/own_checks.status \
+  build/own_checks_eco.status
+signoff-runs: $(SIGNOFF_STATUS)
 signoff:
-	rm -f build/signoff_*.status build/own_checks.status
+	rm -f $(SIGNOFF_STATUS)
 	start=$$(date +%s); status=0; $(MAKE) -k -j 3 signoff-runs || status=1; \
-	for file in $(foreach run,$(SIGNOFF_RUNS),build/signoff_$(run).status) build/own_checks.status; do \
+	for file in $(SIGNOFF_STATUS); do \
 	  if [ ! -f $$file ]; then echo "$$file: not reached"; status=1; \
 	  elif [ "$$(cat $$file)" != 0 ]; then echo "$$file: exit status $$(cat $$file)"; status=1; fi; \
 	done; \

@@ -87,7 +87,11 @@ $(ECO_ENGINE)/7_views.stamp: $(ECO_ENGINE)/6_final.odb flow/views.tcl flow/open_
 	MODE=shift CORNER=slow STAGE=6_final LEVEL=slice_engine BUILD=$(ECO_ENGINE) openroad -no_init -exit flow/views.tcl \
 	  > $(ECO_ENGINE)/views_shift.log 2>&1 || { tail -40 $(ECO_ENGINE)/views_shift.log; exit 1; }
 	touch $@
-eco-final: $(ECO_ENGINE)/6_final.gds $(ECO_ENGINE)/7_views.stamp
+eco-final: $(ECO_ENGINE)/6_final.gds $(ECO_ENGINE)/7_views.stamp $(ECO_ENGINE)/scan_chains.rpt
+
+# the frozen chains with each new register where the ECO stage linked it (scripts/eco_chains.py)
+$(ECO_ENGINE)/scan_chains.rpt: build/slice_engine/scan_chains.rpt $(ECO_ENGINE)/6_6_dead_zone.odb scripts/eco_chains.py
+	python3 scripts/eco_chains.py build/slice_engine/scan_chains.rpt $(ECO_ENGINE)/6_6_dead_zone.log $@
 
 # The chip's ECO. Its own logic already carries bits 14:0 of each program's configuration word into every chunk
 # header (the chunk header word of the specification), so the dead zone changes no cell of the top: the top is
@@ -110,7 +114,8 @@ $(ECO_CHIP)/1_synth.v: $(ECO_SRC)/.patched build/similaun_tr/1_synth.v flow/synt
 $(ECO_CHIP)/6_final.odb: build/similaun_tr/6_final.odb $(ECO_ENGINE)/7_views.stamp $(ECO_CHIP)/1_synth.v
 	cmp build/slice_engine/slice_engine.lef $(ECO_ENGINE)/slice_engine.lef \
 	  || { echo "the ECO engine's abstract differs from the frozen engine's"; exit 1; }
-	cp build/similaun_tr/6_final.def build/similaun_tr/6_final.v $(ECO_CHIP)/
+	cp build/similaun_tr/6_final.def build/similaun_tr/6_final.v build/similaun_tr/scan_chains.rpt \
+	  $(foreach corner,slow typ fast,build/similaun_tr/6_final_$(corner).spef) $(ECO_CHIP)/
 	cp build/similaun_tr/6_final.odb $@
 
 # streamed, sealed and filled as the frozen chip is (flow/backend.mk), with the ECO engine's GDS

@@ -4,6 +4,8 @@ OWN_BAD = $(OWN)/bad
 OWN_ENGINE = build/slice_engine
 OWN_CHIP = build/similaun_tr
 OWN_SIGNOFF = build/signoff
+OWN_ENGINE_RUN = slice_engine
+OWN_CHIP_RUN = similaun_tr
 OWN_STA = sta -no_init -no_splash -exit
 OWN_OPENROAD = openroad -no_init -no_splash -threads 3 -exit
 
@@ -33,9 +35,16 @@ OWN_CHECKS = ir_sum $(foreach level,slice_engine similaun_tr,scan_shift.$(level)
 OWN_CHECKS_BAD = flat_timing clock_tree scan_shift four_state utilization ir_sum current_density
 
 # every check runs even when another one fails, and the target fails at the end
-.PHONY: own-checks own-checks-bad $(addprefix own-check-bad-,$(OWN_CHECKS_BAD)) own-check-falling_edges
+.PHONY: own-checks own-checks-eco own-checks-bad $(addprefix own-check-bad-,$(OWN_CHECKS_BAD)) own-check-falling_edges
 own-checks:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k $(foreach check,$(OWN_CHECKS),$(OWN)/$(check).pass)
+# the same checks on the ECO's databases, but for utilization: the ECO keeps each level's outline and the
+# frozen placement's figures
+OWN_CHECKS_ECO = $(filter-out utilization.%,$(OWN_CHECKS))
+own-checks-eco:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k OWN=build/own_checks_eco OWN_ENGINE=build/slice_engine_eco \
+	  OWN_CHIP=build/similaun_tr_eco OWN_ENGINE_RUN=slice_engine_eco OWN_CHIP_RUN=similaun_tr_eco \
+	  $(foreach check,$(OWN_CHECKS_ECO),build/own_checks_eco/$(check).pass)
 own-checks-bad:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k $(addprefix own-check-bad-,$(OWN_CHECKS_BAD)) own-check-falling_edges
 
@@ -79,18 +88,18 @@ $(OWN)/utilization.similaun_tr.pass: $(OWN_CHIP)/6_final.odb $(OWN_ENGINE)/6_fin
 	  $(OWN_OPENROAD) scripts/utilization.tcl)
 
 # the grid, from the sign-off command's static drop and currents
-$(OWN)/ir_sum.pass: $(OWN_SIGNOFF)/slice_engine/report.json $(OWN_SIGNOFF)/similaun_tr/report.json scripts/ir_sum.py
-	$(call own_check,ir_sum,python3 scripts/ir_sum.py --top $(OWN_SIGNOFF)/similaun_tr \
-	  --engine $(OWN_SIGNOFF)/slice_engine)
-$(OWN)/current_density.slice_engine.pass: $(OWN_ENGINE)/6_final.odb $(OWN_SIGNOFF)/slice_engine/report.json \
+$(OWN)/ir_sum.pass: $(OWN_SIGNOFF)/$(OWN_ENGINE_RUN)/report.json $(OWN_SIGNOFF)/$(OWN_CHIP_RUN)/report.json scripts/ir_sum.py
+	$(call own_check,ir_sum,python3 scripts/ir_sum.py --top $(OWN_SIGNOFF)/$(OWN_CHIP_RUN) \
+	  --engine $(OWN_SIGNOFF)/$(OWN_ENGINE_RUN))
+$(OWN)/current_density.slice_engine.pass: $(OWN_ENGINE)/6_final.odb $(OWN_SIGNOFF)/$(OWN_ENGINE_RUN)/report.json \
   scripts/current_density.py
 	$(call own_check,current_density.slice_engine,python3 scripts/current_density.py \
-	  --database $(OWN_ENGINE)/6_final.odb --ir $(OWN_SIGNOFF)/slice_engine/ir --work $(OWN)/slice_engine \
+	  --database $(OWN_ENGINE)/6_final.odb --ir $(OWN_SIGNOFF)/$(OWN_ENGINE_RUN)/ir --work $(OWN)/slice_engine \
 	  --name current_density.slice_engine)
-$(OWN)/current_density.similaun_tr.pass: $(OWN_CHIP)/6_final.odb $(OWN_SIGNOFF)/similaun_tr/report.json \
+$(OWN)/current_density.similaun_tr.pass: $(OWN_CHIP)/6_final.odb $(OWN_SIGNOFF)/$(OWN_CHIP_RUN)/report.json \
   scripts/current_density.py
 	$(call own_check,current_density.similaun_tr,python3 scripts/current_density.py \
-	  --database $(OWN_CHIP)/6_final.odb --ir $(OWN_SIGNOFF)/similaun_tr/ir --work $(OWN)/similaun_tr \
+	  --database $(OWN_CHIP)/6_final.odb --ir $(OWN_SIGNOFF)/$(OWN_CHIP_RUN)/ir --work $(OWN)/similaun_tr \
 	  --name current_density.similaun_tr)
 
 # each check on a damaged copy of the engine's final views, or on written figures
@@ -145,7 +154,7 @@ own-check-bad-ir_sum:
 	$(call own_check_bad,ir_sum,python3 scripts/ir_sum.py --top tests/cases/own_checks_bad/ir_sum/top \
 	  --engine tests/cases/own_checks_bad/ir_sum/engine)
 
-own-check-bad-current_density: $(OWN_ENGINE)/6_final.odb $(OWN_SIGNOFF)/slice_engine/report.json
-	@$(OWN_DAMAGE) scale_currents $(OWN_SIGNOFF)/slice_engine/ir $(OWN_BAD)/overloaded_grid
+own-check-bad-current_density: $(OWN_ENGINE)/6_final.odb $(OWN_SIGNOFF)/$(OWN_ENGINE_RUN)/report.json
+	@$(OWN_DAMAGE) scale_currents $(OWN_SIGNOFF)/$(OWN_ENGINE_RUN)/ir $(OWN_BAD)/overloaded_grid
 	$(call own_check_bad,current_density,python3 scripts/current_density.py --database $(OWN_ENGINE)/6_final.odb \
 	  --ir $(OWN_BAD)/overloaded_grid --work $(OWN_BAD) --name current_density.slice_engine)
