@@ -428,3 +428,12 @@ outside the change.
        then balances the engines, and makes slow gates on failing paths
        stronger; the hold stage repeats the last step.
      - flat timing and sign-off of top_routed
+   * - C5
+     - medium
+     - The routed chip's GDS broke the kit's M4Fil.h: Metal4 with its fill
+       lay under 25% in four 800 um windows, since the chip's own fill left
+       Metal4 to the kit's fill script (runs/top_routed.rst).
+     - Metal4 joins the layers of the chip's own fill (flow/backend.mk), as
+       Metal2, Metal3 and Metal5 already had.
+     - drc-only sign-off of the refilled GDS of top_routed, then the whole
+       sign-off of top_signoff (runs/top_signoff.rst)

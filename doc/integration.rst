@@ -574,7 +574,13 @@ each engine from its TopMetal1 supply pins.
      - ``build/LEVEL/7_views.stamp``
 
 The engine's ECO writes the same views into ``build/slice_engine_eco/``
-(``make eco-final``).
+(``make eco-final``). The chip's ECO (``make eco-chip``) writes
+``build/similaun_tr_eco/6_final.gds``, the frozen chip's layout with the ECO
+engine's GDS in the engines' places, sealed and filled as the frozen chip's.
+Its database, netlist, SPEF and SDC are the frozen chip's, since the dead zone
+changes no cell of the top: the top's netlist from the patched sources and
+the ECO engine's LEF abstract are equal to the frozen ones, and
+``make eco-chip`` stops if either differs.
 
 Sign-off figures
 ----------------

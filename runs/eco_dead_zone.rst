@@ -422,15 +422,119 @@ Sign-off counts more nets routed again (879) than the stage prints (505),
 since the antenna round and the hold stage route more nets, and the router
 moves neighbours' wires.
 
+The chip's ECO (run eco_chip)
+-----------------------------
+
+The chip's own logic needs no change for the dead zone: its input parsers
+already store bits 14:0 of each program's configuration word and write them
+into every chunk header (specification, section Chunk header word), so bits
+14:9 reach the engines as they are. ``make eco-chip`` therefore builds the
+chip's ECO database as a check, not as a layout stage:
+
+* the top is synthesized again from the patched copy of the sources, and
+  ``cmp`` finds its netlist equal to the frozen one (36,866 cells);
+* the ECO engine's LEF abstract is equal to the frozen engine's, byte for
+  byte, so the engines keep their outline, pins and pin order;
+* the frozen chip's ``6_final.odb``, DEF, netlist, SPEF and scan chain
+  report are copied unchanged, and the GDS is streamed, sealed and filled as
+  the frozen chip's is, with the ECO engine's GDS in the engines' places.
+
+On this machine the synthesis took 1 minute and the GDS 19 minutes, 16 of
+them in the kit's metal fill.
+
+``signoff run signoff/similaun_tr_eco.toml -j 6 --record`` ran twice on it.
+The first run (beside the chip's own sign-off and a full-deck DRC) failed
+gate simulation in all 24 runs at the first clock edge:
+
+.. code-block:: text
+
+   fail synth/test=workload,case=workload,cases=cases: fails from seed1: %Error: engine_packer.sv:496:
+     Assertion failed in similaun_tr_tb.dut.u_u_core.u_engine1.u_packer: 'assert' failed.
+   SIGNOFF FAIL similaun_tr_eco (not signed off): 27 passed; failed: gatesim, frozen, routing, goals
+
+The patched copy of the sources in that build folder had been made before
+the chip testbench's reset fix (rst_n high at time zero, falling at 1 ns,
+runs/top_routed.rst), and its date kept ``make`` from making it again. The
+testbench of the copy was replaced by the one that ``make eco-src`` makes
+from the current sources, and the second run read it, with the pending rows
+below in place:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 2044 s
+   PASS  lvs          25 of 25 items passed, 3682 s
+   PASS  drc          3 of 3 items passed, 4131 s
+   OPEN  frozen       0 of 1 items passed, 14 s
+   OPEN  routing      5 of 6 items passed, 1388 s
+   OPEN  goals        2 of 3 items passed, 0 s
+   SIGNOFF OPEN similaun_tr_eco (not signed off): 28 passed; open: frozen, routing, goals; not applicable: rebuilt, faults, record
+
+In both runs setup
+was +0.013 ns and hold +0.085 ns, as on the frozen chip, since the ECO
+engine's Liberty views give the top the same boundary timing; power on the
+workload rose from 99.03 to 99.44 mW.
+
+Two checks cannot judge this database, and stand in ``signoff/pending`` as
+'tool:' rows:
+
+* ``frozen`` stops with ``error run: frozen.start is the final layout
+  itself``, because the ECO database is the frozen chip's byte for byte.
+  ``make eco-chip`` stands in: it stops unless the top's netlist and the
+  engine's abstract are equal to the frozen ones, and it copies the
+  database unchanged.
+* ``goals`` finds no ``cells_moved`` figure, which the frozen check gives.
+
+Routing's top layer fails as on the frozen chip (the bond pads' TopMetal2),
+and stays pending with it.
+
+Own checks on the ECO
+---------------------
+
+``make own-checks-eco`` runs the project's own checks on the ECO engine and
+the ECO chip (``build/own_checks_eco``), but utilization, whose figures are
+the frozen placement's. The scan shift reads the ECO engine's chains from
+``scripts/eco_chains.py``, which puts each new register where the ECO
+stage's log says that it joined a chain or replaced a register (17 joined,
+one replaced, 2,857 registers in two chains). Its first run read the frozen
+chains and failed (``chain flop matrix_write_data[24]$_SDFF_PP0_ is not in
+the netlist of slice_engine``), since the ECO replaced that register.
+
+.. code-block:: text
+
+   PASS flat_timing.slice_engine.slow setup_wns=0.193ns,setup_tns=0.000ns,hold_wns=0.268ns,hold_tns=0.000ns
+   PASS flat_timing.slice_engine.fast setup_wns=3.737ns,setup_tns=0.000ns,hold_wns=0.100ns,hold_tns=0.000ns
+   PASS flat_timing.similaun_tr.slow setup_wns=0.005ns,setup_tns=0.000ns,hold_wns=0.226ns,hold_tns=0.000ns
+   PASS flat_timing.similaun_tr.fast setup_wns=2.242ns,setup_tns=0.000ns,hold_wns=0.089ns,hold_tns=0.000ns
+   PASS clock_tree.slice_engine.slow core_clk_skew=0.234ns,core_clk_insertion=1.756ns
+   PASS clock_tree.slice_engine.fast core_clk_skew=0.098ns,core_clk_insertion=0.715ns
+   FAIL clock_tree.similaun_tr.slow core_clk_skew=1.008ns,core_clk_insertion=4.385ns,ts_a_clk_skew=0.876ns,...
+   PASS clock_tree.similaun_tr.fast core_clk_skew=0.457ns,core_clk_insertion=1.878ns,...
+   PASS scan_shift.slice_engine chain0=1434,chain1=1423,falling=0/0 cycles, each pattern out after exactly that many edges
+   PASS scan_shift.similaun_tr chain0=3002,chain1=2990,chain2=3002,chain3=2988,falling=0/1/0/0 cycles, ...
+   PASS four_state.slice_engine 0/4 outputs unknown over 1000 cycles after reset
+   PASS four_state.similaun_tr 0/15 outputs unknown over 1000 cycles after reset
+
+The chip's clock spread at the slow corner misses as on the frozen chip
+(1.021 ns there), and for the same reason (``signoff/pending``, row
+``clock_tree.similaun_tr``). The scan shift through the new registers
+closes the gap that the equivalence check leaves (it compares with
+``scan_en`` low). After the ECO chip's sign-off, the checks that read its IR
+reports pass too:
+
+.. code-block:: text
+
+   PASS ir_sum VDD=12.81mV,VSS=13.18mV limit 32.4 mV
+   PASS current_density.slice_engine 0.121 of the limit at worst, on Metal1
+   PASS current_density.similaun_tr 0.350 of the limit at worst, on Metal1
+
+The ECO engine was also signed off again in the main checkout
+(``signoff run signoff/slice_engine_eco.toml -j 4``), on the same database as
+run eco_layout: SIGNOFF PASS with 31 checks, its lock and record checks now
+applicable, setup +0.194 ns and hold +0.092 ns.
+
 Not run
 -------
 
-The chip was not laid out against the ECO engine's views, and the chip's ECO
-configuration was not run past its functional checks. The project's own
-checks (flat timing across both levels, the scan shift through every chain,
-the clock spread and the IR drop of both levels added) were not run on the ECO
-database. The equivalence check compares the ECO database only with
-``scan_en`` low, so the scan chains through the new registers are
-unchecked until the scan shift simulation runs. The region's use was judged
-from a picture of the new cells over the placed block, which is not
-committed.
+The region's use was judged from a picture of the new cells over the placed
+block, which is not committed. The chip's views other than its GDS were not
+written for the ECO, since its database is the frozen one.

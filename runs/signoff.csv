@@ -14,6 +14,21 @@ similaun_tr,setup_slack_ns,0.013253
 similaun_tr,synth_cells,36844
 similaun_tr,timed_endpoints,33213
 similaun_tr,wire_length_um,3.25672e+06
+similaun_tr_eco,bench_carried_mbps,432
+similaun_tr_eco,cell_area_um2,807283
+similaun_tr_eco,core_area_um2,5.52993e+06
+similaun_tr_eco,die_area_um2,9.68454e+06
+similaun_tr_eco,excepted_endpoints,670
+similaun_tr_eco,exceptions,10
+similaun_tr_eco,hold_slack_ns,0.084985
+similaun_tr_eco,max_delays_ns,49.259
+similaun_tr_eco,multicycles,-1
+similaun_tr_eco,period_ns,9.259
+similaun_tr_eco,power_mw,99.4429
+similaun_tr_eco,setup_slack_ns,0.013253
+similaun_tr_eco,synth_cells,36844
+similaun_tr_eco,timed_endpoints,33213
+similaun_tr_eco,wire_length_um,3.25672e+06
 slice_engine,bench_decode_mcodes_per_s,108
 slice_engine,cell_area_um2,396287
 slice_engine,core_area_um2,1.35367e+06

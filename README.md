@@ -119,9 +119,9 @@ its SIGNOFF PASS counts as signed off.
 | `make slice_engine`, `make similaun_tr` | each level's flow through detailed placement; a stage reruns only when its inputs' content changes |
 | `make check` | floorplan and scan check of both placed levels |
 | `make engine_layout` | the engine's clock tree, routing, final database, GDS and views |
-| `make signoff` | every level to its GDS, then `signoff run` on each, the project's own checks (`own-checks`), and the engine's ECO with its sign-off; takes hours |
+| `make signoff` | every level to its GDS and `signoff run` on each, the project's own checks (`own-checks`), and the ECO of both levels with its sign-off and own checks (`own-checks-eco`); the engine's sign-off and ECO run beside the chip's layout (`make -j 3` inside), and the target prints its wall time; takes hours |
 | `make own-checks-bad` | shows each of the project's own checks failing on its bad input |
-| `make eco-bench`, `make eco-final` | the dead zone ECO: the sources patched by `eco/` in `build/eco/src`, their functional sign-off, and the ECO engine laid into the frozen engine's routed database, through its hold and finish stages to GDS and views |
+| `make eco-bench`, `make eco-final`, `make eco-chip` | the dead zone ECO: the sources patched by `eco/` in `build/eco/src`, their functional sign-off, the ECO engine laid into the frozen engine's routed database through its hold and finish stages to GDS and views, and the chip's ECO GDS (the frozen chip with the ECO engine, after checking that the top's netlist and the engine's abstract are unchanged) |
 
 The project's own checks cover what the sign-off command does not measure:
 flat timing across both levels, a scan shift through every chain, a
