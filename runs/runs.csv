@@ -89,3 +89,4 @@ engine_skew,slice_engine,rtl (029970d; skew and hold stages 4bbc0ca),6_final fro
 eco_engine,slice_engine_eco,rtl with eco/ patches (on engine_skew's final database),6_final from 6_5_hold after 6_6_dead_zone (whole ECO sign-off: SIGNOFF PASS),0.194,0.000,0.092,0,0,400454,,eco_dead_zone.rst
 top_routed,similaun_tr,rtl (20aa3e6; layout flow 0809335),6_final from 6_5_hold after 6_4_balance (whole sign-off: SIGNOFF FAIL on drc M4Fil.h; routing open),0.013,0.000,0.085,0,0,807280,36844,top_routed.rst
 eco_chip,similaun_tr_eco,rtl with eco/ patches (the frozen chip of top_routed with the ECO engine),6_final copied from top_routed (whole ECO sign-off: SIGNOFF OPEN; frozen and goals pending as tool rows; routing top layer),0.013,0.000,0.085,0,0,807283,36844,eco_dead_zone.rst
+top_signoff,similaun_tr,rtl (20aa3e6; layout flow 0809335; fill e71644a),6_final of top_routed with Metal4 in its own fill (whole sign-off: SIGNOFF OPEN; routing top layer pending),0.013,0.000,0.085,0,0,807283,36844,top_signoff.rst

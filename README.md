@@ -11,26 +11,30 @@ SRAMs, an SPI host interface and 68 pads.
 
 ![routed chip (run top_routed, final GDS with its fill hidden): engine 0 west, engine 1 east over the strip, the empty notch to the northeast](runs/similaun_tr_routed.png)
 
-**Status: the engine is signed off; the chip is not.** The RTL was frozen at
-commit e054d46 and has since changed only for the reasons listed in
-runs/rtl_freeze.rst (section Changes after the freeze). The engine (run
-engine_skew) passed its whole `signoff run` with SIGNOFF PASS, and every one
-of the project's own checks on it passes. The chip was laid out again on the
-pipelined RTL against that engine and routed clean (run top_routed). Its whole
-sign-off run ends SIGNOFF FAIL with 28 checks passed: setup +0.013 ns and
-hold +0.085 ns in both modes at every corner, LVS, antenna and electrical
-clean, and flat timing across both levels met. DRC fails on Metal4 density
-in four windows, since the chip's own fill left Metal4 to the kit's (now
-added to the flow, not yet signed off). The chip cannot reach SIGNOFF PASS
-while the locked routing limit stands: it allows no signal above Metal5, and
-the kit's pad cells join their bond pads on TopMetal2. Its clock spread and
-its starting utilization also miss. The
-requantizer's dead zone is built as an ECO on the frozen engine and passes
-its own whole sign-off (run eco_engine). The chip's ECO and release 1.0 are
-not done. Every miss stands in `signoff/pending` with its figure. Figures
-below name their runs (records in `runs/`). The engine's come from commit
-24db5d9, the chip's from commit 20aa3e6 (its layout from the flow of commit
-0809335), and the ECO's from commit ee28f12.
+**Status: the engine and its ECO are signed off; the chip and its ECO are
+not.** The RTL was frozen at commit e054d46 and has since changed only for
+the reasons listed in runs/rtl_freeze.rst (section Changes after the freeze).
+The engine (run engine_skew) passes its whole `signoff run` with SIGNOFF
+PASS, and `signoff run --release` on it passes too (30 checks); every one of
+the project's own checks on it passes. The chip was laid out on the
+pipelined RTL against that engine and routed clean (run top_routed); with
+Metal4 added to its own fill, its whole sign-off (run top_signoff) ends
+SIGNOFF OPEN with 29 checks passed and routing open: setup +0.013 ns and hold
++0.085 ns in both modes at every corner, DRC, LVS, antenna and electrical
+clean, and flat timing across both levels met. The chip cannot reach SIGNOFF PASS while the locked routing
+limit stands: it allows no signal above Metal5, and the kit's pad cells join
+their bond pads on TopMetal2. Its clock spread and its starting utilization
+also miss. The requantizer's dead zone is built as an ECO: the engine's ECO
+passes its whole sign-off (run eco_engine, SIGNOFF PASS, 341 cells added),
+passes `--release` too (31 checks), and the chip's ECO (run eco_chip), which changes no cell of the
+top, ends SIGNOFF OPEN with 28 checks passed; two of its open items are
+checks that the sign-off command cannot make on a database equal to the
+frozen one. Release 1.0 is not made: `make signoff` has not yet run to its
+end from a clean checkout, and v1.0 is not tagged. Every miss stands in
+`signoff/pending` with its figure. Figures below name their runs (records in
+`runs/`). The engine's come from commit 24db5d9, the chip's from commit
+20aa3e6 (its layout from the flow of commit 0809335, its fill from commit
+e71644a), and the ECO's from commit ee28f12 (the chip's ECO from f629673).
 
 ## Targets and results
 
@@ -38,7 +42,7 @@ below name their runs (records in `runs/`). The engine's come from commit
 |---|---|---|---|
 | core clock, slow corner, setup, after placement | within 5% of 9.259 ns (0.46 ns), 0.3 ns uncertainty, 5% OCV | engine +0.024 ns; chip's core clock met at detail placement (the stream output pins read -1.656 ns with both corners in one session, before their clock has a tree) | engine_rtl, top_routed |
 | core clock, slow corner, setup, at global route | 9.259 ns | engine +0.005 ns; chip +0.002 ns after one repair round | engine_rtl, top_routed |
-| core clock, setup, routed | 9.259 ns | engine +0.488 ns, chip +0.013 ns (sign-off, both modes at every corner; was -2.930 ns on the frozen RTL); chip +0.005 ns in flat timing at the slow corner | sign-off of engine_skew and top_routed, `flat_timing` |
+| core clock, setup, routed | 9.259 ns | engine +0.488 ns, chip +0.013 ns (sign-off, both modes at every corner; was -2.930 ns on the frozen RTL); chip +0.005 ns in flat timing at the slow corner | sign-off of engine_skew and top_signoff, `flat_timing` of top_routed |
 | recovery, slow | met | engine +2.740 ns (a register path inside the engine since its reset registers) | sign-off of engine_skew |
 | hold, slow and fast | 50 ps uncertainty | engine +0.093 ns and chip +0.085 ns at the fast corner (sign-off); chip +0.089 ns in flat timing | sign-off of engine_skew and top_routed, `flat_timing` |
 | clock skew | within the 0.3 ns of uncertainty | engine 0.225 ns at the slow corner (was 0.322 ns); chip's core clock 1.021 ns at the slow corner with its lockup latches, 0.350 ns without them; byte clocks 0.213 and 0.204 ns without their lockup latches | `clock_tree` on engine_skew and top_routed |
@@ -50,23 +54,22 @@ below name their runs (records in `runs/`). The engine's come from commit
 | stream input, SPI | 8 ns setup and 2 ns hold; MISO 15 ns after SCLK falls | timed by sign-off in mode func; in mode shift every port against the tester's timing (inputs 10 ns into the 40 ns cycle, outputs strobed 5 ns before its end) | sign-off of top_routed |
 | starting utilization of the L | 52%, to two figures (51.5% to 52.5%, doc/plan.rst) | chip 52.72% on the pipelined RTL (36,866 cells of the top's own against 35,396 at the freeze), outline kept as frozen; 51.99% at RTL freeze | `utilization` on top_routed |
 | routing | no violation, no signal above Metal5 | engine 0; chip 0 router violations, and 50 port nets on TopMetal2 where the pads join their bond pads | engine_skew, top_routed |
-| DRC, LVS | clean | engine clean with its fill, LVS clean; chip LVS clean, DRC 3 of 4 items (M4Fil.h, Metal4 density under 25% in four 800 um windows) | sign-off of engine_skew and top_routed |
+| DRC, LVS | clean | engine clean with its fill, LVS clean; chip DRC 3 of 3 items with the main deck and LVS 25 of 25 (was M4Fil.h in four 800 um windows before Metal4 joined the chip's own fill); the kit's extra rules not run to their end on the chip | sign-off of engine_skew and top_signoff (runs/top_signoff.rst) |
 | static IR drop | 3% a rail, shared by the levels | engine 0.14% (1.74 mV); chip 0.92% on VDD and 1.04% on VSS at the engines' pins; both levels added 12.74 and 13.11 mV against 32.4 mV | sign-off of engine_skew and top_routed, `ir_sum` |
 | DC electromigration of the grid | technology LEF limits | engine 0.121 and chip 0.348 of the limit at worst, on Metal1 | `current_density` on engine_skew and top_routed |
 | cells | about 32,000 (plan) | engine 21,153 and the top's own 36,866 after synthesis (21,256 and 35,396 frozen) | engine_skew, top_routed |
 | line and branch coverage | 90% | engine 99.94% and 99.67%; chip 98.86% and 98.36% | sign-off of engine_skew and top_routed |
 | mutants | 26 of 30, 14 of 20 | engine 28 of 30 and 19 of 20; chip 27 of 30 and 19 of 20 | runs/engine_mutants.rst, runs/chip_mutants.rst |
-| dead zone ECO of the engine | signed off against the frozen engine | SIGNOFF PASS, 29 checks, setup +0.194 ns, hold +0.092 ns, 341 cells added and 69 removed | eco_engine (runs/eco_dead_zone.rst) |
+| dead zone ECO of the engine | signed off against the frozen engine | SIGNOFF PASS, 29 checks, setup +0.194 ns, hold +0.092 ns, 341 cells added and 69 removed; `--release` SIGNOFF PASS, 31 checks | eco_engine (runs/eco_dead_zone.rst) |
+| dead zone ECO of the chip | signed off against the frozen chip, with the ECO engine's views | no cell of the top changed; SIGNOFF OPEN, 28 checks passed (setup +0.013 ns, hold +0.085 ns, gate simulation 24 of 24, DRC, LVS); frozen and goals open as 'tool:' rows, routing's top layer as for the frozen chip; own checks as on the frozen chip, IR sum 12.81 and 13.18 mV | eco_chip (runs/eco_dead_zone.rst) |
+| `make signoff` from a clean checkout | within 5 hours | not measured to its end; a rehearsal reached the chip's GDS in 3 h 20 min, the whole estimated near 4 h 40 min | runs/clean_rehearsal.rst |
 
 ## Open items
 
-- The chip's DRC fails M4Fil.h in four 800 um windows (runs/top_routed.rst).
-  Metal4 now joins the chip's own fill, and a GDS with it has not been
-  signed off.
 - The chip's sign-off: the locked routing limit allows no signal above
   Metal5, and the pad cells' bond connections need TopMetal2 (50 port nets).
   This limit misstates the requirements for a chip with a pad ring, and the
-  item stays pending.
+  item stays pending, for the chip and for its ECO.
 - The chip's clock spread at the slow corner is 1.021 ns with its lockup
   latches and 0.350 ns without them, against 0.3 ns. The routed wires moved
   the trunk's taps 0.45 ns apart, and the balance stage on the routed wires
@@ -76,12 +79,21 @@ below name their runs (records in `runs/`). The engine's come from commit
 - The chip's starting utilization is 52.72%, over the 52% of the
   specification to two figures, because pipelining added 1,470 cells and the
   outline stays as frozen.
-- The chip's ECO against the ECO engine's views, the hand-off timing and IR
-  tables of the chip's ECO, and release 1.0 (a clean-checkout `make signoff`
-  with its time, `signoff run --release` and the tag) are not done.
-- `make signoff` was not run from a clean checkout, so its wall time is not
-  known. In run top_routed the chip took 92 minutes from synthesis to its
-  routed database and about an hour more to its GDS, beside other runs.
+- The chip's ECO database is the frozen chip's byte for byte, since the top
+  already carries the configuration bits that the dead zone uses. The sign-off
+  command stops its frozen check on such a database ("frozen.start is the
+  final layout itself"), and so measures no cells_moved for its goal; both
+  stand as 'tool:' rows in `signoff/pending`, and `make eco-chip` stands in
+  by comparing the top's netlist and the engine's abstract with the frozen
+  ones (runs/eco_dead_zone.rst).
+- Release 1.0: `make signoff` has not run to its end from a clean checkout,
+  so its wall time is not known, and v1.0 is not tagged. A clean-checkout
+  rehearsal (runs/clean_rehearsal.rst) reached the chip's GDS in 3 hours 20 minutes beside other runs, with the
+  engine equal byte for byte to run engine_skew's and the chip's global
+  route needing a second repair round; its end is estimated near 4 hours 40
+  minutes, not measured.
+- The kit's full deck (its extra rules) has not run to its end on the chip
+  (runs/top_signoff.rst); the main deck passes.
 - The engine's GDS has no seal ring of its own: a ring round it would join
   the chip's wires and straps that cross its edge, and the chip's ring on the
   die's edge serves both levels.
