@@ -493,3 +493,9 @@ against this engine. ``current_density.slice_engine`` and ``ir_sum`` read
 sign-off's report of the engine: ``PASS current_density.slice_engine 0.118
 of the limit at worst, on Metal1``. ``ir_sum`` adds the chip's drop and was
 not run again.
+
+``clock_tree`` judges the spread against 0.3 ns at the slow corner only; at
+the fast corner it prints the figures and passes without judging them
+(``scripts/clock_tree.tcl``). The routed chip's core clock spreads 0.457 ns
+there with its lockup latches (run eco_chip's own checks), which that line
+does not flag.
