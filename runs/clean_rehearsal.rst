@@ -5,8 +5,10 @@ Clean-checkout rehearsal of make signoff
 build folder, started at 11:03, to measure its wall time and to see whether
 a rebuild from the committed flow gives the recorded layouts. The machine ran
 other sign-off runs beside it all the while (the chip's and its ECO's, a
-full-deck DRC), so its times are upper bounds. It had not ended when this
-record was written; the figures below are from its build folder.
+full-deck DRC), so its times are upper bounds. It ended after 272 minutes
+(``make signoff: 272 minutes of wall time``, exit status 2), with the ECO
+chip's sign-off stopped and the own checks run too early (below); the
+figures are from its build folder.
 
 .. list-table::
    :header-rows: 1
@@ -43,9 +45,12 @@ record was written; the figures below are from its build folder.
      - 14:23
      - 3 hours 20 minutes from the start
    * - chip sign-off
-     - not ended at 15:10
-     - slack 42 of 42 items, gate simulation 24 of 24, IR 2 of 2 passed by
-       then; routing open for its top layer as in run top_signoff
+     - 15:35 (72 min)
+     - SIGNOFF FAIL, 28 passed: setup +0.013 ns, hold +0.075 ns, LVS 25 of
+       25, DRC's four items clean; it fails only on the pending row for drc
+       that f629673 still had (``nothing fails under the pending row
+       similaun_tr:drc: remove the row``), which main has since removed;
+       routing open for its top layer as in run top_signoff
 
 The engine came out the same as in run engine_skew: its ``6_final.odb`` and
 final netlist are equal to that run's byte for byte (``cmp``). The
@@ -74,9 +79,9 @@ Makefile since:
   database needs, which came later; that run was stopped at 14:24 to free
   memory.
 
-What the rehearsal says about the five hours of the specification: the chip
-reached its GDS 3 hours 20 minutes after the start, and its sign-off takes
-about an hour on an otherwise idle machine (61 minutes for run top_signoff
-with other runs beside it). The ECO chip's GDS and sign-off run beside it,
-and the own checks after it take some 15 minutes, so the whole target should
-end near 4 hours 40 minutes; this is an estimate, not a measurement.
+What the rehearsal says about the five hours of the specification: the
+target ended after 4 hours 32 minutes, but without two of its parts. The ECO
+chip's sign-off runs beside the chip's (it was stopped after two minutes
+here), and the own checks of both databases follow the chip's sign-off, some
+15 minutes each, so the whole target should end near 5 hours; this is an
+estimate, not a measurement.

@@ -62,7 +62,7 @@ e71644a), and the ECO's from commit ee28f12 (the chip's ECO from f629673).
 | mutants | 26 of 30, 14 of 20 | engine 28 of 30 and 19 of 20; chip 27 of 30 and 19 of 20 | runs/engine_mutants.rst, runs/chip_mutants.rst |
 | dead zone ECO of the engine | signed off against the frozen engine | SIGNOFF PASS, 29 checks, setup +0.194 ns, hold +0.092 ns, 341 cells added and 69 removed; `--release` SIGNOFF PASS, 31 checks | eco_engine (runs/eco_dead_zone.rst) |
 | dead zone ECO of the chip | signed off against the frozen chip, with the ECO engine's views | no cell of the top changed; SIGNOFF OPEN, 28 checks passed (setup +0.013 ns, hold +0.085 ns, gate simulation 24 of 24, DRC, LVS); frozen and goals open as 'tool:' rows, routing's top layer as for the frozen chip; own checks as on the frozen chip, IR sum 12.81 and 13.18 mV | eco_chip (runs/eco_dead_zone.rst) |
-| `make signoff` from a clean checkout | within 5 hours | not measured to its end; a rehearsal reached the chip's GDS in 3 h 20 min, the whole estimated near 4 h 40 min | runs/clean_rehearsal.rst |
+| `make signoff` from a clean checkout | within 5 hours | not measured in full; a rehearsal at f629673 ended in 4 h 32 min without the ECO chip's sign-off and with its own checks run early, the whole estimated near 5 h | runs/clean_rehearsal.rst |
 
 ## Open items
 
@@ -88,10 +88,11 @@ e71644a), and the ECO's from commit ee28f12 (the chip's ECO from f629673).
   ones (runs/eco_dead_zone.rst).
 - Release 1.0: `make signoff` has not run to its end from a clean checkout,
   so its wall time is not known, and v1.0 is not tagged. A clean-checkout
-  rehearsal (runs/clean_rehearsal.rst) reached the chip's GDS in 3 hours 20 minutes beside other runs, with the
-  engine equal byte for byte to run engine_skew's and the chip's global
-  route needing a second repair round; its end is estimated near 4 hours 40
-  minutes, not measured.
+  rehearsal (runs/clean_rehearsal.rst) ended after 4 hours 32 minutes beside other runs, without the ECO chip's
+  sign-off and with its own checks run too early; its engine is equal byte
+  for byte to run engine_skew's, and its chip signs off as run top_signoff
+  does but for a pending row that main has since removed (setup +0.013 ns,
+  hold +0.075 ns). The whole target is estimated near 5 hours.
 - The kit's full deck (its extra rules) has not run to its end on the chip
   (runs/top_signoff.rst); the main deck passes.
 - The engine's GDS has no seal ring of its own: a ring round it would join
