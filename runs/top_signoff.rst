@@ -69,3 +69,21 @@ clean-checkout rehearsal beside it (the kernel stopped the chip's first
 whole sign-off at 12:13). By then one of its six parts of extra rules had
 finished, with no marker (1,299 s); the other five and the main rules had
 not. The full deck has therefore not run to its end on the chip.
+
+Correction, read again from that run's logs (``drc/*.log`` of its output
+folder): when it was stopped at about 13:59, the main rules' front-end,
+back-end, wells and density parts and five of the six parts of extra rules
+had finished; only the sixth (the contact and via rules, ``CntB`` and the
+rest) had not. Four of the five finished parts found no marker. The fifth
+(the metal and fill rules) found 7 minimum-area markers, all inside engine 1's
+outline, 3 to 6 um from its east edge: ``M2.d`` (Metal2 area under
+0.144 um2) twice at (2724.38, 1253.975) and (2727.26, 1253.975) um, and
+``M3.d`` five times at x = 2726.735 um and y = 1230.92, 1257.38, 1343.48,
+1488.38 and 1719.38 um. Each is a 0.2 by 0.29 um via landing. In the engine's
+own GDS each of these landings is part of a wire of some microns (for
+example the Metal3 landing at engine coordinates (996.815, 697.1) um joins the
+wire from x = 993.5 um), and the engine's own sign-off (run engine_skew), whose
+drc runs the same extra rules, found no marker in any of its six parts. In the
+chip's checked GDS that the sign-off command writes, engine 1 keeps these
+landings but not the wires they end. What that means for the chip is settled
+by the release run of the full deck (runs/release_1_0.rst).
