@@ -90,3 +90,6 @@ eco_engine,slice_engine_eco,rtl with eco/ patches (on engine_skew's final databa
 top_routed,similaun_tr,rtl (20aa3e6; layout flow 0809335),6_final from 6_5_hold after 6_4_balance (whole sign-off: SIGNOFF FAIL on drc M4Fil.h; routing open),0.013,0.000,0.085,0,0,807280,36844,top_routed.rst
 eco_chip,similaun_tr_eco,rtl with eco/ patches (the frozen chip of top_routed with the ECO engine),6_final copied from top_routed (whole ECO sign-off: SIGNOFF OPEN; frozen and goals pending as tool rows; routing top layer),0.013,0.000,0.085,0,0,807283,36844,eco_dead_zone.rst
 top_signoff,similaun_tr,rtl (20aa3e6; layout flow 0809335; fill e71644a),6_final of top_routed with Metal4 in its own fill (whole sign-off: SIGNOFF OPEN; routing top layer pending),0.013,0.000,0.085,0,0,807283,36844,top_signoff.rst
+release_1_0,slice_engine,rtl (bf75083 clean checkout),6_final and views (whole sign-off: SIGNOFF PASS; --release PASS),0.488,0.000,0.093,0,0,396287,21153,release_1_0.rst
+release_1_0,similaun_tr,rtl (bf75083 clean checkout),6_final from 6_5_hold after 6_4_balance (whole sign-off: SIGNOFF OPEN; routing top layer pending),0.030,0.000,0.095,0,0,809874,36844,release_1_0.rst
+release_1_0_eco,slice_engine_eco,rtl with eco/ patches (bf75083 clean checkout),6_final and views (whole ECO sign-off: SIGNOFF PASS; --release PASS),0.294,0.000,0.092,0,0,400449,21237,release_1_0.rst

@@ -85,5 +85,7 @@ example the Metal3 landing at engine coordinates (996.815, 697.1) um joins the
 wire from x = 993.5 um), and the engine's own sign-off (run engine_skew), whose
 drc runs the same extra rules, found no marker in any of its six parts. In the
 chip's checked GDS that the sign-off command writes, engine 1 keeps these
-landings but not the wires they end. What that means for the chip is settled
-by the release run of the full deck (runs/release_1_0.rst).
+landings but not the wires they end. The full deck's later run to its end on the
+rehearsal's chip GDS (runs/release_1_0.rst) wrote the same 7 markers and did
+not count them, since the engine is a black box there whose own sign-off
+stands for its inside.
