@@ -89,8 +89,10 @@ $(ECO_ENGINE)/7_views.stamp: $(ECO_ENGINE)/6_final.odb flow/views.tcl flow/open_
 	touch $@
 eco-final: $(ECO_ENGINE)/6_final.gds $(ECO_ENGINE)/7_views.stamp $(ECO_ENGINE)/scan_chains.rpt
 
-# the frozen chains with each new register where the ECO stage linked it (scripts/eco_chains.py)
-$(ECO_ENGINE)/scan_chains.rpt: build/slice_engine/scan_chains.rpt $(ECO_ENGINE)/6_6_dead_zone.odb scripts/eco_chains.py
+# the frozen chains with each new register where the ECO stage linked it (scripts/eco_chains.py); the frozen
+# chains are written by the engine's placement stage beside 5_place.odb, which is the rule's prerequisite, since
+# the report itself has no rule and a clean build would find no way to make it
+$(ECO_ENGINE)/scan_chains.rpt: build/slice_engine/5_place.odb $(ECO_ENGINE)/6_6_dead_zone.odb scripts/eco_chains.py
 	python3 scripts/eco_chains.py build/slice_engine/scan_chains.rpt $(ECO_ENGINE)/6_6_dead_zone.log $@
 
 # The chip's ECO. Its own logic already carries bits 14:0 of each program's configuration word into every chunk

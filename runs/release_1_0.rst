@@ -206,3 +206,20 @@ The frozen check of the chip's ECO ran again with signoff 1.6d
 of run eco_chip) and stopped as before: ``error run: frozen.start is the
 final layout itself``. The rows similaun_tr_eco:frozen and
 similaun_tr_eco:goals stay as 'tool:' rows.
+
+A rule that a clean build could not reach
+-----------------------------------------
+
+The ECO's own checks were ``not reached`` for a second cause too: at its
+start the target printed ``No rule to make target
+'build/slice_engine/scan_chains.rpt', needed by
+'build/slice_engine_eco/scan_chains.rpt'``. The engine's placement stage
+writes that report beside ``5_place.odb``, but no rule names it, so a build
+that starts empty has no way to make the ECO engine's chains. The rule in
+``eco/eco.mk`` now depends on ``build/slice_engine/5_place.odb`` instead
+(``make -n build/own_checks_eco.status`` in an empty clone: ``No rule`` before,
+the ``scripts/eco_chains.py`` command after). This is the one change after
+bf75083 that is not a record or a document, and it changes no database.
+In the release build the ECO engine's chains were then made by that rule
+(``17 registers joined the chains and 1 replaced a register, 2857 in all``),
+and the ECO's own checks ran by hand after the ECO chip's second sign-off.
