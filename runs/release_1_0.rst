@@ -223,3 +223,38 @@ bf75083 that is not a record or a document, and it changes no database.
 In the release build the ECO engine's chains were then made by that rule
 (``17 registers joined the chains and 1 replaced a register, 2857 in all``),
 and the ECO's own checks ran by hand after the ECO chip's second sign-off.
+
+The ECO chip's second sign-off and the ECO's own checks
+-------------------------------------------------------
+
+``signoff run signoff/similaun_tr_eco.toml -j 6``, alone in the release
+build from 21:29 to 22:40: SIGNOFF OPEN, 28 checks passed; open: frozen,
+routing and goals, the pending rows similaun_tr_eco:frozen and
+similaun_tr_eco:goals ('tool:') and similaun_tr_eco:routing. Setup +0.030 ns
+and hold +0.095 ns as on the release's frozen chip, LVS, DRC, gate
+simulation and mutants pass, 100.16 mW with the ECO engines.
+
+The ECO's own checks (``make own-checks-eco``, in three parts as the reports
+became available, 21:59 to 22:42):
+
+.. code-block:: text
+
+   PASS flat_timing.slice_engine.slow setup_wns=0.289ns,setup_tns=0.000ns,hold_wns=0.258ns,hold_tns=0.000ns
+   PASS flat_timing.slice_engine.fast setup_wns=3.737ns,setup_tns=0.000ns,hold_wns=0.100ns,hold_tns=0.000ns
+   PASS clock_tree.slice_engine.slow core_clk_skew=0.225ns,core_clk_insertion=1.748ns
+   PASS clock_tree.slice_engine.fast core_clk_skew=0.095ns,core_clk_insertion=0.712ns
+   PASS scan_shift.slice_engine chain0=1434,chain1=1423,falling=0/0 cycles, each pattern out after exactly that many edges
+   PASS four_state.slice_engine 0/4 outputs unknown over 1000 cycles after reset
+   PASS current_density.slice_engine 0.121 of the limit at worst, on Metal1
+   PASS flat_timing.similaun_tr.slow setup_wns=0.018ns,setup_tns=0.000ns,hold_wns=0.216ns,hold_tns=0.000ns
+   PASS flat_timing.similaun_tr.fast setup_wns=2.231ns,setup_tns=0.000ns,hold_wns=0.098ns,hold_tns=0.000ns
+   FAIL clock_tree.similaun_tr.slow core_clk_skew=1.130ns,core_clk_insertion=4.590ns,...
+   PASS clock_tree.similaun_tr.fast core_clk_skew=0.476ns,core_clk_insertion=1.945ns,...
+   PASS scan_shift.similaun_tr chain0=3002,chain1=2990,chain2=3002,chain3=2988,falling=0/1/0/0 cycles, ...
+   PASS four_state.similaun_tr 0/15 outputs unknown over 1000 cycles after reset
+   PASS current_density.similaun_tr 0.352 of the limit at worst, on Metal1
+   PASS ir_sum VDD=12.83mV,VSS=13.23mV limit 32.4 mV
+
+So every part of ``make signoff`` has now run on the release build, but not
+in one clean pass of the target: its 278 minutes do not include the ECO
+chip's second sign-off (71 minutes) or the ECO's own checks.

@@ -28,9 +28,9 @@ timing across both levels met. It cannot reach SIGNOFF PASS while the locked
 routing limit stands: it allows no signal above Metal5, and the kit's pad
 cells join their bond pads on TopMetal2. Its clock spread and its starting
 utilization also miss. The chip's ECO changes no cell of the top; its
-sign-off (run eco_chip) ends SIGNOFF OPEN with 28 checks passed, two of its
-open items being checks that the sign-off command cannot make on a database
-equal to the frozen one. `make signoff` ran in 278 minutes but did not end
+sign-off (run eco_chip, and again in release_1_0) ends SIGNOFF OPEN with 28
+checks passed, two of its open items being checks that the sign-off command
+cannot make on a database equal to the frozen one. `make signoff` ran in 278 minutes but did not end
 clean: the ECO chip's sign-off was stopped by the kernel when a full-deck DRC
 run beside it took the machine's last memory. Every miss stands in
 `signoff/pending` with its figure. Figures below name their runs (records in
@@ -65,7 +65,7 @@ the ECO's eco_engine and eco_chip from commits ee28f12 and f629673.
 | mutants | 26 of 30, 14 of 20 | engine 28 of 30 and 19 of 20; chip 27 of 30 and 19 of 20 | runs/engine_mutants.rst, runs/chip_mutants.rst |
 | dead zone ECO of the engine | signed off against the frozen engine | SIGNOFF PASS, 30 checks, setup +0.294 ns, hold +0.092 ns, 339 cells added and 69 removed, none moved; `--release` SIGNOFF PASS (run eco_engine: setup +0.194 ns, 341 added) | release_1_0, eco_engine (runs/eco_dead_zone.rst) |
 | dead zone ECO of the chip | signed off against the frozen chip, with the ECO engine's views | no cell of the top changed; SIGNOFF OPEN, 28 checks passed (setup +0.013 ns, hold +0.085 ns, gate simulation 24 of 24, DRC, LVS); frozen and goals open as 'tool:' rows, routing's top layer as for the frozen chip; own checks as on the frozen chip, IR sum 12.81 and 13.18 mV | eco_chip (runs/eco_dead_zone.rst) |
-| `make signoff` from a clean checkout | within 5 hours | 278 minutes, exit status 2: the ECO chip's sign-off was stopped by the kernel when memory ran out, with a full-deck DRC run beside it, so the ECO's own checks were not reached | release_1_0 (runs/release_1_0.rst) |
+| `make signoff` from a clean checkout | within 5 hours | 278 minutes, exit status 2: the ECO chip's sign-off was stopped by the kernel when memory ran out, with a full-deck DRC run beside it, and the ECO's own checks were not reached (a rule a clean build could not make, now fixed); the ECO chip's sign-off then ran alone (71 min, SIGNOFF OPEN, 28 passed) and the ECO's own checks by hand, all passing but the chip's clock spread | release_1_0 (runs/release_1_0.rst) |
 
 ## Open items
 
