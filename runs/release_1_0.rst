@@ -3,9 +3,10 @@ Release 1.0: make signoff from a clean checkout
 
 ``make signoff`` ran once from a fresh clone of commit bf75083 with an empty
 build folder, started at 17:12 (UTC) on this machine. The commits after
-bf75083 up to the one tagged ``v1.0`` change only records and documents
-(``runs/``, ``README.md``, ``doc/``, the reasons in ``signoff/pending``), so
-the build is that of the tagged commit. Beside it ran, for part of the time,
+bf75083 up to the one tagged ``v1.0`` change records and documents
+(``runs/``, ``README.md``, ``doc/``, the reasons in ``signoff/pending``) and
+one make rule (below) that changes no database, so the build is that of the
+tagged commit. Beside it ran, for part of the time,
 a drc-only run of the kit's full deck (below), the two ``--release`` runs of
 the engine levels, and one run of the test command ``make ci`` (24 minutes,
 exit 0).

@@ -16,7 +16,8 @@ the chip and its ECO are not.** The RTL was frozen at commit e054d46 and has
 since changed only for the reasons listed in runs/rtl_freeze.rst (section
 Changes after the freeze). Release 1.0 is the clean-checkout `make signoff`
 of commit bf75083 (run release_1_0, runs/release_1_0.rst); the commits after
-it up to the tag change only records and documents. In that run the engine
+it up to the tag change records and documents, and one make rule that a
+clean build could not reach (no database changes). In that run the engine
 came out byte for byte equal to run engine_skew and passes its whole
 `signoff run` with SIGNOFF PASS, `--release` too, and every one of the
 project's own checks; the engine's dead zone ECO passes its whole sign-off
