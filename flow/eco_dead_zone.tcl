@@ -148,11 +148,17 @@ proc eco_replace_register {old new} {
 # load lose their wires too, so that they are routed again
 proc eco_sweep {nets} {
   global physical_cells
+  set block [ord::get_db_block]
   set removed 0
   set trimmed {}
-  while {[llength $nets]} {
+  # nets go by name, in name order, so that the cells and nets go in the same order in every session (an order by
+  # handle follows one session's memory addresses); a net that an earlier step removed is found no more
+  set names [lsort -unique [lmap net $nets {$net getName}]]
+  while {[llength $names]} {
     set next {}
-    foreach net $nets {
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} continue
       set loads 0
       set driver {}
       set diodes {}
@@ -167,16 +173,15 @@ proc eco_sweep {nets} {
         }
       }
       if {$driver eq ""} continue
-      set master [$driver getMaster]
-      set name [$master getName]
-      if {$loads || [llength [$net getBTerms]] || [regexp {sdf|dfr|dll|slgcp|lgcp|RM_IHPSG13} $name]
-          || $name in $physical_cells} {
-        lappend trimmed $net
+      set master_name [[$driver getMaster] getName]
+      if {$loads || [llength [$net getBTerms]] || [regexp {sdf|dfr|dll|slgcp|lgcp|RM_IHPSG13} $master_name]
+          || $master_name in $physical_cells} {
+        lappend trimmed [$net getName]
         continue
       }
       foreach iterm [$driver getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-          lappend next [$iterm getNet]
+          lappend next [[$iterm getNet] getName]
         }
       }
       foreach diode $diodes {
@@ -187,9 +192,11 @@ proc eco_sweep {nets} {
       odb::dbNet_destroy $net
       incr removed
     }
-    set nets [lsort -unique $next]
+    set names [lsort -unique $next]
   }
-  foreach net [lsort -unique $trimmed] {
+  foreach name [lsort -unique $trimmed] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire

@@ -139,7 +139,15 @@ foreach inst [$block getInsts] {
     lappend stream_group $inst
   }
 }
-set stream_group [lsort -unique $stream_group]
+# duplicates dropped in the order found (drivers by port, each next to the cells that feed it): an order by handle
+# would follow the memory addresses of one session, and the chip would not rebuild the same
+set unique_group {}
+foreach inst $stream_group {
+  if {$inst ni $unique_group} {
+    lappend unique_group $inst
+  }
+}
+set stream_group $unique_group
 
 # Every other row, with a gap of stream_gap between cells, so that scan twins and upsizing still fit. The generic
 # floorplan calls this after cut_rows: placed FIRM before it, the cells kept their rows whole, and those rows' Metal1
