@@ -804,6 +804,14 @@ Crossings use two-stage synchronizers (``sync_cell``): the Gray-coded pointers
 of the input FIFOs, the SPI request toggle and response handshake, the soft
 resets into the byte-clock domains, and the reset releases.
 
+The scan chains' lockup latches open on the falling edge of the clock that
+launches into them and act in mode shift only. The SPI slave's MISO register
+is the one falling-edge register that serves a function. The skew of every
+clock tree is bounded by the setup uncertainty, 0.3 ns at the slow corner. For
+a clock from a pad it is measured from the pad's core-side pin, each edge from
+its own arrival there, because the pad's duty-cycle skew is no skew between
+the tree's sinks. Insertion delay is measured from the pin.
+
 Modes and test
 --------------
 
