@@ -480,6 +480,14 @@ holds at one corner only: the engines' trees and the top's differ in depth and
 wire, so the offset changes with the corner (runs/top_balance.rst,
 runs/top_views.rst, runs/top_routed.rst).
 
+Each clock pad delays a falling edge 0.63 to 0.66 ns more than a rising one
+at the slow corner (``sg13g2_IOPadIn`` in the kit's Liberty, measured in
+runs/clock_duty_cycle.rst). The sinks that take the falling edge are the scan
+chains' lockup latches, which act in mode ``shift`` only, and the SPI slave's
+MISO register. The clock tree check therefore measures the skew of a pad
+clock from the pad's ``p2c`` pin, each edge from its own arrival there, and
+reports the pad's duty-cycle skew beside it.
+
 Hold is repaired after the clock tree in mode ``func``, and once more on the
 routed chip in both modes at every corner (``flow/hold.tcl``), each mode and
 corner timed in a session of its own with the extracted wires. In mode
@@ -581,11 +589,12 @@ grid is built and stitches the chains after global placement, in rows of
 alternating direction, so that neighbours in a chain stand near each other. No
 chain ends on a synchroniser's first stage.
 
-The flops of each asynchronous domain (``ts_a_clk``, ``ts_b_clk`` and
-``spi_sclk``, 366, 366 and 112 flops) are stitched as one run between two runs
-of core flops. Every hop between domains then goes to or from ``core_clk``,
-whose crossing bounds cover it in mode ``func``, because the timer keeps the
-setup check on a scan flop's ``SCD`` pin whatever its scan enable holds.
+The flops of each clock other than ``core_clk`` (``ts_a_clk``, ``ts_b_clk``,
+``spi_sclk`` and the divided ``ts_out_clk``, with 366, 366, 113 and 10 flops)
+are stitched as one run between two runs of core flops. Every hop between
+domains then goes to or from ``core_clk``, whose crossing bounds cover it in
+mode ``func``, because the timer keeps the setup check on a scan flop's
+``SCD`` pin whatever its scan enable holds.
 
 .. list-table::
    :header-rows: 1
