@@ -35,7 +35,9 @@ proc register_arrivals {} {
     set rise [get_property $pin arrival_max_rise]
     set fall [get_property $pin arrival_max_fall]
     if {[string is double -strict $rise] && [string is double -strict $fall]} {
-      dict set arrivals [sta::sta_to_db_pin $pin] [expr {min($rise, $fall)}]
+      set iterm [sta::sta_to_db_pin $pin]
+      dict set arrivals $iterm [expr {min($rise, $fall)}]
+      set ::register_pin($iterm) $pin
     }
   }
   return $arrivals
@@ -89,15 +91,18 @@ foreach inst [$block getInsts] {
 }
 
 # Leaves whose earliest register still lies more than the bound before the top's late registers (a high
-# percentile, so that a few stragglers do not set it) get a buffer at their root, where their own latest register
-# has room.
+# percentile, so that a few stragglers do not set it) get a buffer ahead of their registers, where their own latest
+# register has room. A net that also feeds buffers keeps them ahead of the new one: lifted whole, it had carried
+# its subtree along and made the latest registers of run signoff_clean (five lifts stacked above them).
 set reference [lindex $values [expr {int($clock_route_reference * ([llength $values] - 1))}]]
 for {set round 0} {$round < $clock_route_rounds} {incr round} {
   set arrivals [register_arrivals]
   set earliest {}
   set last {}
+  set members {}
   dict for {iterm arrival} $arrivals {
     set net [$iterm getNet]
+    dict lappend members $net $::register_pin($iterm)
     if {![dict exists $earliest $net] || $arrival < [dict get $earliest $net]} {
       dict set earliest $net $arrival
     }
@@ -108,14 +113,57 @@ for {set round 0} {$round < $clock_route_rounds} {incr round} {
   set lifted 0
   dict for {net arrival} $earliest {
     if {$arrival >= $reference - $skew_bound || [dict get $last $net] + $balance_step > $latest} continue
-    set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
     set name clkroutelift_${round}_$lifted
-    insert_buffer -buffer_cell $clock_leaf_buffer -net [$net getName] -load_pins $loads -buffer_name $name \
-      -net_name $name
+    insert_buffer -buffer_cell $clock_leaf_buffer -net [$net getName] -load_pins [dict get $members $net] \
+      -buffer_name $name -net_name $name
     incr lifted
   }
   puts [format "leaves round %d: reference %.3f ns, latest %.3f ns, %d leaves lifted" $round $reference $latest $lifted]
   if {!$lifted} break
+}
+
+# A lockup latch opens on the falling edge, which the tree's buffers delay about 10 ps a stage more than the rising
+# edge (runs/clock_duty_cycle.rst). A core clock latch whose falling edge, less half a period and the pad's share,
+# still comes after the top's latest register moves up to the net that feeds its leaf buffer, at most two levels.
+set clock_object [lindex [get_clocks $core_clock] 0]
+set half [sta::time_sta_ui [$clock_object time fall]]
+set pad_side {}
+foreach iterm [[[$block findBTerm $core_clock] getNet] getITerms] {
+  if {[[$iterm getMTerm] getName] eq "pad" && [[[$iterm getInst] getMaster] getName] eq "sg13g2_IOPadIn"} {
+    set pad_side [get_pins [[$iterm getInst] getName]/p2c]
+  }
+}
+if {$pad_side eq ""} {
+  error "no input pad on $core_clock"
+}
+set duty [expr {[get_property $pad_side arrival_max_fall] - $half - [get_property $pad_side arrival_max_rise]}]
+set latest [lindex [lsort -real [dict values [register_arrivals]]] end]
+foreach inst [$block getInsts] {
+  if {![string match lockup_* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_dllrq_1"} continue
+  set pin [get_pins [$inst getName]/GATE_N]
+  if {$core_clock ni [lmap arriving [get_property $pin clocks] {get_name $arriving}]} continue
+  set gate [$inst findITerm GATE_N]
+  set start [expr {[get_property $pin arrival_max_fall] - $half - $duty}]
+  set late $start
+  set moves 0
+  while {$late > $latest && $moves < 2} {
+    set driver [[$gate getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} break
+    set lower [$gate getNet]
+    set upper [[[$driver getInst] findITerm A] getNet]
+    $gate disconnect
+    $gate connect $upper
+    foreach net [list $lower $upper] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    set late [expr {[get_property $pin arrival_max_fall] - $half - $duty}]
+    incr moves
+  }
+  puts [format "latches: %s falling edge %.3f ns, %d levels up, now %.3f ns (top's latest register %.3f ns)" \
+    [$inst getName] $start $moves $late $latest]
 }
 
 # the top's registers' median arrival
