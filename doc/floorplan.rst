@@ -469,13 +469,20 @@ the slow corner, and the top's core clock registers spread from 2.765 to
 measures them again with the extracted wires and evens them out in three
 steps. Each tap whose fifth percentile lies more than 0.26 ns before the top's
 latest register gets ``sg13g2_buf_8`` stages at its input, while its own
-latest register stays before the top's. Each leaf whose earliest register
-still lies that far before the 99th percentile then gets one at its root, in
-up to five rounds. Last, ``sg13g2_buf_8`` stages go ahead of each engine's pin
+latest register stays before the top's. Each clock net whose earliest register
+still lies that far before the 99th percentile then gets one ahead of its
+registers, in up to five rounds. The buffers that such a net also feeds stay
+ahead of it, so that their subtrees are not delayed along with it. A core
+clock lockup latch whose falling edge, less half a period and the pad's
+duty-cycle skew, still comes after the top's latest register then moves to the
+net that feeds its leaf buffer, at most two levels up (runs/top_lifts.rst). Last, ``sg13g2_buf_8`` stages go ahead of each engine's pin
 until its registers meet the top's median to within half a buffer's delay.
 In run top_routed the steps took 21 tap buffers, 344 leaf buffers and five at
 engine 1, and the top's registers then lay from 3.374 to 3.642 ns, with the
-engines' medians 0.022 ns before and 0.054 ns after the top's. The balance
+engines' medians 0.022 ns before and 0.054 ns after the top's. In run
+top_lifts they took 21 tap buffers, 257 register lifts, two latch moves and
+four buffers at engine 1, and the top's registers lay from 3.339 to 3.605 ns
+as the stage measured them. The balance
 holds at one corner only: the engines' trees and the top's differ in depth and
 wire, so the offset changes with the corner (runs/top_balance.rst,
 runs/top_views.rst, runs/top_routed.rst).

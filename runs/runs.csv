@@ -93,3 +93,9 @@ top_signoff,similaun_tr,rtl (20aa3e6; layout flow 0809335; fill e71644a),6_final
 release_1_0,slice_engine,rtl (bf75083 clean checkout),6_final and views (whole sign-off: SIGNOFF PASS; --release PASS),0.488,0.000,0.093,0,0,396287,21153,release_1_0.rst
 release_1_0,similaun_tr,rtl (bf75083 clean checkout),6_final from 6_5_hold after 6_4_balance (whole sign-off: SIGNOFF OPEN; routing top layer pending),0.030,0.000,0.095,0,0,809874,36844,release_1_0.rst
 release_1_0_eco,slice_engine_eco,rtl with eco/ patches (bf75083 clean checkout),6_final and views (whole ECO sign-off: SIGNOFF PASS; --release PASS),0.294,0.000,0.092,0,0,400449,21237,release_1_0.rst
+signoff_clean,slice_engine,rtl (8638af5 clean checkout),6_final and views (whole sign-off: SIGNOFF PASS),0.488,0.000,0.093,0,0,396287,21153,signoff_clean.rst
+signoff_clean,similaun_tr,rtl (8638af5 clean checkout),6_final from 6_5_hold after 6_4_balance (whole sign-off: SIGNOFF OPEN; routing top layer pending),0.033,0.000,0.090,0,0,803661,36844,signoff_clean.rst
+signoff_clean_eco,slice_engine_eco,rtl with eco/ patches (8638af5 clean checkout),6_final and views (whole ECO sign-off: SIGNOFF PASS),0.314,0.000,0.097,0,0,400471,21237,signoff_clean.rst
+signoff_clean_eco,similaun_tr_eco,rtl with eco/ patches (8638af5 clean checkout),frozen chip with the ECO engine (whole ECO sign-off: SIGNOFF OPEN; frozen and goals tool rows; routing top layer pending),0.033,0.000,0.090,0,0,803661,36844,signoff_clean.rst
+top_lifts,similaun_tr,rtl (169d2f4; signoff_clean's build up to 6_3_route),6_final from 6_5_hold after 6_4_balance (whole sign-off with --record: SIGNOFF OPEN; routing top layer pending),0.030,0.000,0.089,0,0,802819,36844,top_lifts.rst
+top_lifts_eco,similaun_tr_eco,rtl with eco/ patches (169d2f4),frozen chip of top_lifts with the ECO engine of signoff_clean (whole ECO sign-off with --record: SIGNOFF OPEN; frozen and goals tool rows; routing top layer pending),0.030,0.000,0.089,0,0,802819,36844,top_lifts.rst

@@ -9,64 +9,68 @@ restamped PCR. The core runs at 108 MHz, with two hardened slice engines
 (`slice_engine`, placed twice in the chip `similaun_tr`), ten single-port
 SRAMs, an SPI host interface and 68 pads.
 
-![routed chip (run top_routed, final GDS with its fill hidden): engine 0 west, engine 1 east over the strip, the empty notch to the northeast](runs/similaun_tr_routed.png)
+![routed chip (run top_lifts, final GDS with its fill hidden): engine 0 west, engine 1 east over the strip, the empty notch to the northeast](runs/similaun_tr_routed.png)
 
-**Status: release 1.0 (tag `v1.0`). The engine and its ECO are signed off;
-the chip and its ECO are not.** The RTL was frozen at commit e054d46 and has
-since changed only for the reasons listed in runs/rtl_freeze.rst (section
-Changes after the freeze). Release 1.0 is the clean-checkout `make signoff`
-of commit bf75083 (run release_1_0, runs/release_1_0.rst); the commits after
-it up to the tag change records and documents, and one make rule that a
-clean build could not reach (no database changes). In that run the engine
-came out byte for byte equal to run engine_skew and passes its whole
-`signoff run` with SIGNOFF PASS, `--release` too, and every one of the
-project's own checks; the engine's dead zone ECO passes its whole sign-off
-(SIGNOFF PASS, 339 cells added) and `--release`. The chip, laid out on the
-pipelined RTL against that engine and routed clean, ends SIGNOFF OPEN with 29
-checks passed and routing open: setup +0.030 ns and hold +0.095 ns in both
-modes at every corner, DRC, LVS, antenna and electrical clean, and flat
-timing across both levels met. It cannot reach SIGNOFF PASS while the locked
-routing limit stands: it allows no signal above Metal5, and the kit's pad
-cells join their bond pads on TopMetal2. Its clock spread and its starting
-utilization also miss. The chip's ECO changes no cell of the top; its
-sign-off (run eco_chip, and again in release_1_0) ends SIGNOFF OPEN with 28
-checks passed, two of its open items being checks that the sign-off command
-cannot make on a database equal to the frozen one. `make signoff` ran in 278 minutes but did not end
-clean: the ECO chip's sign-off was stopped by the kernel when a full-deck DRC
-run beside it took the machine's last memory. Every miss stands in
-`signoff/pending` with its figure. Figures below name their runs (records in
-`runs/`): those of run release_1_0 come from commit bf75083; the engine's
-earlier runs from commit 24db5d9, the chip's top_routed and top_signoff from
-commit 20aa3e6 (layout flow of commit 0809335, fill of commit e71644a), and
-the ECO's eco_engine and eco_chip from commits ee28f12 and f629673.
+**Status: release 1.0 (tag `v1.0`), and since then the current flow. The
+engine and its ECO are signed off; the chip and its ECO are not, on the
+locked routing limit and the starting utilization alone.** The RTL was frozen
+at commit e054d46 and has since changed only for the reasons listed in
+runs/rtl_freeze.rst (section Changes after the freeze). Release 1.0 is the
+clean-checkout `make signoff` of commit bf75083 (run release_1_0,
+runs/release_1_0.rst). Since then the chip's floorplan and the engine's ECO
+place and remove cells in a repeatable order, the clock tree check measures a
+pad clock from the pad's core-side pin, so that the pads' duty-cycle skew is
+not taken for skew of the tree (runs/clock_duty_cycle.rst), and the clean-checkout
+`make signoff` of commit 8638af5 ran every part in 137 minutes (run
+signoff_clean, runs/signoff_clean.rst). The engine passes its whole `signoff
+run` with SIGNOFF PASS and every one of the project's own checks, and the
+engine's dead zone ECO passes its whole sign-off (SIGNOFF PASS, 341 cells
+added, none moved). The chip's balance stage then changed (commit 169d2f4,
+run top_lifts, runs/top_lifts.rst), and the chip was laid out again from that
+stage and signed off. It ends SIGNOFF OPEN with 29 checks passed and routing
+open: setup +0.030 ns and hold +0.089 ns in both modes at every corner, DRC
+(the main deck, and the kit's full deck on the pass before the last change),
+LVS, antenna and electrical clean, and flat timing across both levels met.
+Every own check passes but the starting utilization, the core clock's tree
+among them (0.281 ns against 0.3 ns). The chip cannot reach SIGNOFF PASS while
+the locked routing limit stands: it allows no signal above Metal5, and the
+kit's pad cells join their bond pads on TopMetal2. The chip's ECO changes no
+cell of the top; its sign-off ends SIGNOFF OPEN with 28 checks passed, two of
+its open items being checks that the sign-off command cannot make on a
+database equal to the frozen one. Every miss stands in `signoff/pending` with
+its figure. Figures below name their runs (records in `runs/`): those of
+top_lifts come from commit 169d2f4, those of signoff_clean from commit
+8638af5, those of release_1_0 from commit bf75083, the engine's earlier runs
+from commit 24db5d9, and the chip's top_routed and top_signoff from commit
+20aa3e6 (layout flow of commit 0809335, fill of commit e71644a).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slow corner, setup, after placement | within 5% of 9.259 ns (0.46 ns), 0.3 ns uncertainty, 5% OCV | engine +0.024 ns; chip's core clock met at detail placement (the stream output pins read -1.656 ns with both corners in one session, before their clock has a tree) | engine_rtl, top_routed |
-| core clock, slow corner, setup, at global route | 9.259 ns | engine +0.005 ns; chip +0.005 ns after two repair rounds (-0.018 ns after the first; top_routed: +0.002 ns after one) | engine_rtl, release_1_0 |
-| core clock, setup, routed | 9.259 ns | engine +0.488 ns, chip +0.030 ns (sign-off, both modes at every corner; top_signoff +0.013 ns; was -2.930 ns on the frozen RTL); chip +0.018 ns in flat timing at the slow corner | sign-off and `flat_timing` of release_1_0 |
+| core clock, slow corner, setup, at global route | 9.259 ns | engine +0.005 ns; chip +0.006 ns after two repair rounds (-0.029 ns after the first; top_routed: +0.002 ns after one) | engine_rtl, signoff_clean |
+| core clock, setup, routed | 9.259 ns | engine +0.488 ns, chip +0.030 ns (sign-off, both modes at every corner; signoff_clean +0.033 ns; was -2.930 ns on the frozen RTL); chip +0.030 ns in flat timing at the slow corner | sign-off of signoff_clean (engine) and top_lifts (chip), `flat_timing` of top_lifts |
 | recovery, slow | met | engine +2.740 ns (a register path inside the engine since its reset registers) | sign-off of engine_skew |
-| hold, slow and fast | 50 ps uncertainty | engine +0.093 ns and chip +0.095 ns at the fast corner (sign-off; top_signoff +0.085 ns); chip +0.098 ns in flat timing | sign-off and `flat_timing` of release_1_0 |
-| clock skew | within the 0.3 ns of uncertainty | engine 0.225 ns at the slow corner (was 0.322 ns); chip's core clock 1.130 ns at the slow corner with its lockup latches (top_routed 1.021 ns, and 0.350 ns without them; not measured without them on release_1_0); byte clocks 0.889 and 0.867 ns (top_routed without their lockup latches: 0.213 and 0.204 ns) | `clock_tree` on release_1_0 and top_routed |
+| hold, slow and fast | 50 ps uncertainty | engine +0.093 ns and chip +0.089 ns at the fast corner (sign-off; signoff_clean +0.090 ns); chip +0.099 ns in flat timing | sign-off of signoff_clean (engine) and top_lifts (chip), `flat_timing` of top_lifts |
+| clock skew | within the 0.3 ns of uncertainty | engine 0.225 ns at the slow corner (was 0.322 ns); chip, from each clock pad's core-side pin: core clock 0.281 ns, byte clocks 0.227 and 0.265 ns, `spi_sclk` 0.102 ns, output clock 0.042 ns; the pads add 0.63 to 0.65 ns of duty-cycle skew (signoff_clean: core clock 0.578 ns; release_1_0, measured from the pin: 1.130 ns) | `clock_tree` on signoff_clean (engine) and top_lifts (chip) |
 | engine decode rate | 108 M codes/s | 108.0 (extra codes over extra cycles); 103.7 over all cycles of 60-bit macroblocks | engine bench `+test=throughput`, `+test=short_mb` |
 | both inputs at 27 MHz | 432 Mbit/s carried, no loss | 432.0 | chip bench `+test=workload` |
 | code to packer latency | 16 cycles | 12 cycles, RTL assertion | engine bench, every run |
 | macroblock count to rate controller | 20 cycles | at most 17, RTL assertion | engine bench, every run |
 | stream output | within 3 ns of the falling edge of `ts_out_clk`, 10 pF | checked on one edge (multicycle 0/-1) against the forwarded clock in sign-off, one corner a session | sign-off of top_routed |
 | stream input, SPI | 8 ns setup and 2 ns hold; MISO 15 ns after SCLK falls | timed by sign-off in mode func; in mode shift every port against the tester's timing (inputs 10 ns into the 40 ns cycle, outputs strobed 5 ns before its end) | sign-off of top_routed |
-| starting utilization of the L | 52%, to two figures (51.5% to 52.5%, doc/plan.rst) | chip 52.72% on the pipelined RTL (36,866 cells of the top's own against 35,396 at the freeze), outline kept as frozen; 51.99% at RTL freeze | `utilization` on top_routed |
-| routing | no violation, no signal above Metal5 | engine 0; chip 0 router violations, and 50 port nets on TopMetal2 where the pads join their bond pads | release_1_0 |
-| DRC, LVS | clean | engine clean with its fill, LVS clean; chip DRC 3 of 3 items with the main deck and LVS 25 of 25 (was M4Fil.h in four 800 um windows before Metal4 joined the chip's own fill); the kit's full deck with its extra rules, 3 of 3 items, on the rehearsal's chip GDS (same flow and netlist, another floorplan order), stopped on the release's own GDS | sign-off of release_1_0; full deck in runs/release_1_0.rst |
-| static IR drop | 3% a rail, shared by the levels | engine 0.14% (1.74 mV); chip 0.92% on VDD and 1.04% on VSS at the engines' pins; both levels added 12.82 and 13.16 mV against 32.4 mV | sign-off and `ir_sum` of release_1_0 |
-| DC electromigration of the grid | technology LEF limits | engine 0.121 and chip 0.350 of the limit at worst, on Metal1 | `current_density` on release_1_0 |
+| starting utilization of the L | 52%, to two figures (51.5% to 52.5%, doc/plan.rst) | chip 52.72% on the pipelined RTL (36,866 cells of the top's own against 35,396 at the freeze), outline kept as frozen; 51.99% at RTL freeze | `utilization` on top_lifts |
+| routing | no violation, no signal above Metal5 | engine 0; chip 0 router violations, and 50 port nets on TopMetal2 where the pads join their bond pads | signoff_clean, top_lifts |
+| DRC, LVS | clean | engine clean with its fill, LVS clean; chip DRC 3 of 3 items with the main deck and LVS 25 of 25 (was M4Fil.h in four 800 um windows before Metal4 joined the chip's own fill); the kit's full deck with its extra rules, 3 of 3 items, on the chip GDS of top_lifts' first pass (before two lockup latches' clock connections moved) and, in release 1.0, on the rehearsal's | sign-off of top_lifts; full deck in runs/top_lifts.rst and runs/release_1_0.rst |
+| static IR drop | 3% a rail, shared by the levels | engine 0.14% (1.74 mV); chip 0.92% on VDD and 1.04% on VSS at the engines' pins; both levels added 12.74 and 13.11 mV against 32.4 mV | sign-off and `ir_sum` of top_lifts |
+| DC electromigration of the grid | technology LEF limits | engine 0.121 and chip 0.301 of the limit at worst, on Metal1 | `current_density` on signoff_clean and top_lifts |
 | cells | about 32,000 (plan) | engine 21,153 and the top's own 36,866 after synthesis (21,256 and 35,396 frozen) | engine_skew, top_routed |
 | line and branch coverage | 90% | engine 99.94% and 99.67%; chip 98.86% and 98.36% | sign-off of engine_skew and top_routed |
 | mutants | 26 of 30, 14 of 20 | engine 28 of 30 and 19 of 20; chip 27 of 30 and 19 of 20 | runs/engine_mutants.rst, runs/chip_mutants.rst |
-| dead zone ECO of the engine | signed off against the frozen engine | SIGNOFF PASS, 30 checks, setup +0.294 ns, hold +0.092 ns, 339 cells added and 69 removed, none moved; `--release` SIGNOFF PASS (run eco_engine: setup +0.194 ns, 341 added) | release_1_0, eco_engine (runs/eco_dead_zone.rst) |
-| dead zone ECO of the chip | signed off against the frozen chip, with the ECO engine's views | no cell of the top changed; SIGNOFF OPEN, 28 checks passed (setup +0.013 ns, hold +0.085 ns, gate simulation 24 of 24, DRC, LVS); frozen and goals open as 'tool:' rows, routing's top layer as for the frozen chip; own checks as on the frozen chip, IR sum 12.81 and 13.18 mV | eco_chip (runs/eco_dead_zone.rst) |
-| `make signoff` from a clean checkout | within 5 hours | 278 minutes, exit status 2: the ECO chip's sign-off was stopped by the kernel when memory ran out, with a full-deck DRC run beside it, and the ECO's own checks were not reached (a rule a clean build could not make, now fixed); the ECO chip's sign-off then ran alone (71 min, SIGNOFF OPEN, 28 passed) and the ECO's own checks by hand, all passing but the chip's clock spread | release_1_0 (runs/release_1_0.rst) |
+| dead zone ECO of the engine | signed off against the frozen engine | SIGNOFF PASS, 31 checks, setup +0.314 ns, hold +0.097 ns, 341 cells added and 69 removed, none moved (release_1_0: 339 added, setup +0.294 ns, and `--release` SIGNOFF PASS) | signoff_clean, release_1_0 |
+| dead zone ECO of the chip | signed off against the frozen chip, with the ECO engine's views | no cell of the top changed; SIGNOFF OPEN, 28 checks passed with `--record` (setup +0.030 ns, hold +0.089 ns, gate simulation 24 of 24, DRC, LVS); frozen and goals open as 'tool:' rows, routing's top layer as for the frozen chip; every own check passes, IR sum 12.83 and 13.18 mV | top_lifts, signoff_clean, eco_chip (runs/eco_dead_zone.rst) |
+| `make signoff` from a clean checkout | within 5 hours | 137 minutes for commit 8638af5, every part run; exit status 2 from the own checks that missed there (the chip's core clock spread, since fixed, and utilization, pending); the chip of commit 169d2f4 was built from signoff_clean's build, not by a clean-checkout run; release_1_0 took 278 minutes with other work beside it | signoff_clean (runs/signoff_clean.rst), top_lifts |
 
 ## Open items
 
@@ -74,13 +78,6 @@ the ECO's eco_engine and eco_chip from commits ee28f12 and f629673.
   Metal5, and the pad cells' bond connections need TopMetal2 (50 port nets).
   This limit misstates the requirements for a chip with a pad ring, and the
   item stays pending, for the chip and for its ECO.
-- The chip's clock spread at the slow corner is 1.130 ns in the release
-  build (1.021 ns in run top_routed, 0.350 ns there without the lockup
-  latches), against 0.3 ns. The late sinks are the scan chains' lockup
-  latches; the median arrivals of the top's own registers and of each engine's
-  lie within 9 ps of each other. In top_routed the routed wires moved the
-  trunk's taps 0.45 ns apart, and the balance stage on the routed wires
-  brought the top's registers within 0.27 ns (runs/top_routed.rst).
 - The chip's starting utilization is 52.72%, over the 52% of the
   specification to two figures, because pipelining added 1,470 cells and the
   outline stays as frozen.
@@ -91,25 +88,23 @@ the ECO's eco_engine and eco_chip from commits ee28f12 and f629673.
   stand as 'tool:' rows in `signoff/pending`, and `make eco-chip` stands in
   by comparing the top's netlist and the engine's abstract with the frozen
   ones (runs/eco_dead_zone.rst).
-- Release 1.0's `make signoff` (runs/release_1_0.rst) ran in 278 minutes
-  but ended with exit status 2: a full-deck DRC run started beside it took
-  the machine's last memory, the kernel stopped the ECO chip's sign-off, and
-  the ECO's own checks were not reached. The ECO chip's sign-off ran again
-  alone in the same build (runs/release_1_0.rst gives its outcome). One chip
-  sign-off takes about 13.5 GB: on this machine (47 GB) nothing chip-sized
-  should run beside the target's two chip sign-offs.
-- The chip does not rebuild byte for byte: its floorplan script places the
-  stream output's cells in the order of their database handles, which carry
-  memory addresses, so each build's chip differs from the floorplan on, and
-  its timing by some tens of picoseconds (sign-off setup +0.030 ns in the
-  release, +0.013 ns in the rehearsal and in top_signoff). Sorting that group
-  by instance name would fix it; it changes the chip's layout and is left for
-  the next revision.
-- The kit's full deck with its extra rules ran to its end (3 of 3 items,
-  116 minutes) on the chip GDS of the clean-checkout rehearsal, a build of the
-  same flow and netlist whose floorplan order differs; on the release's own
-  GDS it was stopped after 48 minutes to free memory. The main deck passes on
-  the release's GDS.
+- One chip sign-off takes about 13.5 GB: on this machine (47 GB) nothing
+  chip-sized should run beside `make signoff`'s two chip sign-offs. In
+  release 1.0 a full-deck DRC run beside them took the last memory and the
+  kernel stopped the ECO chip's sign-off (runs/release_1_0.rst).
+- The chip of commit 169d2f4 was built by the balance stage on from
+  signoff_clean's build, and has not yet been built by a clean-checkout
+  `make signoff`. The clock tree stage's own lifts (`flow/cts.tcl`) still
+  lift whole nets, subtrees included; that script also builds the engine's
+  tree, so it was left as it is.
+- The kit's full deck with its extra rules (3 of 3 items, 56 minutes) ran on
+  the chip GDS of run top_lifts' first pass, which differs from the final one
+  by two lockup latches' clock connections and their nets routed again; the
+  main deck passes on the final GDS. In release 1.0 it ran on the
+  rehearsal's GDS, not on the release's own (runs/release_1_0.rst).
+- The clock tree check's bad input is the engine's, which has no pad, so its
+  measure from a pad's core-side pin has not been seen to fail on a bad input
+  of its own.
 - The engine's GDS has no seal ring of its own: a ring round it would join
   the chip's wires and straps that cross its edge, and the chip's ring on the
   die's edge serves both levels.
