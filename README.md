@@ -31,8 +31,8 @@ stage and signed off. It ends SIGNOFF OPEN with 29 checks passed and routing
 open: setup +0.030 ns and hold +0.089 ns in both modes at every corner, DRC
 (the main deck, and the kit's full deck on the pass before the last change),
 LVS, antenna and electrical clean, and flat timing across both levels met.
-Every own check passes but the starting utilization, the core clock's tree
-among them (0.281 ns against 0.3 ns). The chip cannot reach SIGNOFF PASS while
+Every own check passes except the starting utilization, and the core
+clock's tree now lies within 0.3 ns (0.281 ns). The chip cannot reach SIGNOFF PASS while
 the locked routing limit stands: it allows no signal above Metal5, and the
 kit's pad cells join their bond pads on TopMetal2. The chip's ECO changes no
 cell of the top; its sign-off ends SIGNOFF OPEN with 28 checks passed, two of
