@@ -151,3 +151,9 @@ wrote six markers (``M2.d`` once, ``M3.d`` five times) at x = 2,724 to
 2,727 um, inside engine 1's outline, where the engine's own sign-off passes the
 extra rules. The final GDS differs from that one by the two latches' moved
 clock connections and their nets routed again.
+
+A second full-deck run, on the final GDS, started at 04:13 and was stopped
+unfinished at 05:10. By then the front-end, wells, density and five of the six
+extra-rule parts had ended with no marker outside engine 1 (``extra5`` with
+the same six markers inside it), and ``extra0`` and the back-end part were
+still running.
