@@ -309,7 +309,9 @@ The host reaches 32-bit registers over SPI. Addresses are word addresses.
      - R, W1C
      - bit 0/1 packet dropped on input A/B (no credit or no slot), bit 2/3
        sync byte lost on A/B, bit 4/5 break sent on A/B (continuity gap or
-       transport error), bit 6/7 input FIFO overflow on A/B, bit 8 host
+       transport error), set when the break chunk is sent, so an error after
+       which the program sends no further chunk on that input sets no bit,
+       bit 6/7 input FIFO overflow on A/B, bit 8 host
        write lost
    * - 0x0003
      - ``IRQ_ENABLE``
@@ -338,7 +340,8 @@ The host reaches 32-bit registers over SPI. Addresses are word addresses.
      - RW
      - the host configuration word of program p, context word 16p: bit 0
        transrating enable, bits 8:1 ratio (output bits per 256 input bits),
-       bits 14:9 reserved (stored, no effect)
+       bits 14:9 reserved (stored, no effect); a write clears bits 47:15 of
+       the word
    * - 0x1000 + 2w
      - ``CONTEXT_LOW[w]``
      - RW
@@ -346,8 +349,9 @@ The host reaches 32-bit registers over SPI. Addresses are word addresses.
    * - 0x1001 + 2w
      - ``CONTEXT_HIGH[w]``
      - RW
-     - bits 47:32 of context memory word w; a write takes effect with the
-       next write of ``CONTEXT_LOW[w]``
+     - bits 47:32 of context memory word w; a write loads one holding
+       register for all words, and every later ``CONTEXT_LOW`` write, of any
+       word, writes the held value into bits 47:32
    * - 0x2000 + a
      - ``CODE_TABLE0[a]``
      - RW
@@ -372,12 +376,15 @@ can read them, and a write to them during traffic corrupts that program's
 output until its next initialization.
 
 A write to ``PROGRAM[p]`` that sets enable, or changes the PID or the input
-of an enabled program, sets its resynchronize flag. The dispatcher applies
-the new entry at the next packet of the old or new PID with
+of an enabled program, sets its resynchronize flag. A write that leaves
+enable, input and PID as they are has no effect. The dispatcher applies the
+new entry at the next packet of the old or new PID with
 payload_unit_start_indicator set, after a flush chunk has closed the program's
-ring; the first chunk after it carries the initialize mark. When the new entry
-does not take that packet (a program disabled, or moved to another PID or
-input), the packet passes through unchanged.
+ring; the first chunk after it carries the initialize mark. The flag clears
+when the entry is applied. When the new entry does not take that packet (a
+program disabled, or moved to another PID or input), the packet passes through
+unchanged, and the program starts, with the initialize mark, at the next
+packet of its new PID and input.
 
 Configuration word of the ECO (dead zone)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

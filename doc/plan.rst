@@ -236,8 +236,10 @@ a cycle. Elements that are absent from the stream are not steps.
      - the test for 23 zero bits after a macroblock, when it finds them
 
 The decoder takes a step only when the 32 bits from its start are in the
-queue, or when its region has ended. Bits that follow the 23 zero bits of a
-slice end are copied unchanged, chunk by chunk. A bit pattern that matches no
+queue, or when its region has ended. The region's bytes after the byte that
+holds the end of the slice's last macroblock are copied unchanged, in records
+of up to 32 bytes: those received when the slice end is found first, then
+each later chunk on its own. A bit pattern that matches no
 code, a motion type of 00, a picture_coding_type outside 1 to 3 and a scan
 position past 63 are illegal codes. A picture_structure other than 3 is a
 field picture, and the width of motion_residual is f_code - 1.
@@ -344,7 +346,10 @@ Header elements are copied bit for bit, except the following:
   1 is sent as 1s, as table B.14 requires.
 * end_of_block is 10 with table 0 and 0110 with table 1.
 
-The output slice ends with zero bits up to the next byte boundary.
+The output slice's last macroblock ends with zero bits up to the next byte
+boundary, and the copied bytes of the region follow. A macroblock that an
+illegal code cuts before the place of its quantiser_scale_code keeps the
+input's macroblock_type.
 
 .. list-table:: Code table entry
    :header-rows: 1
@@ -352,7 +357,7 @@ The output slice ends with zero bits up to the next byte boundary.
    * - bits
      - field
    * - 31:21
-     - zero
+     - stored and read back, no effect
    * - 20:16
      - codeword length without the sign bit; 0 means no code
    * - 15:0
@@ -382,7 +387,8 @@ Because a count reaches the rate controller later than the requests that
 follow its macroblock, the order is fixed by steps, not by time. The count of
 a macroblock is applied to the answer for a slice header or macroblock
 exactly when that element's first step comes more than 24 steps after the
-counted macroblock's last step. The engine sends each count as soon as it is
+counted macroblock's last step, or when a switch message of the program lies
+between them. The engine sends each count as soon as it is
 known, within 20 cycles of the macroblock's last step. With each request it
 sends the number of counts of the program, since the program's switch
 message, that the answer must include (modulo 256). The rate controller keeps
@@ -459,8 +465,9 @@ is in copy mode. The engine enters copy mode at a slice start when its queue
 holds more than 640 words and both its own rings and the packet FIFO have
 room (see ``ring_congested``), and leaves it at a slice start when the queue
 holds fewer than 384 words or either is congested. A ring has room while it
-has 16 free words. A copied slice sends one
-count with Bin equal to Bout, its whole length.
+has 16 free words. A copied slice sends one count with Bin equal to Bout, the
+bits of its region from the slice start code on. For the 24-step rule its
+last step is the program's last step before the slice.
 
 Dispatcher rules
 ----------------
@@ -468,15 +475,17 @@ Dispatcher rules
 For each packet of an enabled program the dispatcher sends, in order: a break
 chunk when one is pending, a PCR chunk when the adaptation field carries a
 PCR, a PES start chunk when payload_unit_start_indicator is set, then the
-chunks of the elementary stream. A packet with transport_error_indicator set
-is checked first: it is dropped and never applies a pending program table
-change. Continuity is checked on packets with payload only, and any counter
+chunks of the elementary stream. A packet of the PID and input in use with
+transport_error_indicator set is checked first: it is dropped and never
+applies a pending program table change. Continuity is checked on packets with payload only, and any counter
 other than the last plus one sends a break (the packet is still used). A
-packet cut short by an early start keeps the chunks already sent and is
-followed by a break; a pass-through packet cut short is dropped. A packet
+packet cut short by an early start keeps the chunks already sent, the data
+chunk that it was filling included, and is followed by a break; a pass-through packet cut short is dropped. A packet
 with a lost sync byte is dropped, and bytes are ignored until the next start.
-While a program's resynchronize flag is set, its packets without
-payload_unit_start_indicator are dropped. A PES header that does not fit in
+While a program's resynchronize flag is set, packets of the PID and input in
+use without payload_unit_start_indicator are dropped. A new PID or input is
+taken only by the packet that applies the entry, and until then its packets
+pass through unchanged. A PES header that does not fit in
 its packet is not supported.
 
 Breaks
@@ -488,7 +497,8 @@ program arrived with transport_error_indicator set (the packet itself is
 dropped), or when its continuity counter skipped. On a break, and when the
 decoder meets a bit pattern that matches no code, the engine ends the current
 output slice at the next byte boundary, discards the program's data up to its
-next region start, and writes a break record into the ring. ``ts_mux`` then
+next region start, and writes a break record into the ring. A break drops the
+bytes held for a start code. ``ts_mux`` then
 skips one continuity counter value on that PID, so that the loss stays
 visible downstream.
 
@@ -738,7 +748,7 @@ Errors and overflows
      - bit 0/1, drop counter
    * - continuity gap or transport_error_indicator on a program
      - break chunk (a packet with the error indicator is dropped)
-     - bit 4/5
+     - bit 4/5, set when the break chunk is sent
    * - bit pattern that matches no code
      - break inside the engine
      - none
