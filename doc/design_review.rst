@@ -114,7 +114,7 @@ First review
      - An eight-entry input FIFO gave too little slack, and a full
        destination stalled the other input.
      - The dispatcher never stalls; it drops a packet whose destination is
-       full. The FIFO holds 16 entries.
+       full. The FIFO holds 32 entries.
      - ``similaun_tr_tb +test=full``
    * - R15
      - medium

@@ -342,7 +342,7 @@ Host start-up
 
 A soft reset of one input (``CONTROL``) may be used at any time; the other
 input is not disturbed. The programs of the reset input restart at their next
-PES start.
+PES start after the reset ends (interface specification, section Resets).
 
 Timing at the pins
 ------------------

@@ -455,10 +455,20 @@ pin, and a receiver samples them on its rising edge. A byte is sent
 every clock, ``ts_out_valid`` high, with packets back to back. When no slot is
 queued at a packet boundary, a null packet (0x47 0x1F 0xFF 0x10, then 184
 bytes of 0xFF) is sent. A packet whose adaptation field carries a PCR leaves
-with PCR' = PCR + (departure - arrival), where arrival and departure are the
-times, in periods of ``ts_out_clk``, at which its sync byte entered the core
-and left the chip; the sum wraps as the PCR does (base modulo 2^33, extension
-modulo 300).
+with PCR' = PCR + (departure - arrival), in periods of ``ts_out_clk``; the
+sum wraps as the PCR does (base modulo 2^33, extension modulo 300). Arrival is
+the time at which the dispatcher takes the sync byte from the input FIFO, and
+departure the time at which the sync byte leaves the chip. Arrival comes 3
+periods of ``ts_out_clk`` at most after the rising edge of the byte clock that
+samples the sync byte when the dispatcher does not wait. The dispatcher can
+wait at the packet FIFO, at ``u_contexts`` (section Shared resources), for
+the matrix and parameter chunks that a region's end sends, and for engine
+credits, and only the 32-byte input FIFO bounds these waits: a sync byte
+taken later than 33 byte clock periods after it was sampled belongs to a
+packet that is lost. With a 27 MHz byte clock, PCR' can therefore fall short
+of the exact value by up to 35 periods of ``ts_out_clk`` (1.3 us), beyond the
+500 ns that ISO/IEC 13818-1, 2.4.2.2, allows. The chip testbench's workload
+run shows 619 ns on input B, after a region end with both matrices.
 
 Video packets of a program carry its PID, continuity counters that count up
 from 0 after initialization (skipping one value after a break), adaptation
@@ -562,7 +572,7 @@ packet FIFO has a slot free that no input asks for. A load that finds the
 reserve taken waits at its first weight byte, with its input stopped, until
 the new reserve is held. No load is dropped for want of a slot. While the
 packet FIFO is full such a wait lasts until a slot is freed, and the input's
-FIFO covers 16 bytes of it (0.6 us at 27 Mbyte/s). A longer wait overflows the
+FIFO covers 32 bytes of it (1.2 us at 27 Mbyte/s). A longer wait overflows the
 input's FIFO, with the outcome that the specification gives (section Errors
 and overflows). The reserve and the programs' slots count as used when the
 multiplexer asks for a slot, so the multiplexer fills at most 14 slots.
@@ -737,6 +747,11 @@ Resets
 
 While a reset is asserted and for the cycle in which it ends, no port of the
 reset logic accepts a transfer: the input ignores ``ts_x_valid``, the engine
-ignores its chunk port and the top sends none. The first packet start after
-the reset ends is taken. The register interface is not reset by a soft
+ignores its chunk port and the top sends none. A stream input takes bytes
+from the fourth rising edge of its byte clock after its reset ends (the fifth
+when the first edge falls within the synchronizer's recovery time), and the
+first packet start from then on is taken. A packet whose sync byte comes
+earlier is lost without an ``IRQ_STATUS`` bit. A soft reset starts and ends
+when the core applies the ``CONTROL`` write, within 6 core cycles of the
+write's last rising SCLK edge. The register interface is not reset by a soft
 reset and answers throughout.
