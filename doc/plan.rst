@@ -803,6 +803,13 @@ rest of the top.
 Crossings use two-stage synchronizers (``sync_cell``): the Gray-coded pointers
 of the input FIFOs, the SPI request toggle and response handshake, the soft
 resets into the byte-clock domains, and the reset releases.
+The SPI request words change only on the SCLK rising edge that flips the
+request toggle. The answer word is loaded in the core cycle in which the answer
+toggle changes, and the SPI side takes it only after that toggle has passed
+both synchronizer stages (bit 31 of a read's first word on a falling edge, the
+other bits on the next rising edge). The rising edge that takes the last bits
+of a word also flips the request toggle for the next one, so the answer word
+changes again at the earliest five core cycles after it.
 
 The scan chains' lockup latches open on the falling edge of the clock that
 launches into them and act in mode shift only. The SPI slave's MISO register

@@ -32,7 +32,7 @@ module spi_slave (
   logic [31:0] shift_in;
   logic        last_bit;
   logic        first_word;
-  logic        first_ready;
+  logic        answer_ready;
   logic        request_toggle;
   logic        held_write;
   logic [15:0] held_address;
@@ -49,9 +49,9 @@ module spi_slave (
   assign shift_in = {shift[30:0], spi_mosi};
 
   // The first word of a read is taken from the answer register as its first bit leaves, one clock later than
-  // the words after it, because its answer has only the dummy clocks to come back. The prefetch toggle has
-  // already moved on by then, so an answer is back when the toggles differ.
-  assign first_ready = answer_synced != request_toggle;
+  // the words after it, because its answer has only the dummy clocks to come back. Its prefetch toggle waits
+  // for that clock, so the answer register holds still until every word has been taken from it.
+  assign answer_ready = answer_synced == request_toggle;
 
   always_comb begin
     case (phase)
@@ -77,7 +77,7 @@ module spi_slave (
       bit_count <= last_bit ? 5'd0 : bit_count + 5'd1;
       first_word <= 1'b0;
       if (first_word) begin
-        shift <= first_ready ? {answer_data[30:0], spi_mosi} : 32'd0;
+        shift <= answer_ready ? {answer_data[30:0], spi_mosi} : 32'd0;
       end
 
       if (last_bit) begin
@@ -97,13 +97,15 @@ module spi_slave (
               first_word <= 1'b1;
             end else if (frame_read) begin
               // load the answer only once its handshake is back, so the held word is stable
-              shift <= answer_synced == request_toggle ? answer_data : 32'd0;
-            end
-            if (phase == PHASE_DATA || frame_read) begin
-              word_address <= word_address + 16'd1;
+              shift <= answer_ready ? answer_data : 32'd0;
             end
           end
         endcase
+      end
+
+      // next word address, with the prefetch on a read
+      if (first_word || (last_bit && phase == PHASE_DATA)) begin
+        word_address <= word_address + 16'd1;
       end
     end
   end
@@ -115,21 +117,19 @@ module spi_slave (
       held_write <= 1'b0;
       held_address <= 16'd0;
       held_data <= 32'd0;
-    end else if (last_bit) begin
-      if (phase == PHASE_ADDRESS && frame_read) begin
-        request_toggle <= !request_toggle;
-        held_write <= 1'b0;
-        held_address <= shift_in[15:0];
-      end else if (phase == PHASE_DUMMY || (phase == PHASE_DATA && frame_read)) begin
-        request_toggle <= !request_toggle;
-        held_write <= 1'b0;
-        held_address <= word_address + 16'd1;
-      end else if (phase == PHASE_DATA && frame_write) begin
-        request_toggle <= !request_toggle;
-        held_write <= 1'b1;
-        held_address <= word_address;
-        held_data <= shift_in;
-      end
+    end else if (last_bit && phase == PHASE_ADDRESS && frame_read) begin
+      request_toggle <= !request_toggle;
+      held_write <= 1'b0;
+      held_address <= shift_in[15:0];
+    end else if (first_word || (last_bit && phase == PHASE_DATA && frame_read)) begin
+      request_toggle <= !request_toggle;
+      held_write <= 1'b0;
+      held_address <= word_address + 16'd1;
+    end else if (last_bit && phase == PHASE_DATA && frame_write) begin
+      request_toggle <= !request_toggle;
+      held_write <= 1'b1;
+      held_address <= word_address;
+      held_data <= shift_in;
     end
   end
 
@@ -145,7 +145,7 @@ module spi_slave (
     if (!shift_rst_n) begin
       spi_miso <= 1'b0;
     end else begin
-      spi_miso <= frame_read && phase == PHASE_DATA && (first_word ? first_ready && answer_data[31] : shift[31]);
+      spi_miso <= frame_read && phase == PHASE_DATA && (first_word ? answer_ready && answer_data[31] : shift[31]);
     end
   end
 
