@@ -459,7 +459,9 @@ Video packets of a program carry its PID, continuity counters that count up
 from 0 after initialization (skipping one value after a break), adaptation
 field control 01, or 11 with an adaptation field, and
 payload_unit_start_indicator set on the packet that starts with a PES
-header. A packet is filled with up to 184 bytes (176 after a PCR) of ring
+header. A PCR packet without payload has adaptation field control 10 and
+repeats the counter of the program's last packet with payload, also after a
+break. A packet is filled with up to 184 bytes (176 after a PCR) of ring
 payload, and ends early, with adaptation field stuffing, before a PES start,
 PCR, break or flush record, or when 48 ring words have been read for it.
 

@@ -555,7 +555,8 @@ that their bytes do not depend on timing:
   of the packet that it begins. A PCR record followed by a PES start record
   makes one packet with both.
 * A PCR with no payload before the next closing record becomes a packet with
-  only an adaptation field, whose continuity counter repeats the previous one.
+  only an adaptation field, whose continuity counter repeats that of the last
+  packet with payload, also when a break has come since.
 * Break, initialize and flush records end the packet before them. At the head
   of a packet they are consumed without making a packet. One or more breaks
   between two packets make the next packet's continuity counter skip exactly

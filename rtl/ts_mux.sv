@@ -154,6 +154,7 @@ module ts_mux (
   logic [7:0]  packet_byte;
   logic        generator_step;
   logic [31:0] walk_word;
+  logic [3:0]  repeated_continuity;
 
   assign engine = ring[4];
   assign ring_program = ring[3:0];
@@ -543,13 +544,16 @@ module ts_mux (
   assign header_last = 8'd187 - packet_bytes;
   assign walk_word = prefetch[prefetch_head];
 
+  // an adaptation-only packet repeats the last payload packet's counter, from before a pending skip
+  assign repeated_continuity = continuity - 4'd1 - {3'd0, skipped};
+
   always_comb begin
     case (position)
       8'd0:    header_byte = 8'h47;
       8'd1:    header_byte = {1'b0, pusi, 1'b0, pid[12:8]};
       8'd2:    header_byte = pid[7:0];
       8'd3:    header_byte = {2'b00, adaptation_control,
-                              packet_bytes == 8'd0 ? continuity - 4'd1 : continuity};
+                              packet_bytes == 8'd0 ? repeated_continuity : continuity};
       8'd4:    header_byte = af_length;
       8'd5:    header_byte = has_pcr ? 8'h10 : 8'h00;
       8'd6:    header_byte = has_pcr ? pcr_base_word[31:24] : 8'hff;
