@@ -375,7 +375,9 @@ A write to ``PROGRAM[p]`` that sets enable, or changes the PID or the input
 of an enabled program, sets its resynchronize flag. The dispatcher applies
 the new entry at the next packet of the old or new PID with
 payload_unit_start_indicator set, after a flush chunk has closed the program's
-ring; the first chunk after it carries the initialize mark. When the new entry
+ring; the first chunk after it carries the initialize mark. A program that
+moves to the other input sends every packet of its old ring before the first
+of the new one. When the new entry
 does not take that packet (a program disabled, or moved to another PID or
 input), the packet passes through unchanged.
 

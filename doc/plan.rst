@@ -561,6 +561,10 @@ that their bytes do not depend on timing:
   of a packet they are consumed without making a packet. One or more breaks
   between two packets make the next packet's continuity counter skip exactly
   one value; an initialize restarts it at zero.
+* A program's ring is open from its initialize record to its flush record or
+  its engine's reset. An initialize record waits while the program's ring on
+  the other engine is open, so that a program moved to the other input sends
+  the old ring's last packet first.
 * A packet also ends when 48 ring words have been read for it.
 * A packet that ends with fewer payload bytes than it can take is filled with
   adaptation field stuffing (0xFF).

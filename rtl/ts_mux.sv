@@ -52,6 +52,7 @@ module ts_mux (
   localparam logic [3:0] RECORD_PCR = 4'd2;
   localparam logic [3:0] RECORD_BREAK = 4'd3;
   localparam logic [3:0] RECORD_INITIALIZE = 4'd4;
+  localparam logic [3:0] RECORD_FLUSH = 4'd5;
 
   localparam logic [2:0] STATE_SELECT = 3'd0;
   localparam logic [2:0] STATE_LOAD = 3'd1;
@@ -66,10 +67,13 @@ module ts_mux (
   wire  [6:0]  unread [32];
   logic [31:0] close_pending;
   logic [31:0] fresh;
+  logic [31:0] ring_open;
 
   logic [2:0]  state;
   logic [4:0]  ring;
   logic [31:0] ring_select;
+  logic [31:0] partner_select;
+  logic        partner_open;
   logic [6:0]  ring_unread;
   logic        engine;
   logic [3:0]  ring_program;
@@ -128,6 +132,9 @@ module ts_mux (
   logic [8:0]  pcr_extension;
   logic        lead_init;
   logic        lead_break;
+  logic        lead_open;
+  logic        lead_flush;
+  logic        drain_done;
   logic [30:0] pcr_arrival;
 
   // build
@@ -160,6 +167,7 @@ module ts_mux (
   assign ring_program = ring[3:0];
   // the ring is also kept one-hot, so that each ring's flags and counter are picked beside them
   assign ring_ready = (ready_map & ring_select) != 32'd0;
+  assign partner_select = {ring_select[15:0], ring_select[31:16]};
 
   always_comb begin
     ring_unread = 7'd0;
@@ -260,13 +268,20 @@ module ts_mux (
     assign ready_map[index] = counter >= 7'd48 || close_pending[index];
   end
 
+  // A ring is open from its initialize record to its flush record. A program's initialize record waits while
+  // its ring on the other engine is open, so that the old ring's packets leave first, and that ring's flush
+  // or reset has the waiting ring looked at again.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       close_pending <= '0;
       fresh <= '1;
+      ring_open <= '0;
     end else begin
       for (int index = 0; index < 32; index++) begin
         if (commit_hit[index] && commit_close[index / 16]) begin
+          close_pending[index] <= 1'b1;
+        end else if ((state == STATE_DRAIN && drain_done && lead_flush && partner_select[index])
+                     || (engine_busy[1 - index / 16] && ring_open[index ^ 16])) begin
           close_pending[index] <= 1'b1;
         end else if (state == STATE_SELECT && ring_select[index] && alloc_grant) begin
           // cleared when its scan starts: a closing record committed from now on is seen again
@@ -278,9 +293,13 @@ module ts_mux (
         if (state == STATE_LOAD && context_read_valid && ring_select[index]) begin
           fresh[index] <= 1'b0;
         end
+        if (state == STATE_DRAIN && drain_done && ring_select[index]) begin
+          ring_open[index] <= lead_open;
+        end
         if (engine_busy[index / 16]) begin
           close_pending[index] <= 1'b0;
           fresh[index] <= 1'b1;
+          ring_open[index] <= 1'b0;
         end
       end
     end
@@ -317,6 +336,7 @@ module ts_mux (
   end
 
   assign mux_data_valid = ring_read_valid[engine] && !return_is_host[engine] && mux_in_flight != 4'd0;
+  assign drain_done = mux_in_flight == 4'd0 || (mux_in_flight == 4'd1 && mux_data_valid);
   assign mux_data = ring_read_data[engine*32 +: 32];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -401,6 +421,8 @@ module ts_mux (
       pcr_extension <= 9'd0;
       lead_init <= 1'b0;
       lead_break <= 1'b0;
+      lead_open <= 1'b0;
+      lead_flush <= 1'b0;
       pcr_arrival <= 31'd0;
     end else if (state == STATE_LOAD) begin
       scan_issued <= 7'd0;
@@ -413,6 +435,8 @@ module ts_mux (
       lead_words <= 7'd0;
       lead_init <= 1'b0;
       lead_break <= 1'b0;
+      lead_open <= (ring_open & ring_select) != 32'd0;
+      lead_flush <= 1'b0;
       packet_words <= 6'd0;
       packet_bytes <= 8'd0;
       has_pcr <= 1'b0;
@@ -481,13 +505,20 @@ module ts_mux (
         record_left <= bytes;
         word_offset <= 2'd0;
         expect_header <= kind != RECORD_PCR && bytes == 6'd0;
+      end else if (kind == RECORD_INITIALIZE && partner_open) begin
+        scan_done <= 1'b1;
+        end_pointer <= lead_words;
       end else begin
         lead_words <= scan_index + 7'd1;
         if (kind == RECORD_INITIALIZE) begin
           lead_init <= 1'b1;
           lead_break <= 1'b0;
+          lead_open <= 1'b1;
         end else if (kind == RECORD_BREAK) begin
           lead_break <= 1'b1;
+        end else if (kind == RECORD_FLUSH) begin
+          lead_open <= 1'b0;
+          lead_flush <= 1'b1;
         end
       end
     end else if (kind == RECORD_DATA || (kind == RECORD_PES && packet_bytes == 8'd0 && !pusi)) begin
@@ -701,6 +732,7 @@ module ts_mux (
       split_start <= 1'b0;
       scan_limit <= 7'd0;
       ring_fresh <= 1'b0;
+      partner_open <= 1'b0;
       release_valid <= 2'b00;
       release_hit <= '0;
       release_program <= 8'd0;
@@ -722,6 +754,7 @@ module ts_mux (
             slot_held <= 1'b1;
             scan_limit <= ring_unread;
             ring_fresh <= (fresh & ring_select) != 32'd0;
+            partner_open <= (ring_open & partner_select) != 32'd0;
             context_request <= 1'b1;
             context_write <= 1'b0;
             context_address <= {ring_program, engine ? 4'd8 : 4'd7};
@@ -767,7 +800,7 @@ module ts_mux (
         end
 
         STATE_DRAIN: begin
-          if (mux_in_flight == 4'd0 || (mux_in_flight == 4'd1 && mux_data_valid)) begin
+          if (drain_done) begin
             // records passed over ahead of the packet take effect whether or not a packet follows. Several
             // breaks between two packets with payload skip one counter value, as a single break does.
             if (lead_init) begin
