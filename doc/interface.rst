@@ -373,7 +373,9 @@ input (8 us at 27 Mbyte/s); a second code table write while one is pending
 is lost and sets ``IRQ_STATUS`` bit 8. With the input idle it completes in
 under 1 us. The other context words hold the units' saved state; the host
 can read them, and a write to them during traffic corrupts that program's
-output until its next initialization.
+output until its next initialization. A write to words 16p+7 and 16p+8 changes
+only the continuity counters and PID of program p's packets, and never stops
+another program.
 
 A write to ``PROGRAM[p]`` that sets enable, or changes the PID or the input
 of an enabled program, sets its resynchronize flag. A write that leaves
@@ -384,7 +386,8 @@ ring; the first chunk after it carries the initialize mark. The flag clears
 when the entry is applied. When the new entry does not take that packet (a
 program disabled, or moved to another PID or input), the packet passes through
 unchanged, and the program starts, with the initialize mark, at the next
-packet of its new PID and input.
+packet of its new PID and input. A program that moves to the other input sends
+every packet of its old ring before the first of the new one.
 
 Configuration word of the ECO (dead zone)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -438,7 +441,9 @@ write word and the end of the next one (at 25 MHz a word takes 1.28 us).
 Each word of a read is fetched while the word before it is sent, and the
 first word while the dummy clocks run. The first word is taken as its first
 bit leaves, so its answer must have reached the first synchronizer stage by
-the seventh rising edge of SCLK after the last address bit. A read of ``CONFIG`` or ``CONTEXT`` returns
+the seventh rising edge of SCLK after the last address bit. The fetch of the
+second word starts on the next rising edge, once the first word has been
+taken, so every word of a read is correct at any SCLK rate up to 25 MHz. A read of ``CONFIG`` or ``CONTEXT`` returns
 a correct first word when the host's access to the context memory is granted
 within 20 core cycles of its request, at 108 MHz and SCLK up to 25 MHz; the
 host waits at most 16 cycles there (see Shared resources). Reads of the other
@@ -474,7 +479,9 @@ Video packets of a program carry its PID, continuity counters that count up
 from 0 after initialization (skipping one value after a break), adaptation
 field control 01, or 11 with an adaptation field, and
 payload_unit_start_indicator set on the packet that starts with a PES
-header. A packet is filled with up to 184 bytes (176 after a PCR) of ring
+header. A PCR packet without payload has adaptation field control 10 and
+repeats the counter of the program's last packet with payload, also after a
+break. A packet is filled with up to 184 bytes (176 after a PCR) of ring
 payload, and ends early, with adaptation field stuffing, before a PES start,
 PCR, break or flush record, or when 48 ring words have been read for it.
 

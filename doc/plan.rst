@@ -565,11 +565,16 @@ that their bytes do not depend on timing:
   of the packet that it begins. A PCR record followed by a PES start record
   makes one packet with both.
 * A PCR with no payload before the next closing record becomes a packet with
-  only an adaptation field, whose continuity counter repeats the previous one.
+  only an adaptation field, whose continuity counter repeats that of the last
+  packet with payload, also when a break has come since.
 * Break, initialize and flush records end the packet before them. At the head
   of a packet they are consumed without making a packet. One or more breaks
   between two packets make the next packet's continuity counter skip exactly
   one value; an initialize restarts it at zero.
+* A program's ring is open from its initialize record to its flush record or
+  its engine's reset. An initialize record waits while the program's ring on
+  the other engine is open, so that a program moved to the other input sends
+  the old ring's last packet first.
 * A packet also ends when 48 ring words have been read for it.
 * A packet that ends with fewer payload bytes than it can take is filled with
   adaptation field stuffing (0xFF).
@@ -619,8 +624,14 @@ word addresses 16p to 16p+15. Word 0 is the host configuration word. Words 1
 and 2 hold the parse state that the dispatcher keeps for the program on input
 A, and words 3 and 4 the state for input B, so that the flush of a program
 that moved to the other input never reads what the new input saved. Word 6
-holds the rate controller's excess, and words 7 and 8 the multiplexer's state
-for the program on engine 0 and on engine 1. The remaining words are unused.
+holds the rate controller's excess, and words 7 and 8 the continuity counter
+and PID of the program's packets from engine 0 and from engine 1. The PID is
+kept there rather than taken from the program table, because a ring's last
+packets leave after the dispatcher has applied the next entry. An initialize
+record restarts the counter and loads the PID from the entry in use. Each
+ring's read pointer and split record stay in registers of ``ts_mux``, so that
+no write to a context word can put a ring out of step with its engine. The
+remaining words are unused.
 
 One port serves five clients at fixed priorities: the dispatcher's parsers of
 input A and of input B, the rate controller, the multiplexer and the host. The
@@ -813,6 +824,13 @@ rest of the top.
 Crossings use two-stage synchronizers (``sync_cell``): the Gray-coded pointers
 of the input FIFOs, the SPI request toggle and response handshake, the soft
 resets into the byte-clock domains, and the reset releases.
+The SPI request words change only on the SCLK rising edge that flips the
+request toggle. The answer word is loaded in the core cycle in which the answer
+toggle changes, and the SPI side takes it only after that toggle has passed
+both synchronizer stages (bit 31 of a read's first word on a falling edge, the
+other bits on the next rising edge). The rising edge that takes the last bits
+of a word also flips the request toggle for the next one, so the answer word
+changes again at the earliest five core cycles after it.
 
 The scan chains' lockup latches open on the falling edge of the clock that
 launches into them and act in mode shift only. The SPI slave's MISO register

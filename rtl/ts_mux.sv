@@ -52,6 +52,7 @@ module ts_mux (
   localparam logic [3:0] RECORD_PCR = 4'd2;
   localparam logic [3:0] RECORD_BREAK = 4'd3;
   localparam logic [3:0] RECORD_INITIALIZE = 4'd4;
+  localparam logic [3:0] RECORD_FLUSH = 4'd5;
 
   localparam logic [2:0] STATE_SELECT = 3'd0;
   localparam logic [2:0] STATE_LOAD = 3'd1;
@@ -64,12 +65,17 @@ module ts_mux (
 
   // ring counters, index {engine, program}
   wire  [6:0]  unread [32];
+  wire  [13:0] saved_position [32];
+  logic [13:0] ring_position;
   logic [31:0] close_pending;
   logic [31:0] fresh;
+  logic [31:0] ring_open;
 
   logic [2:0]  state;
   logic [4:0]  ring;
   logic [31:0] ring_select;
+  logic [31:0] partner_select;
+  logic        partner_open;
   logic [6:0]  ring_unread;
   logic        engine;
   logic [3:0]  ring_program;
@@ -82,7 +88,8 @@ module ts_mux (
   logic        building;
   logic        packet_built;
 
-  // saved state of the ring: read pointer, next continuity counter, PID, split record
+  // state of the ring: read pointer and split record from its own registers, the next continuity counter
+  // and PID from its context word
   logic [5:0]  read_pointer;
   logic [3:0]  continuity;
   logic        skipped;
@@ -128,6 +135,9 @@ module ts_mux (
   logic [8:0]  pcr_extension;
   logic        lead_init;
   logic        lead_break;
+  logic        lead_open;
+  logic        lead_flush;
+  logic        drain_done;
   logic [30:0] pcr_arrival;
 
   // build
@@ -154,16 +164,20 @@ module ts_mux (
   logic [7:0]  packet_byte;
   logic        generator_step;
   logic [31:0] walk_word;
+  logic [3:0]  repeated_continuity;
 
   assign engine = ring[4];
   assign ring_program = ring[3:0];
   // the ring is also kept one-hot, so that each ring's flags and counter are picked beside them
   assign ring_ready = (ready_map & ring_select) != 32'd0;
+  assign partner_select = {ring_select[15:0], ring_select[31:16]};
 
   always_comb begin
     ring_unread = 7'd0;
+    ring_position = 14'd0;
     for (int index = 0; index < 32; index++) begin
       ring_unread = ring_unread | (ring_select[index] ? unread[index] : 7'd0);
+      ring_position = ring_position | (ring_select[index] ? saved_position[index] : 14'd0);
     end
   end
 
@@ -257,15 +271,46 @@ module ts_mux (
 
     assign unread[index] = counter;
     assign ready_map[index] = counter >= 7'd48 || close_pending[index];
+
+    // The read pointer and split record are kept here rather than in the context word, because a host write
+    // there would put the ring out of step with its engine for good.
+    logic        position_clk;
+    logic [13:0] stored;
+
+    clock_gate u_position_gate (
+      .clk(clk),
+      .enable(engine_busy[PORT] || (state == STATE_SAVE && ring_select[index])),
+      .scan_en(scan_en),
+      .gated_clk(position_clk)
+    );
+
+    always_ff @(posedge position_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stored <= 14'd0;
+      end else if (engine_busy[PORT]) begin
+        stored <= 14'd0;
+      end else begin
+        stored <= {split_offset, split_remaining, read_pointer};
+      end
+    end
+
+    assign saved_position[index] = stored;
   end
 
+  // A ring is open from its initialize record to its flush record. A program's initialize record waits while
+  // its ring on the other engine is open, so that the old ring's packets leave first, and that ring's flush
+  // or reset has the waiting ring looked at again.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       close_pending <= '0;
       fresh <= '1;
+      ring_open <= '0;
     end else begin
       for (int index = 0; index < 32; index++) begin
         if (commit_hit[index] && commit_close[index / 16]) begin
+          close_pending[index] <= 1'b1;
+        end else if ((state == STATE_DRAIN && drain_done && lead_flush && partner_select[index])
+                     || (engine_busy[1 - index / 16] && ring_open[index ^ 16])) begin
           close_pending[index] <= 1'b1;
         end else if (state == STATE_SELECT && ring_select[index] && alloc_grant) begin
           // cleared when its scan starts: a closing record committed from now on is seen again
@@ -277,9 +322,13 @@ module ts_mux (
         if (state == STATE_LOAD && context_read_valid && ring_select[index]) begin
           fresh[index] <= 1'b0;
         end
+        if (state == STATE_DRAIN && drain_done && ring_select[index]) begin
+          ring_open[index] <= lead_open;
+        end
         if (engine_busy[index / 16]) begin
           close_pending[index] <= 1'b0;
           fresh[index] <= 1'b1;
+          ring_open[index] <= 1'b0;
         end
       end
     end
@@ -316,6 +365,7 @@ module ts_mux (
   end
 
   assign mux_data_valid = ring_read_valid[engine] && !return_is_host[engine] && mux_in_flight != 4'd0;
+  assign drain_done = mux_in_flight == 4'd0 || (mux_in_flight == 4'd1 && mux_data_valid);
   assign mux_data = ring_read_data[engine*32 +: 32];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -359,7 +409,7 @@ module ts_mux (
 
   // context word 7 + engine of the program, whose request, write and address are registers, since the memory is
   // far away
-  assign context_write_data = {16'd0, skipped, split_offset, split_remaining, pid, continuity, read_pointer};
+  assign context_write_data = {16'd0, skipped, 8'd0, pid, continuity, 6'd0};
 
   // packet FIFO: the slot on offer is taken with each request, and the grant comes in the next cycle
   assign alloc_request = state == STATE_SELECT && ring_ready && !slot_held && !congested && !engine_busy[engine]
@@ -400,6 +450,8 @@ module ts_mux (
       pcr_extension <= 9'd0;
       lead_init <= 1'b0;
       lead_break <= 1'b0;
+      lead_open <= 1'b0;
+      lead_flush <= 1'b0;
       pcr_arrival <= 31'd0;
     end else if (state == STATE_LOAD) begin
       scan_issued <= 7'd0;
@@ -412,6 +464,8 @@ module ts_mux (
       lead_words <= 7'd0;
       lead_init <= 1'b0;
       lead_break <= 1'b0;
+      lead_open <= (ring_open & ring_select) != 32'd0;
+      lead_flush <= 1'b0;
       packet_words <= 6'd0;
       packet_bytes <= 8'd0;
       has_pcr <= 1'b0;
@@ -480,13 +534,20 @@ module ts_mux (
         record_left <= bytes;
         word_offset <= 2'd0;
         expect_header <= kind != RECORD_PCR && bytes == 6'd0;
+      end else if (kind == RECORD_INITIALIZE && partner_open) begin
+        scan_done <= 1'b1;
+        end_pointer <= lead_words;
       end else begin
         lead_words <= scan_index + 7'd1;
         if (kind == RECORD_INITIALIZE) begin
           lead_init <= 1'b1;
           lead_break <= 1'b0;
+          lead_open <= 1'b1;
         end else if (kind == RECORD_BREAK) begin
           lead_break <= 1'b1;
+        end else if (kind == RECORD_FLUSH) begin
+          lead_open <= 1'b0;
+          lead_flush <= 1'b1;
         end
       end
     end else if (kind == RECORD_DATA || (kind == RECORD_PES && packet_bytes == 8'd0 && !pusi)) begin
@@ -543,13 +604,16 @@ module ts_mux (
   assign header_last = 8'd187 - packet_bytes;
   assign walk_word = prefetch[prefetch_head];
 
+  // an adaptation-only packet repeats the last payload packet's counter, from before a pending skip
+  assign repeated_continuity = continuity - 4'd1 - {3'd0, skipped};
+
   always_comb begin
     case (position)
       8'd0:    header_byte = 8'h47;
       8'd1:    header_byte = {1'b0, pusi, 1'b0, pid[12:8]};
       8'd2:    header_byte = pid[7:0];
       8'd3:    header_byte = {2'b00, adaptation_control,
-                              packet_bytes == 8'd0 ? continuity - 4'd1 : continuity};
+                              packet_bytes == 8'd0 ? repeated_continuity : continuity};
       8'd4:    header_byte = af_length;
       8'd5:    header_byte = has_pcr ? 8'h10 : 8'h00;
       8'd6:    header_byte = has_pcr ? pcr_base_word[31:24] : 8'hff;
@@ -697,6 +761,7 @@ module ts_mux (
       split_start <= 1'b0;
       scan_limit <= 7'd0;
       ring_fresh <= 1'b0;
+      partner_open <= 1'b0;
       release_valid <= 2'b00;
       release_hit <= '0;
       release_program <= 8'd0;
@@ -718,6 +783,7 @@ module ts_mux (
             slot_held <= 1'b1;
             scan_limit <= ring_unread;
             ring_fresh <= (fresh & ring_select) != 32'd0;
+            partner_open <= (ring_open & partner_select) != 32'd0;
             context_request <= 1'b1;
             context_write <= 1'b0;
             context_address <= {ring_program, engine ? 4'd8 : 4'd7};
@@ -735,22 +801,18 @@ module ts_mux (
             context_request <= 1'b0;
           end
           if (context_read_valid) begin
+            read_pointer <= ring_position[5:0];
+            split_remaining <= ring_position[11:6];
+            split_offset <= ring_position[13:12];
+            split_start <= ring_position[11:6] != 6'd0;
             if (ring_fresh) begin
-              read_pointer <= 6'd0;
               continuity <= 4'd0;
               skipped <= 1'b0;
               pid <= ring_pid;
-              split_remaining <= 6'd0;
-              split_offset <= 2'd0;
-              split_start <= 1'b0;
             end else begin
-              read_pointer <= context_read_data[5:0];
               continuity <= context_read_data[9:6];
               skipped <= context_read_data[31];
               pid <= context_read_data[22:10];
-              split_remaining <= context_read_data[28:23];
-              split_offset <= context_read_data[30:29];
-              split_start <= context_read_data[28:23] != 6'd0;
             end
             state <= STATE_SCAN;
           end
@@ -763,7 +825,7 @@ module ts_mux (
         end
 
         STATE_DRAIN: begin
-          if (mux_in_flight == 4'd0 || (mux_in_flight == 4'd1 && mux_data_valid)) begin
+          if (drain_done) begin
             // records passed over ahead of the packet take effect whether or not a packet follows. Several
             // breaks between two packets with payload skip one counter value, as a single break does.
             if (lead_init) begin
