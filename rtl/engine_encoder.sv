@@ -36,9 +36,9 @@ module engine_encoder (
   output logic [5:0]  out_length,
   output logic        busy,
 
-  // context, bits 19 to 0 of word 4
+  // context, word 4
   input  logic         context_load,
-  input  logic [19:0]  context_word,
+  input  logic [31:0]  context_word,
   input  logic         context_clear,
   output logic [255:0] context_save
 );
@@ -499,6 +499,8 @@ module engine_encoder (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) mb_quant <= 1'b0;
+    else if (context_clear) mb_quant <= 1'b0;
+    else if (context_load) mb_quant <= context_word[27];
     else if (advance && encode_valid && header && header_kind == HEADER_MB_TYPE) mb_quant <= type_quant;
   end
 
@@ -536,6 +538,7 @@ module engine_encoder (
   always_comb begin
     context_save = '0;
     context_save[4 * 32 +: 15] = {last_sent, carry, last_sign, block_kept, merged_run};
+    context_save[4 * 32 + 27] = mb_quant;
   end
 
 endmodule

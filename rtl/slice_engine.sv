@@ -444,7 +444,7 @@ module slice_engine (
     .out_length(encoded_length),
     .busy(encoder_busy),
     .context_load(stage_load),
-    .context_word(context_word[19:0]),
+    .context_word(context_word),
     .context_clear(context_clear),
     .context_save(encoder_context)
   );
