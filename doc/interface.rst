@@ -457,7 +457,8 @@ Video packets of a program carry its PID, continuity counters that count up
 from 0 after initialization (skipping one value after a break), adaptation
 field control 01, or 11 with an adaptation field, and
 payload_unit_start_indicator set on the packet that starts with a PES
-header. A packet is filled with up to 184 bytes (176 after a PCR) of ring
+header. That header is the input's, with PES_packet_length 0 and
+data_alignment_indicator 0. A packet is filled with up to 184 bytes (176 after a PCR) of ring
 payload, and ends early, with adaptation field stuffing, before a PES start,
 PCR, break or flush record, or when 48 ring words have been read for it.
 

@@ -172,7 +172,8 @@ word with the first byte in bits 31 to 24. The last word is padded with zeros.
        intra matrix and 64 for the non-intra matrix
    * - 5
      - PES start
-     - the PES header bytes, with PES_packet_length already set to zero
+     - the PES header bytes, with PES_packet_length already set to zero and
+       data_alignment_indicator cleared
    * - 6
      - PCR
      - two words: the PCR base (33 bits) and extension (9 bits) as
@@ -530,7 +531,9 @@ Records are made as follows:
   exactly 32 bytes across chunks, so copy mode changes no record.
 * A PES start or PCR chunk of a program whose slice is open closes the open
   record at its whole bytes (the packer keeps the remaining bits), and the
-  slice goes on after the PES start or PCR record.
+  slice goes on after the PES start or PCR record. Every PES start record
+  therefore has data_alignment_indicator cleared in its header, while
+  pass-through packets keep theirs.
 * A slice ends at a new region start of its program, at a break or at an
   illegal code, in addition to the 23 zero bits. A break then writes a break
   record after the slice's last record.

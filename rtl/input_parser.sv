@@ -430,7 +430,10 @@ module input_parser #(
   end
 
   // PES header bytes are counted: PES_packet_length is zeroed, PES_header_data_length gives the end
-  assign pes_value = pes_count == 4'd4 || pes_count == 4'd5 ? 8'h00 : byte_value;
+  // data_alignment_indicator is cleared because the slice before the header ends after it in the output
+  assign pes_value = pes_count == 4'd4 || pes_count == 4'd5 ? 8'h00
+                   : pes_count == 4'd6 ? byte_value & 8'hFB
+                   : byte_value;
   assign pes_last = (pes_count == 4'd8 && byte_value == 8'd0) || (pes_count == 4'd9 && pes_left == 8'd1);
 
   always_comb begin
