@@ -172,7 +172,8 @@ word with the first byte in bits 31 to 24. The last word is padded with zeros.
        intra matrix and 64 for the non-intra matrix
    * - 5
      - PES start
-     - the PES header bytes, with PES_packet_length already set to zero
+     - the PES header bytes, with PES_packet_length already set to zero and
+       data_alignment_indicator cleared
    * - 6
      - PCR
      - two words: the PCR base (33 bits) and extension (9 bits) as
@@ -540,7 +541,9 @@ Records are made as follows:
   exactly 32 bytes across chunks, so copy mode changes no record.
 * A PES start or PCR chunk of a program whose slice is open closes the open
   record at its whole bytes (the packer keeps the remaining bits), and the
-  slice goes on after the PES start or PCR record.
+  slice goes on after the PES start or PCR record. Every PES start record
+  therefore has data_alignment_indicator cleared in its header, while
+  pass-through packets keep theirs.
 * A slice ends at a new region start of its program, at a break or at an
   illegal code, in addition to the 23 zero bits. A break then writes a break
   record after the slice's last record.
@@ -689,9 +692,9 @@ Program switch
 
 When the next chunk belongs to another program, the engine drains the
 pipeline, sends the old program's pending counts, saves its eight context
-words (remaining bits, syntax state, picture parameters, scale codes, step
-count and the packer's partial word) into the input buffer, and loads the new
-program's. The switch takes at most 32 cycles of its own. Chunk writes go
+words (remaining bits, syntax state, picture parameters, scale codes, the open
+macroblock's quant flag, step count and the packer's partial word) into the
+input buffer, and loads the new program's. The switch takes at most 32 cycles of its own. Chunk writes go
 to the input buffer first, and every cycle in which one holds it lengthens
 the switch by a cycle. A pair of matrix chunks writes 34 words in a row,
 other payload words come at most one every 8 cycles, since the two inputs
