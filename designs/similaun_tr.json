@@ -73,14 +73,14 @@
       "+test=workload +case=workload",
       "+test=basic,resets +case=basic",
       "+test=beyond +case=beyond_design_point",
-      "+test=faults +case=faults",
+      "+test=faults,header_break,pes_cut +case=faults,header_break,pes_cut",
       "+test=soft_reset +case=soft_reset",
-      "+test=slow_stop +case=input_stop",
-      "+test=toggles +case=toggle",
+      "+test=slow_stop,copy_run +case=input_stop,copy_run",
+      "+test=toggles,pid_change,input_move +case=toggle,pid_change,input_move",
       "+test=full +case=full_destination",
       "+test=reserve +case=pass_through_reserve",
-      "+test=reset_sending +case=soft_reset_sending",
-      "+test=state +case=program_state",
+      "+test=reset_sending,copy_resume +case=soft_reset_sending,copy_resume",
+      "+test=state,alignment +case=program_state,alignment",
       "+test=irq,overflow,table_both,table_clear,context_reads,matrix_pair,matrix_full +case=irq_events,overflow,table_reset,table_reset,context_reads,matrix_pair,matrix_full"
     ]
   },

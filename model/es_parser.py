@@ -63,6 +63,7 @@ class ProgramParser:
         self.region_code = None
         self.region = bytearray()
         self.region_parsed = False
+        self.region_cut = False
         self.sequence_seen = False
         self.picture_coding_type = 0
         self.chunks = []
@@ -99,9 +100,10 @@ class ProgramParser:
         return self._take()
 
     def discontinuity(self):
-        """Forget held bytes and the current region's parameters after lost data."""
+        """Forget held bytes after lost data. The current region keeps what it had before the loss, and
+        the parameters and matrices that it holds whole still go out when it ends."""
         self.held.clear()
-        self.region_parsed = True
+        self.region_cut = True
 
     def _take(self):
         chunks, self.chunks = self.chunks, []
@@ -134,11 +136,12 @@ class ProgramParser:
         self.region_code = value
         self.region = bytearray(start_code)
         self.region_parsed = value not in (START_SEQUENCE, START_EXTENSION, START_PICTURE)
+        self.region_cut = False
         self.open_kind = KIND_SLICE_START if is_slice_code(value) else KIND_COPY_START
         self.open_bytes = bytearray(start_code)
 
     def _region_bytes(self, data):
-        if not self.region_parsed and len(self.region) < KEPT_REGION:
+        if not self.region_parsed and not self.region_cut and len(self.region) < KEPT_REGION:
             self.region.extend(data)
         for byte in data:
             if self.open_kind is None:
@@ -166,26 +169,40 @@ class ProgramParser:
             return
         self.region_parsed = True
         reader = BitReader(self.region, 32)
+
+        # a region cut by lost data sends only what it holds whole
+        size = 8 * len(self.region) if self.region_cut else None
+
+        def whole(bits):
+            return size is None or reader.position + bits <= size
+
         if self.region_code == START_SEQUENCE:
             reader.position += 62
-            intra = self._matrix(reader) or DEFAULT_INTRA
-            non_intra = self._matrix(reader) or DEFAULT_NON_INTRA
-            self.sequence_seen = True
-            self._emit(KIND_MATRIX, bytes(intra), 65)
-            self._emit(KIND_MATRIX, bytes(non_intra), 64)
+            matrices = []
+            for default, byte_count in ((DEFAULT_INTRA, 65), (DEFAULT_NON_INTRA, 64)):
+                if not whole(1) or reader.peek(1) and not whole(513):
+                    break
+                matrices.append((self._matrix(reader) or default, byte_count))
+            if len(matrices) == 2:
+                self.sequence_seen = True
+            for weights, byte_count in matrices:
+                self._emit(KIND_MATRIX, bytes(weights), byte_count)
         elif self.region_code == START_PICTURE:
             reader.position += 10
-            self.picture_coding_type = reader.read(3)
+            if whole(3):
+                self.picture_coding_type = reader.read(3)
         elif self.region_code == START_EXTENSION:
+            if not whole(4):
+                return
             identifier = reader.read(4)
             if identifier == 3:
-                intra = self._matrix(reader)
-                non_intra = self._matrix(reader)
-                if intra:
-                    self._emit(KIND_MATRIX, bytes(intra), 65)
-                if non_intra:
-                    self._emit(KIND_MATRIX, bytes(non_intra), 64)
-            elif identifier == 8:
+                for byte_count in (65, 64):
+                    if not whole(1) or reader.peek(1) and not whole(513):
+                        break
+                    weights = self._matrix(reader)
+                    if weights:
+                        self._emit(KIND_MATRIX, bytes(weights), byte_count)
+            elif identifier == 8 and whole(26):
                 self._emit(KIND_PARAMETERS, self._parameters(reader).to_bytes(4, "big"), 4)
 
     @staticmethod

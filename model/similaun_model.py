@@ -244,6 +244,8 @@ class SimilaunModel:
 
     copy_mode is handed to the slice engines, or a pair of them, one for each input."""
 
+    parser_class = ProgramParser
+
     def __init__(self, copy_mode=None, rate_control=None):
         self.copy_mode = copy_mode
         self.programs = [Program() for _ in range(PROGRAMS)]
@@ -395,7 +397,7 @@ class SimilaunModel:
         program.current = Entry(program.pending.enable, program.pending.input, program.pending.pid)
         program.resynchronize = False
         if program.current.enable:
-            program.parser = ProgramParser(index)
+            program.parser = self.parser_class(index)
             program.continuity = None
             program.break_pending = False
             program.initialize_pending = True
@@ -470,9 +472,16 @@ class SimilaunModel:
             header_length = 9 + packet[position + 8] if position + 8 < len(packet) else PAYLOAD_BYTES
             if whole and position + header_length > len(packet):
                 raise ValueError('PES header of PID 0x%04x continues in the next packet' % program.current.pid)
-            header = bytearray(packet[position:position + header_length])
-            header[4:6] = bytes(len(header[4:6]))
-            self._send_program(index, KIND_PES_START, len(header), pack_words(header))
+            if position + header_length <= len(packet):
+                header = bytearray(packet[position:position + header_length])
+                header[4:6] = bytes(2)
+
+                # data_alignment_indicator is cleared, because the last bytes of the slice before can
+                # follow the header
+                header[6] &= ~0x04
+                self._send_program(index, KIND_PES_START, len(header), pack_words(header))
+
+            # a header cut short by an early start is lost data, which the break marks
             position += header_length
 
         if has_payload and position < len(packet):

@@ -1484,7 +1484,9 @@ module similaun_tr_tb;
   function automatic bit known_test(input string name);
     string names [$] = '{"workload", "basic", "beyond", "faults", "resets", "soft_reset", "slow_stop", "toggles",
                          "full", "reserve", "reset_sending", "state", "matrix_full", "matrix_pair", "irq",
-                         "context_reads", "table_clear", "table_both", "overflow"};
+                         "context_reads", "table_clear", "table_both", "overflow",
+                         "header_break", "pes_cut", "alignment", "copy_run", "copy_resume", "pid_change",
+                         "input_move"};
     foreach (names[k]) if (names[k] == name) return 1'b1;
     return 1'b0;
   endfunction
