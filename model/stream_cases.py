@@ -5,7 +5,7 @@ import sys
 
 import ts_stream as ts
 from es_parser import ProgramParser
-from mpeg2_video import START_EXTENSION, START_PICTURE, START_SEQUENCE, is_slice_code
+from mpeg2_video import START_EXTENSION, START_SEQUENCE, is_slice_code
 from review_cases import case_module
 from similaun_model import PROGRAM_ENABLE, PROGRAM_INPUT, SimilaunModel
 
@@ -231,8 +231,8 @@ def copy_resume():
 
 
 def change_packets(case, old_pid, new_pid, seed):
-    """Old PID's packets up to a PES start, which is held back, and the new PID's stream from
-    the middle of its second PES packet."""
+    """The old PID's packets before its third PES packet, that PES packet's first packet, and the new
+    PID's packets from the middle of its second PES packet on."""
     base = case_module()
     old = base.video_source(case, old_pid, 1, 1.0, seed, pcr_every=2, width=6, height=2,
                             pictures=('I', 'P', 'B', 'P'))[0].packets
