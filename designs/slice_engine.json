@@ -40,7 +40,7 @@
       "+test=basic +case=basic",
       "+test=escape +case=escape",
       "+test=lost_levels +case=lost_levels",
-      "+test=switch +case=switch",
+      "+test=switch,switch_points +case=switch,switch_points",
       "+test=break +case=break",
       "+test=field_dual +case=field_dual",
       "+test=syntax +case=syntax",

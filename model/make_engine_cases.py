@@ -3,15 +3,16 @@ import copy
 import random
 import sys
 from pathlib import Path
+from types import SimpleNamespace
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import mpeg2_video as video
 from es_parser import (
     KIND_BREAK, KIND_CONTINUATION, KIND_COPY_START, KIND_FLUSH, KIND_PCR, KIND_PES_START,
-    KIND_SLICE_START, ProgramParser, chunk_header, pack_words, table_write_chunk,
+    KIND_SLICE_START, KIND_TABLE_WRITE, ProgramParser, chunk_header, pack_words, table_write_chunk,
 )
-from slice_engine_model import SliceEngine
+from slice_engine_model import RateControl, SliceDecoder, SliceEngine
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -516,6 +517,362 @@ def case_syntax():
     return table_chunks() + stream_chunks([program], rng)
 
 
+def slice_steps(slice_, picture, long_codes=False):
+    """Return the decoding steps of a slice region as (bit position, element, place), in stream order."""
+    writer = video.BitWriter()
+    steps = []
+
+    def step(element, place, value, width):
+        steps.append((writer.length, element, place))
+        writer.write(value, width)
+
+    step("slice_start_code", None, 0x00000100 | slice_.vertical_position, 32)
+    step("quantiser_scale_code", None, slice_.quantiser_scale_code, 5)
+    if slice_.intra_slice is not None:
+        step("intra_slice_flag", None, 0x100 | (slice_.intra_slice << 7), 9)
+        for value in slice_.extra_information:
+            step("extra_information_slice", None, 0x100 | value, 9)
+    step("extra_bit_slice", None, 0, 1)
+
+    for number, macroblock in enumerate(slice_.macroblocks):
+        increment = macroblock.increment
+        while increment > 33:
+            step("macroblock_escape", number, *video.MACROBLOCK_ESCAPE)
+            increment -= 33
+        step("macroblock_address_increment", number, *video.ADDRESS_INCREMENT.encode[increment])
+        step("macroblock_type", number, *video.MACROBLOCK_TYPE[picture.coding_type].encode[macroblock.kind])
+        if macroblock.motion_type is not None:
+            step("motion_type", number, macroblock.motion_type, 2)
+        if macroblock.dct_type is not None:
+            step("dct_type", number, macroblock.dct_type, 1)
+        if "Q" in macroblock.kind:
+            step("quantiser_scale_code", number, macroblock.quantiser_scale_code, 5)
+        for element, value, width in macroblock.motion:
+            if element == "select":
+                step("motion_vertical_field_select", number, value, 1)
+            elif element == "code":
+                step("motion_code", number, *video.MOTION_CODE.encode[value])
+            elif element == "residual":
+                step("motion_residual", number, value, width)
+            else:
+                step("dmvector", number, *video.DMVECTOR.encode[value])
+        if macroblock.marker:
+            step("marker_bit", number, 1, 1)
+        if "P" in macroblock.kind:
+            step("coded_block_pattern", number, *video.CODED_BLOCK_PATTERN.encode[macroblock.coded_block_pattern])
+
+        intra = "I" in macroblock.kind
+        table = 1 if intra and picture.intra_vlc_format else 0
+        coded = [index for index, present in enumerate(video.block_pattern(macroblock)) if present]
+        for order, (index, block) in enumerate(zip(coded, macroblock.blocks)):
+            if intra:
+                sizes = video.DC_SIZE_LUMINANCE if index < 4 else video.DC_SIZE_CHROMINANCE
+                step("dct_dc_size", (number, order, 0), *sizes.encode[block.dc_size])
+                if block.dc_size:
+                    step("dct_dc_differential", (number, order, 0), block.dc_differential, block.dc_size)
+            first = not intra
+            for coefficient, (run, level) in enumerate(block.coefficients):
+                steps.append((writer.length, "coefficient", (number, order, coefficient)))
+                video.write_coefficient(writer, run, level, table, first, long_codes)
+                first = False
+            code = video.END_OF_BLOCK[table]
+            step("end_of_block", (number, order, len(block.coefficients)), int(code, 2), len(code))
+
+    if writer.bytes() != video.write_slice(slice_, picture, long_codes):
+        raise ValueError("steps do not rebuild the slice")
+    return steps
+
+
+class AnswerLog(RateControl):
+    """Rate controller that keeps each program's answers in order."""
+
+    def __init__(self):
+        super().__init__()
+        self.answers = {}
+
+    def receive(self, kind, data, slot=0):
+        answer = super().receive(kind, data, slot)
+        if answer is not None:
+            self.answers.setdefault(self.program[slot], []).append(answer)
+        return answer
+
+
+class AnswerReplay(RateControl):
+    """Rate controller that gives the answers of another run."""
+
+    def __init__(self, answers):
+        super().__init__()
+        self.answers = iter(answers)
+
+    def receive(self, kind, data, slot=0):
+        answer = super().receive(kind, data, slot)
+        return answer if answer is None else next(self.answers)
+
+
+MOTION_ELEMENTS = ("motion_vertical_field_select", "motion_code", "motion_residual", "dmvector", "marker_bit")
+HEADER_ELEMENTS = ("macroblock_type", "motion_type", "dct_type")
+OUTCOMES = ("replaced", "inserted", "removed")
+PLACES = (
+    "before the code, at motion_type", "before the code, at dct_type",
+    "before the code, at quantiser_scale_code", "after the address increment", "after the macroblock's code",
+    "after the slice's code", "inside the motion vectors", "after the coded block pattern",
+    "between the DC size and differential", "after a level that fell to zero",
+    "before end_of_block of a block whose levels all fell to zero", "between blocks",
+)
+
+
+class SplitStream:
+    """One program's stream, with every chunk end that stops its decoder between two given steps.
+
+    A split is (cut, waiting, region bit, place, outcome): the stream offset at which a packet
+    ends, the bit position in the stream and in its slice region of the step that the decoder
+    then waits for, the name of the point, and the quantiser_scale_code outcome of the macroblock
+    whose header the split falls in. Places and outcomes depend on the offsets, so they are
+    evaluated again from the answers that the program has had, and the answers of a run alone
+    stand in for the rest."""
+
+    def __init__(self, number, ratio, sequence):
+        self.number = number
+        self.config = config_word(ratio)
+        self.long_codes = sequence.long_codes
+        self.regions = video.write_regions(sequence)
+        self.stream = b"".join(data for _, _, data in self.regions)
+
+        alone = Program(number, self.config, packets(self.stream, random.Random(number), pes_at=[0]))
+        answers = AnswerLog()
+        engine = SliceEngine(answers)
+        for header, payload in table_chunks() + stream_chunks([alone], None, order="alternate"):
+            engine.process(header, payload)
+        self.predicted = answers.answers[number]
+        codes = self.evaluate([])
+        if codes != [[code for code, _ in trace] for _, trace in engine.traces]:
+            raise ValueError("offsets do not give the model's codes")
+
+    def evaluate(self, answers):
+        """Find the splits with these first answers; return the new codes of every slice."""
+        offsets = iter(answers + self.predicted[len(answers):])
+        self.splits = []
+        self.types = []
+        codes = []
+        start = 0
+        for picture, slice_, data in self.regions:
+            if slice_ is not None:
+                codes.append(self.add_slice(start, picture, slice_, data, offsets))
+            start += len(data)
+        return codes
+
+    def add_slice(self, start, picture, slice_, data, offsets):
+        scales = video.QUANTISER_SCALE[picture.q_scale_type]
+        weights = video.WEIGHT_INDEX[picture.alternate_scan]
+        sent = min(31, slice_.quantiser_scale_code + next(offsets))
+        code = slice_.quantiser_scale_code
+        macroblocks = []
+        for macroblock in slice_.macroblocks:
+            quant = "Q" in macroblock.kind
+            if quant:
+                code = macroblock.quantiser_scale_code
+            new = min(31, code + next(offsets))
+            send = ("I" in macroblock.kind or "P" in macroblock.kind) and new != sent
+            if send:
+                sent = new
+            if quant:
+                outcome = ("replaced" if new != code else "kept") if send else "removed"
+            else:
+                outcome = "inserted" if send else "none"
+            rule = SimpleNamespace(unchanged=new == code, original_scale=scales[code], new_scale=scales[new])
+            macroblocks.append((macroblock, new, outcome, rule))
+
+        # input coefficients that requantize to zero
+        zeroed = {}
+        for number, (macroblock, _, _, rule) in enumerate(macroblocks):
+            intra = "I" in macroblock.kind
+            matrix = video.DEFAULT_INTRA if intra else video.DEFAULT_NON_INTRA
+            for index, block in enumerate(macroblock.blocks):
+                scan = 1 if intra else 0
+                for coefficient, (run, level) in enumerate(block.coefficients):
+                    scan += run
+                    zeroed[(number, index, coefficient)] = SliceDecoder.requantize(
+                        rule, level, intra, matrix[weights[scan]]) == 0
+                    scan += 1
+
+        steps = slice_steps(slice_, picture, self.long_codes)
+        for (position, element, where), (waiting, next_element, _) in zip(steps, steps[1:]):
+            number = where if isinstance(where, int) or where is None else where[0]
+            if element == "macroblock_type":
+                self.types.append((8 * start + position, "Q" in macroblocks[number][0].kind))
+            low = -(-(position + 32) // 8)
+            high = -(-(waiting + 32) // 8) - 1
+            cuts = [size for size in range(low, min(high, len(data)) + 1) if data[size - 1] != 0]
+            if not cuts:
+                continue
+            place = self.place(element, next_element, where, macroblocks, zeroed)
+            if place is None:
+                continue
+            outcome = macroblocks[number][2] if element in HEADER_ELEMENTS else None
+            self.splits.append((start + cuts[0], 8 * start + waiting, waiting, place, outcome))
+        return [new for _, new, _, _ in macroblocks]
+
+    @staticmethod
+    def place(element, next_element, where, macroblocks, zeroed):
+        if element in HEADER_ELEMENTS:
+            return "before the code, at " + next_element
+        if element == "quantiser_scale_code":
+            return "after the slice's code" if where is None else "after the macroblock's code"
+        if element in MOTION_ELEMENTS:
+            return "inside the motion vectors"
+        named = {
+            "macroblock_address_increment": "after the address increment",
+            "coded_block_pattern": "after the coded block pattern",
+            "dct_dc_size": "between the DC size and differential",
+            "end_of_block": "between blocks",
+        }
+        if element in named:
+            return named[element]
+        if element != "coefficient" or not zeroed[where]:
+            return None
+        number, index, _ = where
+        macroblock = macroblocks[number][0]
+        count = len(macroblock.blocks[index].coefficients)
+        if next_element == "end_of_block" and "I" not in macroblock.kind and all(
+                zeroed[(number, index, k)] for k in range(count)):
+            return "before end_of_block of a block whose levels all fell to zero"
+        return "after a level that fell to zero"
+
+    def quant_before(self, begin, end):
+        """Quant flag of the last macroblock_type between two bit positions of the stream, or None."""
+        flag = None
+        for position, quant in self.types:
+            if begin <= position < end:
+                flag = quant
+        return flag
+
+    def packets(self, program, begin, end):
+        """Chunks of the stream from offset begin to end, in packets of at most 184 bytes."""
+        chunks = []
+        position = begin
+        while position < end:
+            size = min(end - position, 184 - PES_HEADER_BYTES if position == 0 else 184)
+            chunks += program.chunks((self.stream[position:position + size], position == 0, False))
+            position += size
+        return chunks
+
+
+def switch_parts(streams):
+    """Interleave two streams so that every place and every code outcome meets a program switch.
+
+    Each part of a stream ends at one of its splits. A stream split before its code must see the
+    other stream decode a macroblock_type with the quant flag and one without before it goes on,
+    and once a PES header alone. Return the chunks of each part with the region bit at which the
+    model's decoder must wait, and what the switches met."""
+    needs = {("place", place) for place in PLACES}
+    needs |= {("pair", outcome, flag) for outcome in OUTCOMES for flag in (False, True)}
+    needs |= {("pes", outcome) for outcome in OUTCOMES}
+    answers = AnswerLog()
+    engine = SliceEngine(answers)
+    for chunk in table_chunks():
+        engine.process(*chunk)
+    programs = [Program(stream.number, stream.config, []) for stream in streams]
+    position = [0, 0]
+    waiting = [0, 0]
+    outcome = [None, None]
+    between = [[], []]
+    last_type = (None, None)
+    parts = []
+    met = []
+    turn = 0
+    while needs:
+        if len(parts) > 400:
+            raise ValueError("switch plan does not meet %s" % sorted(needs, key=str))
+        other = 1 - turn
+        if outcome[other] in OUTCOMES and ("pes", outcome[other]) in needs and not between[other]:
+            parts.append((turn, programs[turn].chunks((b"", True, False)), None))
+            for chunk in parts[-1][1]:
+                engine.process(*chunk)
+            between[other].append(None)
+            turn = other
+            continue
+
+        # the stream goes on after a PES header alone or the other's macroblock_type
+        if outcome[turn] in OUTCOMES and (between[turn] == [None] or last_type[0] == other):
+            met.append(("pes", outcome[turn]) if between[turn] == [None] else ("pair", outcome[turn], last_type[1]))
+            needs.discard(met[-1])
+
+        stream = streams[turn]
+        best = None
+        for split in stream.splits:
+            cut, bit, _, place, result = split
+            if cut <= position[turn]:
+                continue
+            if cut > position[turn] + 4000:
+                break
+            flag = stream.quant_before(waiting[turn], bit)
+            score = 2 * (("place", place) in needs)
+            if outcome[other] in OUTCOMES and flag is not None and not between[other]:
+                score += 2 * (("pair", outcome[other], flag) in needs)
+            if result in OUTCOMES:
+                score += any(need[1] == result for need in needs if need[0] != "place")
+            if best is None or score > best[0]:
+                best = (score, split, flag)
+        if best is None:
+            raise ValueError("program %d has no split left" % stream.number)
+        _, split, flag = best
+
+        part = stream.packets(programs[turn], position[turn], split[0])
+        for chunk in part:
+            engine.process(*chunk)
+        decoder = engine.states[stream.number].decoder
+        if decoder is None or decoder.position != split[2]:
+            raise ValueError("program %d does not stop at bit %d" % (stream.number, split[2]))
+        parts.append((turn, part, split[2]))
+
+        # the place and outcome with the answers so far
+        stream.evaluate(answers.answers.get(stream.number, []))
+        split = next(item for item in stream.splits if item[:3] == split[:3]) if any(
+            item[:3] == split[:3] for item in stream.splits) else split[:3] + (None, None)
+        if flag is not None:
+            last_type = (turn, flag)
+        between[other].append(flag)
+        position[turn] = split[0]
+        waiting[turn] = split[1]
+        outcome[turn] = split[4]
+        between[turn] = []
+        needs.discard(("place", split[3]))
+        met.append(("place", split[3]))
+        turn = other
+
+    for index, stream in enumerate(streams):
+        parts.append((index, stream.packets(programs[index], position[index], len(stream.stream)), None))
+    for index, program in enumerate(programs):
+        parts.append((index, program.flush(), None))
+    return parts, met
+
+
+def case_switch_points():
+    streams = []
+    for number, seed, ratio in ((3, 111, 200), (11, 112, 120)):
+        sequence = video.build_sequence(
+            seed, width=16, height=2, pictures=("I", "P", "B", "P", "I", "B", "P"), quant=0.35,
+            quantiser_scale_codes=(2, 20), matrices="default",
+        )
+        streams.append(SplitStream(number, ratio, sequence))
+    parts, met = switch_parts(streams)
+    chunks = table_chunks() + [chunk for _, part, _ in parts for chunk in part]
+
+    # with the same offsets, each program's records are those of a run alone
+    answers = AnswerLog()
+    engine = SliceEngine(answers)
+    for chunk in chunks:
+        engine.process(*chunk)
+    for stream in streams:
+        alone = SliceEngine(AnswerReplay(answers.answers[stream.number]))
+        for header, payload in chunks:
+            if header >> 28 == KIND_TABLE_WRITE or (header >> 24) & 15 == stream.number:
+                alone.process(header, payload)
+        if [record for record in engine.records if record[0] == stream.number] != alone.records:
+            raise ValueError("program %d differs from its run alone" % stream.number)
+    return chunks, parts, met
+
+
 def main():
     total = 0
     cases = [
@@ -528,6 +885,8 @@ def main():
         ("field_dual", case_field_dual()),
         ("syntax", case_syntax()),
     ]
+    switch_chunks, parts, met = case_switch_points()
+    cases.append(("switch_points", switch_chunks))
     throughput, extra = case_throughput()
     cases.append(("throughput", throughput))
     for name, chunks in cases:
@@ -535,6 +894,8 @@ def main():
         total += words
         print("engine_%s: %d chunk port words, %d ring words, %d messages" % (
             name, words, len(engine.ring), len(engine.messages)))
+    print("engine_switch_points: %d parts, switches at %d places and %d code outcomes" % (
+        len(parts), len({need for need in met if need[0] == "place"}), len({need for need in met if need[0] != "place"})))
     print("total %d chunk port words" % total)
 
 

@@ -1360,17 +1360,27 @@ module slice_engine_tb;
     copy_checks();
   endtask
 
-  initial begin
-    void'($value$plusargs("case=%s", case_name));
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($urandom(seed));
+  function automatic void split_list(input string text, ref string items [$]);
+    int first;
+    first = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        items.push_back(text.substr(first, i - 1));
+        first = i + 1;
+      end
+  endfunction
 
+  task automatic run_test();
+    int errors_before;
+    errors_before = errors;
     stress = test_name == "stress";
     congested = test_name == "congested";
     reset_test = test_name == "reset";
     throughput_test = test_name == "throughput";
     short_mb_test = test_name == "short_mb";
+    copy_pass = 1'b0;
+    reset_done = 1'b0;
+    reset_request = 1'b0;
 
     // below the high mark the engine never copies; congestion keeps it from copying, so the queue may fill
     queue_limit = congested ? QUEUE_WORDS : COPY_MARK;
@@ -1381,6 +1391,7 @@ module slice_engine_tb;
 
     repeat (10) @(posedge clk);
     rst_n <= 1'b1;
+    last_progress = cycle;
 
     if (reset_test) begin
       wait (reset_request);
@@ -1407,6 +1418,40 @@ module slice_engine_tb;
       congested_check();
       copy_run();
     end
+    $display("test %s on engine_%s: %0d errors", test_name, case_name, errors - errors_before);
+  endtask
+
+  // +test and +case take lists, so that one run can hold several tests, each after its own rst_n
+  initial begin
+    string tests;
+    string cases;
+    string test_list [$];
+    string case_list [$];
+    tests = test_name;
+    cases = case_name;
+    void'($value$plusargs("case=%s", cases));
+    void'($value$plusargs("test=%s", tests));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    split_list(tests, test_list);
+    split_list(cases, case_list);
+    if (case_list.size() != test_list.size()) begin
+      $display("error: %0d tests and %0d cases", test_list.size(), case_list.size());
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+    foreach (test_list[k]) begin
+      test_name = test_list[k];
+      case_name = case_list[k];
+      if (k > 0) begin
+        @(posedge clk);
+        #(period_ns * 0.37);
+        rst_n = 1'b0;
+      end
+      run_test();
+    end
+
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
     $finish;
