@@ -615,8 +615,11 @@ OUTCOMES = ("replaced", "inserted", "removed")
 PLACES = (
     "before the code, at motion_type", "before the code, at dct_type",
     "before the code, at quantiser_scale_code", "after the address increment", "after the macroblock's code",
-    "after the slice's code", "inside the motion vectors", "after the coded block pattern",
-    "between the DC size and differential", "after a level that fell to zero",
+    "after the slice's code", "inside the motion vectors, at motion_code",
+    "inside the motion vectors, at motion_residual", "inside the motion vectors, at motion_vertical_field_select",
+    "inside the motion vectors, at dmvector", "after the coded block pattern",
+    "between the DC size and differential", "after a level that fell to zero in an intra block",
+    "after a level that fell to zero in a non-intra block",
     "before end_of_block of a block whose levels all fell to zero", "between blocks",
 )
 
@@ -719,7 +722,7 @@ class SplitStream:
         if element == "quantiser_scale_code":
             return "after the slice's code" if where is None else "after the macroblock's code"
         if element in MOTION_ELEMENTS:
-            return "inside the motion vectors"
+            return "inside the motion vectors, at " + next_element
         named = {
             "macroblock_address_increment": "after the address increment",
             "coded_block_pattern": "after the coded block pattern",
@@ -736,7 +739,7 @@ class SplitStream:
         if next_element == "end_of_block" and "I" not in macroblock.kind and all(
                 zeroed[(number, index, k)] for k in range(count)):
             return "before end_of_block of a block whose levels all fell to zero"
-        return "after a level that fell to zero"
+        return "after a level that fell to zero in " + ("an intra" if "I" in macroblock.kind else "a non-intra") + " block"
 
     def quant_before(self, begin, end):
         """Quant flag of the last macroblock_type between two bit positions of the stream, or None."""
@@ -775,6 +778,7 @@ def switch_parts(streams):
     position = [0, 0]
     waiting = [0, 0]
     outcome = [None, None]
+    header = [False, False]
     between = [[], []]
     last_type = (None, None)
     parts = []
@@ -783,8 +787,11 @@ def switch_parts(streams):
     while needs:
         if len(parts) > 400:
             raise ValueError("switch plan does not meet %s" % sorted(needs, key=str))
+        # the bits of a macroblock header that waits for its code may or may not be in the packer yet,
+        # so a PES start of the waiting program would close its record at a byte that is not fixed
         other = 1 - turn
-        if outcome[other] in OUTCOMES and ("pes", outcome[other]) in needs and not between[other]:
+        if outcome[other] in OUTCOMES and ("pes", outcome[other]) in needs and not between[other] \
+                and not header[turn]:
             parts.append((turn, programs[turn].chunks((b"", True, False)), None))
             for chunk in parts[-1][1]:
                 engine.process(*chunk)
@@ -835,6 +842,7 @@ def switch_parts(streams):
         position[turn] = split[0]
         waiting[turn] = split[1]
         outcome[turn] = split[4]
+        header[turn] = split[3] is not None and split[3].startswith("before the code")
         between[turn] = []
         needs.discard(("place", split[3]))
         met.append(("place", split[3]))
