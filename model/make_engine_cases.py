@@ -518,7 +518,10 @@ def case_syntax():
 
 
 def slice_steps(slice_, picture, long_codes=False):
-    """Return the decoding steps of a slice region as (bit position, element, place), in stream order."""
+    """Return the decoding steps of a slice region as (bit position, element, where), in stream order.
+
+    where is None in the slice header, the macroblock's number in a macroblock header, and
+    (macroblock, block, coefficient) in a block, counting coded blocks only."""
     writer = video.BitWriter()
     steps = []
 
@@ -834,8 +837,7 @@ def switch_parts(streams):
 
         # the place and outcome with the answers so far
         stream.evaluate(answers.answers.get(stream.number, []))
-        split = next(item for item in stream.splits if item[:3] == split[:3]) if any(
-            item[:3] == split[:3] for item in stream.splits) else split[:3] + (None, None)
+        split = next((item for item in stream.splits if item[:3] == split[:3]), split[:3] + (None, None))
         if flag is not None:
             last_type = (turn, flag)
         between[other].append(flag)
