@@ -73,14 +73,14 @@
       "+test=workload +case=workload",
       "+test=basic,resets +case=basic",
       "+test=beyond +case=beyond_design_point",
-      "+test=faults +case=faults",
+      "+test=faults,pcr_after_break +case=faults,pcr_after_break",
       "+test=soft_reset +case=soft_reset",
-      "+test=slow_stop +case=input_stop",
+      "+test=slow_stop,context_writes +case=input_stop,context_writes",
       "+test=toggles +case=toggle",
       "+test=full +case=full_destination",
-      "+test=reserve +case=pass_through_reserve",
-      "+test=reset_sending +case=soft_reset_sending",
-      "+test=state +case=program_state",
+      "+test=reserve,program_race +case=pass_through_reserve,program_race",
+      "+test=reset_sending,spi_rates +case=soft_reset_sending,spi_rates",
+      "+test=state,move_order +case=program_state,move_order",
       "+test=irq,overflow,table_both,table_clear,context_reads,matrix_pair,matrix_full +case=irq_events,overflow,table_reset,table_reset,context_reads,matrix_pair,matrix_full"
     ]
   },

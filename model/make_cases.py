@@ -700,6 +700,7 @@ def full_destination():
 BUILDERS = [basic, workload, beyond_design_point, faults, soft_reset, input_stop, toggle, full_destination]
 BUILDERS += __import__('review_cases').BUILDERS
 BUILDERS += __import__('directed_cases').BUILDERS
+BUILDERS += __import__('host_fault_cases').BUILDERS
 
 
 def main(names):

@@ -224,13 +224,14 @@ class MuxProgram:
         elif space > 1:
             adaptation = [space - 1, 0x00] + [0xFF] * (space - 2)
 
-        # an adaptation-only packet repeats the counter of the packet before it
+        # an adaptation-only packet repeats the counter of the packet before it, also after a break,
+        # whose skip shows on the next packet with payload (ISO/IEC 13818-1, 2.4.3.3)
         if payload:
             continuity = self.continuity
             self.continuity = (self.continuity + 1) & 0xF
             self.skipped = False
         else:
-            continuity = (self.continuity - 1) & 0xF
+            continuity = (self.continuity - 1 - int(self.skipped)) & 0xF
         control = (2 if adaptation else 0) | (1 if payload else 0)
         pid = self.pid or 0
         header = [SYNC_BYTE, (0x40 if unit_start else 0) | pid >> 8, pid & 0xFF, control << 4 | continuity]

@@ -30,6 +30,7 @@ module similaun_tr_tb;
   localparam logic [15:0] ADDRESS_CODE_TABLE_BOTH = 16'h2800;
 
   real period_ns = 9.259;
+  real sclk_period_ns = SCLK_PERIOD_NS;
   string case_name = "basic";
   string test_name = "basic";
   string case_dir;
@@ -105,7 +106,7 @@ module similaun_tr_tb;
   int expect_used = 0;
   int arrival_total = 0;
 
-  typedef enum int {UNEXPECTED, EXACT, PASS_LOOSE, VIDEO_LOOSE, PROBE} mode_t;
+  typedef enum int {UNEXPECTED, EXACT, PASS_LOOSE, VIDEO_LOOSE, PROBE, FREE, PASS_OR_EXACT} mode_t;
 
   // output side, per PID
   mode_t pid_mode [8192];
@@ -571,13 +572,15 @@ module similaun_tr_tb;
       end
       PASS_LOOSE: check_pass(pid, out_packet, found);
       VIDEO_LOOSE: check_counter_step(pid, out_packet);
+      FREE: ;
+      PASS_OR_EXACT: take_either(pid, depart);
       default: report_error($sformatf("unexpected PID %h", pid));
     endcase
     if (pass_through(pid) && pid_inputs[pid] == 2'b01) pass_departed++;
     if (pass_through(pid) && (test_name == "reserve" || test_name == "soft_reset"
                               || test_name == "reset_sending"))
       track_pass(pid, depart);
-    check_pcr(pid, out_packet, depart);
+    if (pid_mode[pid] != FREE) check_pcr(pid, out_packet, depart);
     out_packets[pid]++;
   endtask
 
@@ -646,19 +649,19 @@ module similaun_tr_tb;
     read_value = '0;
     spi_cs_n = 1'b0;
     spi_mosi = bits[0];
-    #(SCLK_PERIOD_NS);
+    #(sclk_period_ns);
     for (int i = 0; i < bits.size() && i != abort_at; i++) begin
       spi_sclk = 1'b1;
       if (read_from >= 0 && i >= read_from) read_value = {read_value[30:0], spi_miso};
-      #(SCLK_PERIOD_NS / 2.0);
+      #(sclk_period_ns / 2.0);
       spi_sclk = 1'b0;
       spi_mosi = i + 1 < bits.size() ? bits[i + 1] : 1'b0;
-      #(SCLK_PERIOD_NS / 2.0);
+      #(sclk_period_ns / 2.0);
     end
     spi_cs_n = 1'b1;
     frame_end = $realtime;
     spi_mosi = 1'b0;
-    #(SCLK_PERIOD_NS);
+    #(sclk_period_ns);
     if (spi_miso !== 1'b0) report_error("spi_miso not low with spi_cs_n high");
     spi_busy = 1'b0;
   endtask
@@ -675,7 +678,7 @@ module similaun_tr_tb;
     append_bits(bits, 32'(address), 16);
     foreach (words[k]) append_bits(bits, words[k], 32);
     spi_frame(bits, -1, unused, abort_at);
-    #(SCLK_PERIOD_NS);
+    #(sclk_period_ns);
   endtask
 
   task automatic spi_write(input logic [15:0] address, input logic [31:0] data);
@@ -689,7 +692,7 @@ module similaun_tr_tb;
     append_bits(bits, 32'h0, 8);
     append_bits(bits, 32'h0, 32);
     spi_frame(bits, 32, data, abort_at);
-    #(SCLK_PERIOD_NS);
+    #(sclk_period_ns);
   endtask
 
   task automatic spi_read(input logic [15:0] address, output logic [31:0] data);
@@ -709,19 +712,19 @@ module similaun_tr_tb;
     spi_busy = 1'b1;
     spi_cs_n = 1'b0;
     spi_mosi = bits[0];
-    #(SCLK_PERIOD_NS);
+    #(sclk_period_ns);
     for (int i = 0; i < bits.size(); i++) begin
       spi_sclk = 1'b1;
       if (i >= 32) received.push_back(spi_miso);
-      #(SCLK_PERIOD_NS / 2.0);
+      #(sclk_period_ns / 2.0);
       spi_sclk = 1'b0;
       spi_mosi = i + 1 < bits.size() ? bits[i + 1] : 1'b0;
-      #(SCLK_PERIOD_NS / 2.0);
+      #(sclk_period_ns / 2.0);
     end
     spi_cs_n = 1'b1;
     frame_end = $realtime;
     spi_mosi = 1'b0;
-    #(SCLK_PERIOD_NS);
+    #(sclk_period_ns);
     spi_busy = 1'b0;
     words = {};
     for (int k = 0; k < count; k++) begin
@@ -729,7 +732,7 @@ module similaun_tr_tb;
       for (int i = 0; i < 32; i++) value = {value[30:0], 1'(received[32 * k + i])};
       words.push_back(value);
     end
-    #(SCLK_PERIOD_NS);
+    #(sclk_period_ns);
   endtask
 
   task automatic spi_expect(input logic [15:0] address, input logic [31:0] data, input string what);
@@ -1425,9 +1428,161 @@ module similaun_tr_tb;
     if (irq_n !== 1'b1) report_error("irq_n low after the overflow flag was cleared");
   endtask
 
+  // PROGRAM writes that the bench times itself, and PIDs that either pass through or follow the model
+  localparam logic [15:0] ADDRESS_PROGRAM = 16'h0010;
+  localparam int RACE_LINES = 64;
+  logic [63:0] race_file [0:RACE_LINES];
+  int race_total = 0;
+  bit either_pid [8192];
+
+  task automatic host_fault_setup();
+    logic [31:0] corrupt_file [0:256];
+    for (int pid = 0; pid < 8192; pid++) either_pid[pid] = 1'b0;
+    if (test_name == "context_writes") begin
+      corrupt_file[0] = '0;
+      $readmemh({case_dir, "/pids_corrupt.hex"}, corrupt_file);
+      for (int k = 1; k <= int'(corrupt_file[0]); k++) pid_mode[corrupt_file[k][12:0]] = FREE;
+    end
+    if (test_name == "program_race") begin
+      race_file[0] = '0;
+      $readmemh({case_dir, "/races.hex"}, race_file);
+      race_total = int'(race_file[0]);
+      for (int k = 1; k <= race_total; k++)
+        if (race_file[k][63:60] == 4'd2) begin
+          pid_mode[input_pid(0, int'(race_file[k][55:32]) + 1)] = PASS_OR_EXACT;
+          either_pid[input_pid(0, int'(race_file[k][55:32]) + 1)] = 1'b1;
+        end
+    end
+  endtask
+
+  // an output packet equal to an input packet of its PID, apart from a PCR
+  function automatic bit input_copy(input int pid, input logic [7:0] bytes [188]);
+    bit same;
+    bit has_pcr;
+    has_pcr = packet_pcr(bytes) >= 0;
+    for (int entry = pid_head[pid]; entry >= 0; entry = store_next[entry]) begin
+      if (entry < store_floor) continue;
+      same = 1'b1;
+      for (int i = 0; i < 188 && same; i++)
+        if (!(has_pcr && i >= 6 && i <= 11) && store_byte[entry * 188 + i] != bytes[i]) same = 1'b0;
+      if (same) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // the first packet of the PID decides: a copy of its input packet means it passed through
+  task automatic take_either(input int pid, input real depart);
+    bit found;
+    if (input_copy(pid, out_packet)) begin
+      $display("PID %h passes through", pid);
+      pid_mode[pid] = PASS_LOOSE;
+      check_pass(pid, out_packet, found);
+    end else begin
+      $display("PID %h is taken by its program", pid);
+      pid_mode[pid] = EXACT;
+      check_arrival(pid, out_packet, depart);
+      check_expected(pid, out_packet);
+    end
+  endtask
+
+  task automatic check_either();
+    int sent;
+    for (int pid = 0; pid < 8192; pid++) begin
+      if (!either_pid[pid]) continue;
+      sent = 0;
+      for (int entry = pid_head[pid]; entry >= 0; entry = store_next[entry]) sent++;
+      if (pid_mode[pid] == PASS_OR_EXACT)
+        report_error($sformatf("PID %h: no packet out, neither passed through nor taken", pid));
+      if (pid_mode[pid] == PASS_LOOSE && out_packets[pid] != sent)
+        report_error($sformatf("PID %h: %0d of its %0d input packets passed through", pid, out_packets[pid], sent));
+    end
+  endtask
+
+  task automatic wait_line(input int index, input int target);
+    while (line[index] < target + 2)
+      if (index == 0) @(posedge ts_a_clk);
+      else @(posedge ts_b_clk);
+  endtask
+
+  // races.hex: bits 63:60 kind, 59:56 program, 55:32 line of input A, 31:0 the PROGRAM word. Kind 1 is
+  // sent once the line is on the pins. Kind 2 aims at the sync byte on that line: round r starts its
+  // frame 2085 + 10r ns before the sample of the sync byte, so that the last SCLK edge, 56 SCLK periods
+  // and the select lead after the start, lands 155 - 10r ns after it. The entry then waits for the next
+  // packet with payload_unit_start_indicator of its PID, with bit 29 set
+  task automatic program_races();
+    logic [31:0] value;
+    logic [15:0] address;
+    real sync;
+    real lead;
+    int round;
+    int target;
+    round = 0;
+    wait (host_done && running[0]);
+    for (int k = 1; k <= race_total; k++) begin
+      address = ADDRESS_PROGRAM + 16'(race_file[k][59:56]);
+      target = int'(race_file[k][55:32]);
+      if (race_file[k][63:60] == 4'd1) begin
+        wait_line(0, target);
+        spi_write(address, race_file[k][31:0]);
+        continue;
+      end
+      wait_line(0, target - 80);
+      sync = $realtime + 80.0 * BYTE_PERIOD_NS;
+      lead = 2085.0 + 10.0 * real'(round);
+      if (drive_line[0] != target - 80 || sync - lead < $realtime) begin
+        report_error($sformatf("racing write of round %0d cannot start in time", round));
+        continue;
+      end
+      #(sync - lead - $realtime);
+      spi_write(address, race_file[k][31:0]);
+      $display("round %0d: PROGRAM write from %0.0f ns before the sync byte of line %0d, last SCLK edge %0.0f ns after it",
+               round, lead, target, 56.0 * sclk_period_ns - lead);
+      spi_read(address, value);
+      if (value !== (race_file[k][31:0] | 32'h2000_0000))
+        report_error($sformatf("round %0d: PROGRAM %h reads %h after a write of %h that started %0.0f ns before the sync byte, expected %h",
+                               round, address, value, race_file[k][31:0], lead, race_file[k][31:0] | 32'h2000_0000));
+      round++;
+    end
+  endtask
+
+  // ID, IRQ_STATUS and IRQ_ENABLE, single and in a burst with CONTROL, at SCLK from 25 MHz down to 2 MHz.
+  // Each register differs from the next one, and the frames move against core_clk by 2.3 ns a frame
+  task automatic spi_rate_reads();
+    real periods [7] = '{40.0, 50.0, 60.0, 80.0, 100.0, 200.0, 500.0};
+    logic [31:0] registers [4];
+    logic [15:0] singles [3] = '{ADDRESS_ID, ADDRESS_IRQ_STATUS, ADDRESS_IRQ_ENABLE};
+    logic [31:0] values [$];
+    int frames;
+    registers = '{CHIP_ID, 32'h0, 32'h0, 32'h0};
+    for (int k = 1; k <= host_total; k++)
+      if (host_file[k][51:48] == 4'd1 && host_file[k][47:32] == ADDRESS_IRQ_ENABLE) registers[3] = host_file[k][31:0];
+    if (registers[3] == 32'h0) report_error("the case leaves IRQ_ENABLE zero");
+    wait (host_done);
+    frames = 0;
+    for (int kind = 0; kind < 4; kind++)
+      for (int rate = 0; rate < 7; rate++) begin
+        logic [15:0] address;
+        int count;
+        sclk_period_ns = periods[rate];
+        address = kind < 3 ? singles[kind] : periods[rate] > 200.0 ? ADDRESS_IRQ_STATUS : ADDRESS_ID;
+        count = kind < 3 ? 1 : periods[rate] > 200.0 ? 2 : 4;
+        #(2.3 * real'(frames % 4));
+        spi_read_words(address, count, values);
+        frames++;
+        foreach (values[k])
+          if (values[k] !== registers[int'(address) + k])
+            report_error($sformatf("SCLK %0.1f MHz: register %h, word %0d of %0d of a read frame, reads %h, expected %h",
+                                   1000.0 / periods[rate], address + 16'(k), k + 1, count, values[k],
+                                   registers[int'(address) + k]));
+      end
+    sclk_period_ns = SCLK_PERIOD_NS;
+    $display("%0d read frames at seven SCLK rates", frames);
+  endtask
+
   // bench state that one test leaves behind
   task automatic clear_bench();
     program_drops = '{0, 0};
+    sclk_period_ns = SCLK_PERIOD_NS;
     for (int pid = 0; pid < 8192; pid++) begin
       pid_mode[pid] = UNEXPECTED;
       pid_head[pid] = -1;
@@ -1484,7 +1639,8 @@ module similaun_tr_tb;
   function automatic bit known_test(input string name);
     string names [$] = '{"workload", "basic", "beyond", "faults", "resets", "soft_reset", "slow_stop", "toggles",
                          "full", "reserve", "reset_sending", "state", "matrix_full", "matrix_pair", "irq",
-                         "context_reads", "table_clear", "table_both", "overflow"};
+                         "context_reads", "table_clear", "table_both", "overflow", "spi_rates", "pcr_after_break",
+                         "move_order", "program_race", "context_writes"};
     foreach (names[k]) if (names[k] == name) return 1'b1;
     return 1'b0;
   endfunction
@@ -1513,6 +1669,7 @@ module similaun_tr_tb;
         pid_mode[rule_file[k][12:0]] = video_pid[rule_file[k][12:0]] ? VIDEO_LOOSE : PASS_LOOSE;
     end
     if (test_name == "resets") make_probes();
+    if (test_name == "program_race" || test_name == "context_writes") host_fault_setup();
     window_lines = input_total[0] < input_total[1] ? input_total[0] : input_total[1];
     $display("case %s: %0d and %0d input lines, %0d host operations, %0d PIDs, test %s", case_dir,
              input_total[0], input_total[1], host_total, pid_total, test_name);
@@ -1552,6 +1709,8 @@ module similaun_tr_tb;
           "context_reads": context_contention();
           "table_clear": table_clear_reads();
           "table_both": table_both_writes();
+          "spi_rates": spi_rate_reads();
+          "program_race": program_races();
           default: ;
         endcase
         directed_done = 1'b1;
@@ -1578,6 +1737,7 @@ module similaun_tr_tb;
     end
     if (test_name == "matrix_full") check_flood();
     if (test_name == "overflow") check_overflow();
+    if (test_name == "program_race") check_either();
     if (test_name == "soft_reset" || test_name == "reset_sending") check_sending();
     for (int pid = 0; pid < 8192; pid++) begin
       if (pid_mode[pid] == EXACT && expect_next[pid] != expect_packets[pid]
