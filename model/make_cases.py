@@ -701,6 +701,7 @@ BUILDERS = [basic, workload, beyond_design_point, faults, soft_reset, input_stop
 BUILDERS += __import__('review_cases').BUILDERS
 BUILDERS += __import__('directed_cases').BUILDERS
 BUILDERS += __import__('stream_cases').BUILDERS
+BUILDERS += __import__('host_fault_cases').BUILDERS
 
 
 def main(names):
