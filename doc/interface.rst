@@ -374,8 +374,8 @@ is lost and sets ``IRQ_STATUS`` bit 8. With the input idle it completes in
 under 1 us. The other context words hold the units' saved state; the host
 can read them, and a write to them during traffic corrupts that program's
 output until its next initialization. A write to words 16p+7 and 16p+8 changes
-only the continuity counters and PID of program p's packets, and never stops
-another program.
+only the continuity counters of program p's packets, and never stops another
+program.
 
 A write to ``PROGRAM[p]`` that sets enable, or changes the PID or the input
 of an enabled program, sets its resynchronize flag. A write that leaves

@@ -628,13 +628,13 @@ and 2 hold the parse state that the dispatcher keeps for the program on input
 A, and words 3 and 4 the state for input B, so that the flush of a program
 that moved to the other input never reads what the new input saved. Word 6
 holds the rate controller's excess, and words 7 and 8 the continuity counter
-and PID of the program's packets from engine 0 and from engine 1. The PID is
-kept there rather than taken from the program table, because a ring's last
-packets leave after the dispatcher has applied the next entry. An initialize
-record restarts the counter and loads the PID from the entry in use. Each
-ring's read pointer and split record stay in registers of ``ts_mux``, so that
-no write to a context word can put a ring out of step with its engine. The
-remaining words are unused.
+of the program's packets from engine 0 and from engine 1. An initialize record
+restarts the counter and loads the ring's PID from the entry in use. Each
+ring's PID, read pointer and split record stay in registers of ``ts_mux``: the
+PID because a ring's last packets leave after the dispatcher has applied the
+next entry, and all three so that no write to a context word can put a ring
+out of step with its engine or send its packets on another PID. The remaining
+words are unused.
 
 One port serves five clients at fixed priorities: the dispatcher's parsers of
 input A and of input B, the rate controller, the multiplexer and the host. The

@@ -65,8 +65,8 @@ module ts_mux (
 
   // ring counters, index {engine, program}
   wire  [6:0]  unread [32];
-  wire  [13:0] saved_position [32];
-  logic [13:0] ring_position;
+  wire  [26:0] saved_position [32];
+  logic [26:0] ring_position;
   logic [31:0] close_pending;
   logic [31:0] fresh;
   logic [31:0] ring_open;
@@ -88,8 +88,8 @@ module ts_mux (
   logic        building;
   logic        packet_built;
 
-  // state of the ring: read pointer and split record from its own registers, the next continuity counter
-  // and PID from its context word
+  // state of the ring: read pointer, split record and PID from its own registers, the next continuity
+  // counter from its context word
   logic [5:0]  read_pointer;
   logic [3:0]  continuity;
   logic        skipped;
@@ -174,10 +174,10 @@ module ts_mux (
 
   always_comb begin
     ring_unread = 7'd0;
-    ring_position = 14'd0;
+    ring_position = 27'd0;
     for (int index = 0; index < 32; index++) begin
       ring_unread = ring_unread | (ring_select[index] ? unread[index] : 7'd0);
-      ring_position = ring_position | (ring_select[index] ? saved_position[index] : 14'd0);
+      ring_position = ring_position | (ring_select[index] ? saved_position[index] : 27'd0);
     end
   end
 
@@ -272,10 +272,10 @@ module ts_mux (
     assign unread[index] = counter;
     assign ready_map[index] = counter >= 7'd48 || close_pending[index];
 
-    // The read pointer and split record are kept here rather than in the context word, because a host write
-    // there would put the ring out of step with its engine for good.
+    // The read pointer, split record and PID are kept here rather than in the context word, because a host
+    // write there would put the ring out of step with its engine for good, or send its packets on any PID.
     logic        position_clk;
-    logic [13:0] stored;
+    logic [26:0] stored;
 
     clock_gate u_position_gate (
       .clk(clk),
@@ -286,11 +286,11 @@ module ts_mux (
 
     always_ff @(posedge position_clk or negedge rst_n) begin
       if (!rst_n) begin
-        stored <= 14'd0;
+        stored <= 27'd0;
       end else if (engine_busy[PORT]) begin
-        stored <= 14'd0;
+        stored <= 27'd0;
       end else begin
-        stored <= {split_offset, split_remaining, read_pointer};
+        stored <= {pid, split_offset, split_remaining, read_pointer};
       end
     end
 
@@ -409,7 +409,7 @@ module ts_mux (
 
   // context word 7 + engine of the program, whose request, write and address are registers, since the memory is
   // far away
-  assign context_write_data = {16'd0, skipped, 8'd0, pid, continuity, 6'd0};
+  assign context_write_data = {16'd0, skipped, 21'd0, continuity, 6'd0};
 
   // packet FIFO: the slot on offer is taken with each request, and the grant comes in the next cycle
   assign alloc_request = state == STATE_SELECT && ring_ready && !slot_held && !congested && !engine_busy[engine]
@@ -805,14 +805,13 @@ module ts_mux (
             split_remaining <= ring_position[11:6];
             split_offset <= ring_position[13:12];
             split_start <= ring_position[11:6] != 6'd0;
+            pid <= ring_fresh ? ring_pid : ring_position[26:14];
             if (ring_fresh) begin
               continuity <= 4'd0;
               skipped <= 1'b0;
-              pid <= ring_pid;
             end else begin
               continuity <= context_read_data[9:6];
               skipped <= context_read_data[31];
-              pid <= context_read_data[22:10];
             end
             state <= STATE_SCAN;
           end
