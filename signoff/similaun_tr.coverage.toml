@@ -10,17 +10,7 @@ text = ["test_mode ? rst_n : rst_n && !soft_reset[input_index]"]
 reason = "test_mode is low in operation and the functional bench runs no scan, so the pad reset is never selected here"
 
 # host interface
-[[coverage.exclude]]
-module = "spi_slave"
-text = ["if (phase == PHASE_DATA || frame_read) begin"]
-reason = "the dummy byte follows only a read command, so a frame in PHASE_DUMMY always has frame_read set"
-
 # dispatcher
-[[coverage.exclude]]
-module = "input_parser"
-text = ["if (pes_state == 2'd1) begin"]
-reason = "a PES header that does not end in its packet is not supported, so no supported input ends a packet inside one"
-
 [[coverage.exclude]]
 module = "input_parser"
 text = ["end else if (in_payload && pusi && pes_state == 2'd0 && chunk_open) begin"]

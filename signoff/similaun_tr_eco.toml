@@ -173,4 +173,4 @@ reason = "Gray pointers of the input FIFOs (registered at the synchroniser's inp
 [[crossing]]
 scheme = "qualified"
 from = ["*stored*", "*held_*", "*answer_data*"]
-reason = "FIFO words and the SPI request and answer words stay still while the pointer or toggle that announces them is synchronised"
+reason = "a FIFO word stays still while the Gray pointer that announces it is synchronised; the SPI request words change only on the SCLK edge that toggles the request, 9 SCLK periods or 1 us before the next one; the SPI answer word is loaded in the core cycle in which its toggle changes, and SCLK takes it only once that toggle has passed both synchroniser stages, on the edge that launches the next request, so it changes again five core cycles after it is taken at the earliest"
