@@ -492,6 +492,12 @@ next region start, and writes a break record into the ring. ``ts_mux`` then
 skips one continuity counter value on that PID, so that the loss stays
 visible downstream.
 
+A break keeps the picture parameters and matrices that the program's current
+region had extracted whole before the loss, and they are sent when that
+region ends. The rest of a header that the loss cuts is not parsed, so the
+engine keeps the values that its missing fields and matrices would have
+replaced.
+
 Output rings
 ------------
 

@@ -833,9 +833,6 @@ module input_parser #(
             held_one_next = 1'b0;
             header_kind_next = HEADER_NONE;
             matrix_active_next = 1'b0;
-            emit_intra_next = MATRIX_NONE;
-            emit_non_intra_next = MATRIX_NONE;
-            emit_parameters_next = 1'b0;
             table_clear_break = 1'b1;
             event_break = break_reported;
           end
