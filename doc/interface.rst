@@ -377,7 +377,10 @@ the new entry at the next packet of the old or new PID with
 payload_unit_start_indicator set, after a flush chunk has closed the program's
 ring; the first chunk after it carries the initialize mark. When the new entry
 does not take that packet (a program disabled, or moved to another PID or
-input), the packet passes through unchanged.
+input), the packet passes through unchanged. The flag clears when the entry is
+applied. When the new entry does not take that packet, the program starts,
+with the initialize mark, at the next packet of its new PID and input, with or
+without payload_unit_start_indicator.
 
 Configuration word of the ECO (dead zone)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -680,6 +683,8 @@ returns the value before that cycle's update.
        changes the entry in the cycle in which the dispatcher applies the
        previous one leaves the flag set, and the new entry is applied at a
        later packet.
+       When packets of both inputs apply one change, the first application
+       stands, and the later one acts only on its own packet.
      - none
    * - ``CONFIG[p]``, ``CONTEXT_LOW[w]``, ``CONTEXT_HIGH[w]``
      - units and host

@@ -87,6 +87,7 @@ module dispatcher (
   logic [1:0]  match_break;
   logic [1:0]  match_break_reported;
   logic [1:0]  table_apply;
+  logic [25:0] table_pid;
   logic [1:0]  table_apply_step;
   logic [1:0]  table_set_break_step;
   logic [1:0]  table_break_reported_step;
@@ -139,13 +140,13 @@ module dispatcher (
   logic        pusi;
   logic        error;
   logic [15:0] changing;
+  logic [15:0] applicable;
   logic [15:0] candidate;
   logic [15:0] new_hit;
   logic        stage_valid;
   logic        stage_input;
-  logic        stage_apply_allowed;
+  logic [15:0] stage_applicable;
   logic [15:0] stage_candidate;
-  logic [15:0] stage_changing;
   logic [15:0] stage_new_hit;
   logic        hit;
   logic [3:0]  hit_program;
@@ -154,14 +155,16 @@ module dispatcher (
   assign pusi = match_pusi[slot_owner];
   assign error = match_error[slot_owner];
 
-  // a changing entry is applied at a packet of its old or new PID with payload_unit_start_indicator set
+  // a changing entry is applied at a packet of its old or new PID with payload_unit_start_indicator set. An
+  // entry that was applied without its packet has its flag clear, and starts at any packet of its new PID
   always_comb begin
     for (int index = 0; index < 16; index++) begin
       changing[index] = resync[index] || written_enable[index] != active_enable[index]
                         || written_input[index] != active_input[index] || written_pid[index] != active_pid[index];
       new_hit[index] = written_enable[index] && written_input[index] == slot_owner && written_pid[index] == pid;
+      applicable[index] = changing[index] && !error && (pusi || (!resync[index] && new_hit[index]));
       candidate[index] = (active_enable[index] && active_input[index] == slot_owner && active_pid[index] == pid)
-                         || (changing[index] && pusi && !error && new_hit[index]);
+                         || (applicable[index] && new_hit[index]);
     end
   end
 
@@ -169,16 +172,14 @@ module dispatcher (
     if (!rst_n) begin
       stage_valid <= 1'b0;
       stage_input <= 1'b0;
-      stage_apply_allowed <= 1'b0;
+      stage_applicable <= 16'd0;
       stage_candidate <= 16'd0;
-      stage_changing <= 16'd0;
       stage_new_hit <= 16'd0;
     end else begin
       stage_valid <= match_request[slot_owner];
       stage_input <= slot_owner;
-      stage_apply_allowed <= pusi && !error;
+      stage_applicable <= applicable;
       stage_candidate <= candidate;
-      stage_changing <= changing;
       stage_new_hit <= new_hit;
     end
   end
@@ -214,7 +215,7 @@ module dispatcher (
       end else begin
         match_program[3:0] <= hit_program;
       end
-      match_apply[stage_input] <= stage_apply_allowed && stage_changing[hit_program];
+      match_apply[stage_input] <= stage_applicable[hit_program];
       match_new_here[stage_input] <= stage_new_hit[hit_program];
       match_old_here[stage_input] <= active_enable[hit_program] && active_input[hit_program] == stage_input;
       match_stale[stage_input] <= stale[stage_input][hit_program];
@@ -253,15 +254,24 @@ module dispatcher (
     end
   end
 
-  // program entries: the host's entry loads on its write, the entry in use when a parser applies it
+  // program entries: the host's entry loads on its write. The entry in use loads the entry that the packet
+  // matched, from the packet itself, since the host can write the entry again before it is applied. An entry
+  // whose packet passed through is left disabled until its new PID's first packet applies it again
   logic [15:0] applied;
+  logic        apply_taken;
+  logic [12:0] apply_pid;
 
+  // an entry that the other input applied since the match stays as that input left it
   always_comb begin
     for (int index = 0; index < 16; index++) begin
-      applied[index] = (table_apply[0] && table_program[3:0] == 4'(index))
-                       || (table_apply[1] && table_program[7:4] == 4'(index));
+      applied[index] = changing[index] && ((table_apply[0] && table_program[3:0] == 4'(index))
+                                           || (table_apply[1] && table_program[7:4] == 4'(index)));
     end
   end
+
+  // the parsers step in alternate cycles, so only one applies an entry at a time
+  assign apply_taken = table_apply[1] ? match_new_here[1] : match_new_here[0];
+  assign apply_pid = table_apply[1] ? table_pid[25:13] : table_pid[12:0];
 
   for (genvar index = 0; index < 16; index++) begin : g_entry
     localparam logic [3:0] INDEX = index;
@@ -306,9 +316,9 @@ module dispatcher (
         active_input_q <= 1'b0;
         active_pid_q <= 13'd0;
       end else begin
-        active_enable_q <= written_enable_q;
-        active_input_q <= written_input_q;
-        active_pid_q <= written_pid_q;
+        active_enable_q <= apply_taken;
+        active_input_q <= table_apply[1];
+        active_pid_q <= apply_pid;
       end
     end
 
@@ -347,7 +357,7 @@ module dispatcher (
             end
             // an old entry on the other input has its ring closed by a flush through that engine. Its stale
             // flag there stays, so that the flush leaves out held bytes saved before a soft reset
-            if (table_apply[parser]) begin
+            if (table_apply[parser] && changing[index]) begin
               resync[index] <= 1'b0;
               break_pending[index] <= 1'b0;
               break_reported[index] <= 1'b0;
@@ -355,6 +365,11 @@ module dispatcher (
               if (active_enable[index] && active_input[index] != parser[0]) begin
                 flush_pending[active_input[index]][index] <= 1'b1;
               end
+            end
+            // the other input applied the entry since this packet's match, and this input has flushed the old
+            // ring through its own engine already
+            if (table_apply[parser] && !changing[index]) begin
+              flush_pending[parser][index] <= 1'b0;
             end
           end
           if (flush_sent[parser] && flush_program[parser*4 +: 4] == 4'(index)) begin
@@ -422,6 +437,7 @@ module dispatcher (
       .table_break_reported(table_break_reported_step[parser]),
       .table_clear_break(table_clear_break_step[parser]),
       .table_program(table_program_step[parser*4 +: 4]),
+      .packet_pid(table_pid[parser*13 +: 13]),
       .flush_pending(flush_pending[parser]),
       .program_stale(stale[parser]),
       .flush_sent(flush_sent_step[parser]),

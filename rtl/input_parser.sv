@@ -29,6 +29,7 @@ module input_parser #(
   output logic        table_break_reported,
   output logic        table_clear_break,
   output logic [3:0]  table_program,
+  output logic [12:0] packet_pid,
   input  logic [15:0] flush_pending,
   input  logic [15:0] program_stale,
   output logic        flush_sent,
@@ -270,6 +271,8 @@ module input_parser #(
   assign entry_pop = !byte_valid && !entry_empty && !busy;
 
   assign match_pid = {pack[20:16], byte_value};
+  // pack keeps the PID until the packet's fifth byte, after the cycle in which its table change takes effect
+  assign packet_pid = {pack[20:16], pack[15:8]};
   assign match_pusi = pack[22];
   assign match_error = pack[23];
 
