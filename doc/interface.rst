@@ -680,9 +680,10 @@ returns the value before that cycle's update.
      - SPI write, dispatcher's change of the entry in use, soft reset
      - A soft reset of the input of an enabled program sets its
        resynchronize flag, whatever else comes in that cycle. A write that
-       changes the entry in the cycle in which the dispatcher applies the
-       previous one leaves the flag set, and the new entry is applied at a
-       later packet.
+       changes the entry while the dispatcher applies the previous one, from
+       the cycle in which it takes the packet's third byte to the one in which
+       the entry is applied, leaves the flag set. The packet is then handled
+       by the previous entry, and the new entry is applied at a later packet.
        When packets of both inputs apply one change, the first application
        stands, and the later one acts only on its own packet.
      - none

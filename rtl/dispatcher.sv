@@ -225,6 +225,36 @@ module dispatcher (
     end
   end
 
+  // host writes that set a resynchronize flag between a packet's match and its application. The match reads
+  // the written entry a cycle before it knows the program, so the last cycle's write is kept for it
+  logic        rewrite;
+  logic        rewrite_previous;
+  logic [3:0]  rewrite_index;
+  logic [1:0]  match_rewritten;
+
+  assign rewrite = program_write && program_write_data[31]
+                   && (!written_enable[program_index] || written_input[program_index] != program_write_data[30]
+                       || written_pid[program_index] != program_write_data[12:0]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rewrite_previous <= 1'b0;
+      rewrite_index <= 4'd0;
+      match_rewritten <= 2'b00;
+    end else begin
+      rewrite_previous <= rewrite;
+      rewrite_index <= program_index;
+      for (int parser = 0; parser < 2; parser++) begin
+        if (stage_valid && stage_input == parser[0]) begin
+          match_rewritten[parser] <= (rewrite && program_index == hit_program)
+                                     || (rewrite_previous && rewrite_index == hit_program);
+        end else if (rewrite && program_index == match_program[parser*4 +: 4]) begin
+          match_rewritten[parser] <= 1'b1;
+        end
+      end
+    end
+  end
+
   // the parsers' table changes and events take effect a cycle after their step
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -356,9 +386,10 @@ module dispatcher (
               end
             end
             // an old entry on the other input has its ring closed by a flush through that engine. Its stale
-            // flag there stays, so that the flush leaves out held bytes saved before a soft reset
+            // flag there stays, so that the flush leaves out held bytes saved before a soft reset. A host write
+            // since the match keeps the resynchronize flag, so its entry waits for a later packet
             if (table_apply[parser] && changing[index]) begin
-              resync[index] <= 1'b0;
+              resync[index] <= match_rewritten[parser];
               break_pending[index] <= 1'b0;
               break_reported[index] <= 1'b0;
               stale[parser][index] <= 1'b0;
@@ -377,9 +408,7 @@ module dispatcher (
           end
         end
 
-        if (program_write && program_index == 4'(index) && program_write_data[31]
-            && (!written_enable[index] || written_input[index] != program_write_data[30]
-                || written_pid[index] != program_write_data[12:0])) begin
+        if (rewrite && program_index == 4'(index)) begin
           resync[index] <= 1'b1;
         end
 
