@@ -94,6 +94,7 @@ module input_parser #(
   localparam logic [3:0] CHUNK_BREAK = 4'd7;
   localparam logic [3:0] CHUNK_TABLE = 4'd8;
   localparam logic [3:0] CHUNK_FLUSH = 4'd9;
+  localparam logic [3:0] CHUNK_DISCARD = 4'd10;
 
   localparam logic [3:0] STATE_IDLE = 4'd0;
   localparam logic [3:0] STATE_HEAD = 4'd1;
@@ -370,6 +371,7 @@ module input_parser #(
   logic        region_request;
   logic [7:0]  region_value;
   logic        close_request;
+  logic        break_request;
   logic        cut_request;
   logic        fresh_request;
   logic        pass_request;
@@ -477,6 +479,7 @@ module input_parser #(
     region_request = 1'b0;
     region_value = byte_value;
     close_request = 1'b0;
+    break_request = 1'b0;
     cut_request = 1'b0;
     fresh_request = 1'b0;
     pass_request = 1'b0;
@@ -827,18 +830,7 @@ module input_parser #(
         end
 
         STATE_PRE: begin
-          if (break_now && !initialize) begin
-            push_number = 2'd2;
-            push_words = 2'd1;
-            push_first = {COMMAND_OPEN, 32'd0};
-            push_second = {COMMAND_CLOSE, CHUNK_BREAK, packet_program, 8'd0, 1'b0, configuration};
-            held_zeros_next = 2'd0;
-            held_one_next = 1'b0;
-            header_kind_next = HEADER_NONE;
-            matrix_active_next = 1'b0;
-            table_clear_break = 1'b1;
-            event_break = break_reported;
-          end
+          break_request = break_now && !initialize;
           break_now_next = 1'b0;
           state_next = STATE_BODY;
         end
@@ -857,12 +849,19 @@ module input_parser #(
             pack_next = 32'd0;
           end else if (chunk_open && region_kind && chunk_bytes == LARGEST_CHUNK) begin
             close_request = 1'b1;
-          end else if (state == STATE_END) begin
-            if (pes_state == 2'd1) begin
-              // a PES header that does not end in its packet is treated as lost data
-              table_set_break = 1'b1;
+          end else if (state == STATE_END && pes_state == 2'd1) begin
+            // a PES header that did not arrive whole is lost data. The engine skips its chunk, and a break
+            // follows at once
+            if (chunk_kind == CHUNK_PES) begin
+              chunk_kind_next = CHUNK_DISCARD;
+              break_reported_next = 1'b1;
+            end else if (chunk_open) begin
+              close_request = 1'b1;
+            end else begin
+              break_request = 1'b1;
               pes_state_next = 2'd2;
             end
+          end else if (state == STATE_END) begin
             if (chunk_open) begin
               close_request = 1'b1;
             end else begin
@@ -1108,7 +1107,7 @@ module input_parser #(
         pass_slot_valid_next = 1'b0;
         state_next = STATE_IDLE;
       end else if (state == STATE_BODY) begin
-        table_set_break = 1'b1;
+        table_set_break = pes_state != 2'd1;
         state_next = STATE_END;
       end else begin
         state_next = STATE_IDLE;
@@ -1172,8 +1171,24 @@ module input_parser #(
         push_first = {COMMAND_CLOSE, chunk_header};
       end
       chunk_open_next = 1'b0;
-      initialize_mark_next = 1'b0;
+      // the engine skips a discarded chunk, so its initialize mark goes with the break after it
+      initialize_mark_next = chunk_kind == CHUNK_DISCARD && initialize_mark;
       pack_next = 32'd0;
+    end
+
+    // break chunk, and the parse state that the loss cuts
+    if (break_request) begin
+      push_number = 2'd2;
+      push_words = 2'd1;
+      push_first = {COMMAND_OPEN, 32'd0};
+      push_second = {COMMAND_CLOSE, CHUNK_BREAK, packet_program, 8'd0, initialize_mark, configuration};
+      initialize_mark_next = 1'b0;
+      held_zeros_next = 2'd0;
+      held_one_next = 1'b0;
+      header_kind_next = HEADER_NONE;
+      matrix_active_next = 1'b0;
+      table_clear_break = 1'b1;
+      event_break = break_reported;
     end
 
     // one byte of the current region: packing, then parameters and matrices
