@@ -190,9 +190,9 @@ word with the first byte in bits 31 to 24. The last word is padded with zeros.
      - none. The program's ring is closed before a program table change
    * - 10
      - discard
-     - the bytes of a PES header that did not arrive whole. The engine skips
-       them, and the break chunk that follows carries the initialize mark
-       when the discarded chunk had it
+     - the bytes of a PES header or PCR that did not arrive whole. The engine
+       skips them, and the break chunk that follows carries the initialize
+       mark when the discarded chunk had it
 
 The configuration field of a table write chunk carries the table address
 instead of the configuration word, and its program field is zero. The flush
@@ -479,10 +479,10 @@ change. Continuity is checked on packets with payload only, and any counter
 other than the last plus one sends a break (the packet is still used). A
 packet cut short by an early start keeps the chunks already sent and is
 followed by a break; a pass-through packet cut short is dropped. A PES
-header that did not arrive whole is lost data, so no PES start goes out for
-it. Its chunk is closed as a discard chunk, and the break follows at once,
-so the slice before it is whole up to the break. A packet with a lost sync
-byte is dropped, and bytes are ignored until the next start.
+header or PCR that did not arrive whole is lost data, so no PES start or PCR
+goes out for it. Its chunk is closed as a discard chunk, and the break
+follows at once, so the slice before it is whole up to the break. A packet
+with a lost sync byte is dropped, and bytes are ignored until the next start.
 While a program's resynchronize flag is set, its packets without
 payload_unit_start_indicator are dropped. A PES header that does not fit in
 its packet is not supported.

@@ -259,6 +259,7 @@ module input_parser #(
   logic [31:0] chunk_header;
   logic        emit_pending;
   logic        region_kind;
+  logic        header_open;
 
   assign step = slot && queue_count <= 2'd1 && credits >= 10'd2 && !write_pending && !read_pending;
   assign emit_pending = emit_intra != MATRIX_NONE || emit_non_intra != MATRIX_NONE || emit_parameters;
@@ -268,6 +269,7 @@ module input_parser #(
   assign before_advanced = before_payload && {1'b0, byte_index} + 9'd1 != payload_start;
   assign chunk_header = {chunk_kind, packet_program, chunk_bytes, initialize_mark, configuration};
   assign region_kind = chunk_kind == CHUNK_COPY || chunk_kind == CHUNK_SLICE || chunk_kind == CHUNK_CONTINUATION;
+  assign header_open = chunk_open && (chunk_kind == CHUNK_PES || chunk_kind == CHUNK_PCR);
 
   assign entry_pop = !byte_valid && !entry_empty && !busy;
 
@@ -849,17 +851,20 @@ module input_parser #(
             pack_next = 32'd0;
           end else if (chunk_open && region_kind && chunk_bytes == LARGEST_CHUNK) begin
             close_request = 1'b1;
-          end else if (state == STATE_END && pes_state == 2'd1) begin
-            // a PES header that did not arrive whole is lost data. The engine skips its chunk, and a break
-            // follows at once
-            if (chunk_kind == CHUNK_PES) begin
-              chunk_kind_next = CHUNK_DISCARD;
-              break_reported_next = 1'b1;
-            end else if (chunk_open) begin
+          end else if (state == STATE_END && header_open) begin
+            // a PES header or PCR that did not arrive whole is lost data. The engine skips its chunk, of the
+            // PCR's words only the one already sent, and a break follows at once
+            chunk_kind_next = CHUNK_DISCARD;
+            if (chunk_kind == CHUNK_PCR) begin
+              chunk_bytes_next = byte_index > 8'd9 ? 8'd4 : 8'd0;
+            end
+            break_reported_next = 1'b1;
+          end else if (state == STATE_END && chunk_kind == CHUNK_DISCARD) begin
+            if (chunk_open) begin
               close_request = 1'b1;
             end else begin
               break_request = 1'b1;
-              pes_state_next = 2'd2;
+              chunk_kind_next = CHUNK_BREAK;
             end
           end else if (state == STATE_END) begin
             if (chunk_open) begin
@@ -1107,7 +1112,7 @@ module input_parser #(
         pass_slot_valid_next = 1'b0;
         state_next = STATE_IDLE;
       end else if (state == STATE_BODY) begin
-        table_set_break = pes_state != 2'd1;
+        table_set_break = !header_open;
         state_next = STATE_END;
       end else begin
         state_next = STATE_IDLE;
