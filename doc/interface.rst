@@ -386,7 +386,8 @@ ring; the first chunk after it carries the initialize mark. The flag clears
 when the entry is applied. When the new entry does not take that packet (a
 program disabled, or moved to another PID or input), the packet passes through
 unchanged, and the program starts, with the initialize mark, at the next
-packet of its new PID and input. A program that moves to the other input sends
+packet of its new PID and input, with or without
+payload_unit_start_indicator. A program that moves to the other input sends
 every packet of its old ring before the first of the new one.
 
 Configuration word of the ECO (dead zone)
@@ -703,9 +704,12 @@ returns the value before that cycle's update.
      - SPI write, dispatcher's change of the entry in use, soft reset
      - A soft reset of the input of an enabled program sets its
        resynchronize flag, whatever else comes in that cycle. A write that
-       changes the entry in the cycle in which the dispatcher applies the
-       previous one leaves the flag set, and the new entry is applied at a
-       later packet.
+       changes the entry while the dispatcher applies the previous one, from
+       the cycle in which it takes the packet's third byte to the one in which
+       the entry is applied, leaves the flag set. The packet is then handled
+       by the previous entry, and the new entry is applied at a later packet.
+       When packets of both inputs apply one change, the first application
+       stands, and the later one acts only on its own packet.
      - none
    * - ``CONFIG[p]``, ``CONTEXT_LOW[w]``, ``CONTEXT_HIGH[w]``
      - units and host

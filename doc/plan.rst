@@ -189,6 +189,11 @@ word with the first byte in bits 31 to 24. The last word is padded with zeros.
    * - 9
      - flush
      - none. The program's ring is closed before a program table change
+   * - 10
+     - discard
+     - the bytes of a PES header or PCR that did not arrive whole. The engine
+       skips them, and the break chunk that follows carries the initialize
+       mark when the discarded chunk had it
 
 The configuration field of a table write chunk carries the table address
 instead of the configuration word, and its program field is zero. The flush
@@ -478,16 +483,19 @@ chunk when one is pending, a PCR chunk when the adaptation field carries a
 PCR, a PES start chunk when payload_unit_start_indicator is set, then the
 chunks of the elementary stream. A packet of the PID and input in use with
 transport_error_indicator set is checked first: it is dropped and never
-applies a pending program table change. Continuity is checked on packets with payload only, and any counter
-other than the last plus one sends a break (the packet is still used). A
-packet cut short by an early start keeps the chunks already sent, the data
-chunk that it was filling included, and is followed by a break; a pass-through packet cut short is dropped. A packet
-with a lost sync byte is dropped, and bytes are ignored until the next start.
-While a program's resynchronize flag is set, packets of the PID and input in
-use without payload_unit_start_indicator are dropped. A new PID or input is
-taken only by the packet that applies the entry, and until then its packets
-pass through unchanged. A PES header that does not fit in
-its packet is not supported.
+applies a pending program table change. Continuity is checked on packets with
+payload only, and any counter other than the last plus one sends a break (the
+packet is still used). A packet cut short by an early start keeps the chunks
+already sent, the data chunk that it was filling included, and is followed by
+a break; a pass-through packet cut short is dropped. A PES header or PCR that
+did not arrive whole is lost data, so no PES start or PCR goes out for it. Its
+chunk is closed as a discard chunk, and the break follows at once, so the
+slice before it is whole up to the break. A packet with a lost sync byte is
+dropped, and bytes are ignored until the next start. While a program's
+resynchronize flag is set, packets of the PID and input in use without
+payload_unit_start_indicator are dropped. A new PID or input is taken only by
+the packet that applies the entry, and until then its packets pass through
+unchanged. A PES header that does not fit in its packet is not supported.
 
 Breaks
 ------
@@ -502,6 +510,12 @@ next region start, and writes a break record into the ring. A break drops the
 bytes held for a start code. ``ts_mux`` then
 skips one continuity counter value on that PID, so that the loss stays
 visible downstream.
+
+A break keeps the picture parameters and matrices that the program's current
+region had extracted whole before the loss, and they are sent when that
+region ends. The rest of a header that the loss cuts is not parsed, so the
+engine keeps the values that its missing fields and matrices would have
+replaced.
 
 Output rings
 ------------
