@@ -419,6 +419,8 @@ class SimilaunModel:
         if state == 'bad_sync':
             self.irq_status |= IRQ_SYNC_LOST << input
             return
+        if state == 'cut':
+            self.irq_status |= IRQ_SYNC_LOST << input
         if len(packet) < 4 or state == 'unfinished':
             return
         pid = (packet[1] & 0x1F) << 8 | packet[2]

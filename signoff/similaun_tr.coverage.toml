@@ -45,11 +45,6 @@ reason = "48 ring words carry at most 172 payload bytes, because every record of
 # engine, as reached through the dispatcher
 [[coverage.exclude]]
 module = "engine_control"
-text = ["chunk_kind > CHUNK_FLUSH"]
-reason = "chunk kinds above 9 are not defined and the dispatcher writes none, so no chunk is skipped for its kind"
-
-[[coverage.exclude]]
-module = "engine_control"
 text = ["default: ;"]
 reason = "table writes and undefined kinds leave at C_DISPATCH, so every kind that reaches C_PROCESS or C_BEGIN has an item of its own"
 

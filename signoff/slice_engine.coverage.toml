@@ -2,7 +2,7 @@
 [[coverage.exclude]]
 module = "engine_control"
 text = ["chunk_kind > CHUNK_FLUSH"]
-reason = "chunk kinds above 9 are not defined and the dispatcher writes none, so no chunk is skipped for its kind"
+reason = "the engine testbench writes no chunk of kind 10 (discard) or above; the dispatcher's discard chunks reach this line in the chip testbench (test pes_cut)"
 
 [[coverage.exclude]]
 module = "engine_control"
