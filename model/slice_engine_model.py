@@ -400,6 +400,7 @@ class SliceEngine:
         self.records = []
         self.messages = []
         self.traces = []
+        self.copied_run = None
 
     def process(self, header, payload):
         """Process one chunk (header word, payload words)."""
@@ -493,8 +494,7 @@ class SliceEngine:
         elif state.mode == MODE_COPIED_SLICE:
             self.close_record(program, state)
             bits = state.copied_bits
-            value = 256 * bits - state.ratio * bits
-            self.send_count(program, state, value, state.steps - 1)
+            self.copied_count(state, 256 * bits - state.ratio * bits)
             state.mode = MODE_ENDED
 
     def advance(self, program, state):
@@ -529,14 +529,33 @@ class SliceEngine:
         return answer
 
     def count(self, program, state, output_bits, input_bits):
+        self.close_run()
         value = 256 * output_bits - state.ratio * input_bits
         self.send_count(program, state, value, state.steps - 1)
+
+    def copied_count(self, state, value):
+        # copied slices with no step between them send one count, their sum, when the next step or switch comes
+        last_step = state.steps - 1
+        run = self.copied_run
+        if run is not None and run[0] is state and run[2] == last_step:
+            run[1] += value
+        else:
+            self.close_run()
+            self.copied_run = [state, value, last_step]
+
+    def close_run(self):
+        if self.copied_run is not None:
+            state, value, last_step = self.copied_run
+            self.copied_run = None
+            self.send_count(state.program, state, value, last_step)
 
     def send_count(self, program, state, value, last_step):
         state.count_steps.append(last_step)
         self.message(MESSAGE_COUNT, saturate(value, COUNT_LIMIT) & 0x3FFFFFF)
 
     def message(self, kind, data):
+        if kind != MESSAGE_COUNT:
+            self.close_run()
         self.messages.append((kind, data))
         return self.rate_control.receive(kind, data, self.slot)
 

@@ -30,6 +30,7 @@ module engine_packer (
 
   // counts
   output logic        count_valid,
+  output logic        count_copied,
   output logic [28:0] count_output,
   output logic [18:0] count_input_low,
   output logic [17:0] count_input_high,
@@ -213,7 +214,7 @@ module engine_packer (
   assign out_next = counted ? (out_sum[14] ? 14'h3FFF : out_sum[13:0]) : bits_out;
 
   logic        count_pending;
-  logic        count_copied;
+  logic        pending_copied;
   logic [20:0] count_bits_in;
   logic [13:0] count_bits_out;
 
@@ -223,7 +224,7 @@ module engine_packer (
       bits_out <= '0;
       ratio <= '0;
       count_pending <= 1'b0;
-      count_copied <= 1'b0;
+      pending_copied <= 1'b0;
       count_bits_in <= '0;
       count_bits_out <= '0;
     end else begin
@@ -237,7 +238,7 @@ module engine_packer (
       end else if (advance && pack_valid) begin
         if (pack_token.flags[3]) begin
           count_pending <= 1'b1;
-          count_copied <= copied;
+          pending_copied <= copied;
           count_bits_in <= in_next;
           count_bits_out <= out_next;
           bits_in <= '0;
@@ -258,13 +259,15 @@ module engine_packer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count_valid <= 1'b0;
+      count_copied <= 1'b0;
       count_output <= '0;
       count_input_low <= '0;
       count_input_high <= '0;
     end else begin
       count_valid <= count_pending;
       if (count_pending) begin
-        count_output <= count_copied ? {count_bits_in, 8'd0} : {7'd0, count_bits_out, 8'd0};
+        count_copied <= pending_copied;
+        count_output <= pending_copied ? {count_bits_in, 8'd0} : {7'd0, count_bits_out, 8'd0};
         count_input_low <= 19'(count_bits_in[10:0] * ratio);
         count_input_high <= 18'(count_bits_in[20:11] * ratio);
       end

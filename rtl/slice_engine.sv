@@ -451,6 +451,7 @@ module slice_engine (
 
   // packer, stages 13 and 14
   logic        count_valid;
+  logic        count_copied;
   logic [28:0] count_output;
   logic [18:0] count_input_low;
   logic [17:0] count_input_high;
@@ -479,6 +480,7 @@ module slice_engine (
     .commit_bytes(ring_commit_bytes),
     .commit_close(ring_commit_close),
     .count_valid(count_valid),
+    .count_copied(count_copied),
     .count_output(count_output),
     .count_input_low(count_input_low),
     .count_input_high(count_input_high),
@@ -494,6 +496,8 @@ module slice_engine (
   );
 
   // rate controller port
+  logic        unit_joins;
+
   engine_rate u_rate (
     .clk(clk),
     .rst_n(unit_rst_n[RATE]),
@@ -501,6 +505,7 @@ module slice_engine (
     .request(request),
     .macroblock_end(macroblock_end),
     .count_valid(count_valid),
+    .count_copied(count_copied),
     .count_output(count_output),
     .count_input_low(count_input_low),
     .count_input_high(count_input_high),
@@ -508,6 +513,7 @@ module slice_engine (
     .switch_data(switch_data),
     .switch_sent(switch_sent),
     .idle(rate_idle),
+    .unit_joins(unit_joins),
     .message_valid(rc_message_valid),
     .message_kind(rc_message_kind),
     .message_data(rc_message_data),
@@ -583,7 +589,7 @@ module slice_engine (
       end else if (code_followed && working && code_cycles != 5'd31) begin
         code_cycles <= code_cycles + 5'd1;
       end
-      units_ended <= units_ended + {15'd0, macroblock_end};
+      units_ended <= units_ended + {15'd0, macroblock_end && !unit_joins};
       counts_out <= counts_out + {15'd0, rc_message_valid && rc_message_kind == 2'd0};
       if (count_leaves) unit_followed <= 1'b0;
       else if (!unit_followed && macroblock_end && step) begin
