@@ -381,17 +381,22 @@ at most 31. It is therefore never finer than the original.
 
 Because a count reaches the rate controller later than the requests that
 follow its macroblock, the order is fixed by steps, not by time. The count of
-a macroblock is applied to the answer for a slice header or macroblock
-exactly when that element's first step comes more than 24 steps after the
-counted macroblock's last step. The engine sends each count as soon as it is
-known, within 20 cycles of the macroblock's last step. With each request it
-sends the number of counts of the program, since the program's switch
-message, that the answer must include (modulo 256). The rate controller keeps
-counts that arrived early in a queue of 16, and applies them in order until
-it has applied that number, before it answers. The 24-step distance covers
-the count's latency of at most 20 cycles and the rate controller's own two
-cycles, since a step takes at least one cycle, so the rate controller never
-waits in normal operation.
+a macroblock is applied to the answer for a slice header or macroblock exactly
+when that element's first step comes more than 24 steps after the counted
+macroblock's last step. The engine sends each count as soon as it is known,
+within 20 cycles of the macroblock's last step. A run of copied slices sends
+one count (see Copying slices). Its last step is the last step before the run,
+and the run is closed by the first step after it or by a switch. Its count is
+sent within 20 cycles of the later of that closing step and the end of the
+run's last slice. An answer that includes it belongs to an element whose first
+step comes at least 24 steps after the closing step, so this count is not
+waited for either. With each request it sends the number of counts of the
+program, since the program's switch message, that the answer must include
+(modulo 256). The rate controller keeps counts that arrived early in a queue
+of 16, and applies them in order until it has applied that number, before it
+answers. The 24-step distance covers the count's latency of at most 20 cycles
+and the rate controller's own two cycles, since a step takes at least one
+cycle, so the rate controller never waits in normal operation.
 
 A switch message is sent when the engine begins a chunk whose program differs
 from that of the last chunk it began; table write chunks do not count. Every
@@ -418,50 +423,62 @@ requests of an engine are open at once.
 
 The engine sends a switch only with its pipeline empty, so every earlier
 request has been answered when the switch arrives, and the queue then holds
-switches alone. A second switch can wait behind the first only if the
-program between them made no request, and such a switch has no counts to
-apply. The engine's switch states (a save takes four cycles, the other states
-at least one each) put at least 17 cycles between two switch messages of one
-engine. A switch with no counts takes 6 cycles of its own and waits for at
-most one switch of the other engine, 13 cycles in all without context memory
-waits, so switches that wait behind each other drain. The context memory
-waits come from the dispatcher, which makes two writes and three reads for
-each input at a packet boundary and one read for each program that it
-flushes, and a packet takes at least 376 cycles to parse. With one flush on
-each input the waits add up to at most 12 cycles while the first switch is
-served, which then completes within 2 x 10 + 11 + 12 = 43 cycles (its counts,
-one switch of the other engine, its own accesses). Two more switches can
-arrive meanwhile, and each later one completes within 13 cycles of the one
-before. At most 3 switches and the 3 open requests of the newest program
-are queued, 6 of the 8 entries.
+switches alone. A second switch can wait behind the first only if the program
+between them made no request, and such a switch has at most the one count of a
+copied run to apply. The engine's switch states (a save takes four cycles, the
+other states at least one each) put at least 17 cycles between two switch
+messages of one engine. A switch with at most one count takes 8 cycles of its
+own and waits for at most one switch of the other engine, 15 cycles in all
+without context memory waits, so switches that wait behind each other drain.
+The context memory waits come from the dispatcher, which makes two writes and
+three reads for each input at a packet boundary and one read for each program
+that it flushes, and a packet takes at least 376 cycles to parse. With one
+flush on each input the waits add up to at most 12 cycles while the first
+switch is served, which then completes within 2 x 10 + 11 + 12 = 43 cycles
+(its counts, one switch of the other engine, its own accesses). Two more
+switches can arrive meanwhile, and each later one completes within 15 cycles
+of the one before. At most 3 switches and the 3 open requests of the newest
+program are queued, 6 of the 8 entries.
 
-Counts are applied when a request or a switch needs them. A count waiting in
-the queue belongs to a macroblock that ended within 24 steps of the first
-step of the last answered element (at most 8, as the engine's queue of
-macroblock ends holds 8 entries and asserts that it never overflows), to that
-element, or to the element after it. While a switch waits, the new program
-sends no count, because stage 4 holds its first macroblock until the first
-answer. The queue therefore holds at most 10 of its 16 counts.
+Counts are applied when a request or a switch needs them. A copied slice takes
+no step and makes no request, and every copied slice between two steps joins
+one run with one count. Every count has at least three steps of its own, a
+macroblock its own and a copied run the slice_start_code,
+quantiser_scale_code and extra_bit_slice steps of the decoded slice before it.
+At most 8 counts therefore end within 24 steps, which also bounds the
+engine's queue of unit ends (8 entries, asserted never to overflow). A count
+waiting in the queue belongs to a unit that ended within 24 steps of the first
+step of the last answered element, to that element, to the element after it,
+or to the one copied run that can follow them, at most 11 in all. When a
+switch arrives, the old program has been answered to its last request, so at
+most 10 of its counts wait. While a switch waits, stage 4 holds the new
+program's first macroblock until the first answer, so the new program sends
+at most the count of one copied run. With at most 3 switches waiting, the
+queue therefore holds at most 13 of its 16 counts.
 
 An assertion in ``rate_control`` fails when a message meets a full queue. With
 the queues cut to 2 counts and to 1 request or switch, the chip testbench
 stops on them in its runs ``beyond`` and ``basic``. At their real sizes,
-counters added to a copy of ``rate_control`` find at most 8 counts and 2
-requests and switches queued, and a switch at most 22 cycles at the head of
+counters added to a copy of ``rate_control`` find at most 6 counts and 2
+requests and switches queued, and a switch at most 18 cycles at the head of
 its queue, over the twelve runs of the chip testbench.
 
 Copying slices
 --------------
 
 A slice is copied unchanged, at 32 bits a cycle, when the program's
-transrating enable (configuration bit 0) is clear at the slice start, when
-the program has no sequence header since initialization, or when the engine
-is in copy mode. The engine enters copy mode at a slice start when its queue
-holds more than 640 words and both its own rings and the packet FIFO have
-room (see ``ring_congested``), and leaves it at a slice start when the queue
-holds fewer than 384 words or either is congested. A ring has room while it
-has 16 free words. A copied slice sends one
-count with Bin equal to Bout, its whole length.
+transrating enable (configuration bit 0) is clear at the slice start, when the
+program has no sequence header since initialization, or when the engine is in
+copy mode. The engine enters copy mode at a slice start when its queue holds
+more than 640 words and both its own rings and the packet FIFO have room (see
+``ring_congested``), and leaves it at a slice start when the queue holds fewer
+than 384 words or either is congested. A ring has room while it has 16 free
+words. A copied slice is counted with Bin equal to Bout, its whole length, so
+its count is never negative, and it makes no request. Copied slices with no
+step between them form a run, which sends one count, the sum of theirs held to
+at most 2^25 - 1. The limit changes no answer, because counts that are never
+negative saturate the excess alike whether they are added one by one or
+together, and any sum from 2^24 up saturates it.
 
 Dispatcher rules
 ----------------
