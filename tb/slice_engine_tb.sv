@@ -861,6 +861,19 @@ module slice_engine_tb;
     return diverged ? 0 : 3;
   endfunction
 
+  // copied slices with no step between them send one count, their sum: the number of copied slices from c on
+  // that a count covers, or 0
+  function automatic int run_length(input int values [$], input int c, input int count);
+    int sum;
+    sum = 0;
+    for (int k = c; k < values.size(); k++) begin
+      sum += values[k];
+      if (sum == count) return k - c + 1;
+      if (sum > count) return 0;
+    end
+    return 0;
+  endfunction
+
   task automatic copy_checks();
     int mode [MAX_SLICES];
     int expected;
@@ -873,6 +886,7 @@ module slice_engine_tb;
     int open_calls;
     bit comparable [16];
     int copy_values [16][$];
+    int copy_slices [16][$];
     int first_copy [16];
     int first_value [16];
 
@@ -979,11 +993,13 @@ module slice_engine_tb;
       end
     end
 
-    // counts: each copied slice replaces its macroblock counts with one count of (256 - ratio) times its bits
+    // counts: each copied slice replaces its macroblock counts with (256 - ratio) times its bits, summed over a run
     for (int s = 0; s < slice_total; s++)
-      if (slice_decodable[s] && mode[s] == 1)
+      if (slice_decodable[s] && mode[s] == 1) begin
         copy_values[region_program[slice_region[s]]].push_back(
             (256 - slice_ratio[s]) * 8 * input_length[slice_region[s]]);
+        copy_slices[region_program[slice_region[s]]].push_back(s);
+      end
     for (int p = 0; p < 16; p++) begin
       int o;
       int m;
@@ -996,8 +1012,8 @@ module slice_engine_tb;
       skipped = 0;
       resync = 1'b0;
       while (o < seen_counts[p].size()) begin
-        if (c < copy_values[p].size() && seen_counts[p][o] == copy_values[p][c]) begin
-          c++;
+        if (run_length(copy_values[p], c, seen_counts[p][o]) != 0) begin
+          c += run_length(copy_values[p], c, seen_counts[p][o]);
           o++;
           resync = 1'b1;
           continue;
@@ -1014,7 +1030,7 @@ module slice_engine_tb;
             if (model_counts[p][k] == seen_counts[p][o]
                 && (o + 1 >= seen_counts[p].size() || k + 1 >= model_counts[p].size()
                     || model_counts[p][k + 1] == seen_counts[p][o + 1]
-                    || (c < copy_values[p].size() && seen_counts[p][o + 1] == copy_values[p][c])))
+                    || run_length(copy_values[p], c, seen_counts[p][o + 1]) != 0))
               found = k;
           if (found < 0) begin
             report_error($sformatf("ring %0d count %0d (%0d) after a copied slice is not in rc.hex", p, o,
@@ -1032,6 +1048,14 @@ module slice_engine_tb;
         end
         o++;
         m++;
+      end
+      // a run that ends the engine's last slices is never closed by a step or switch, so its count stays held
+      if (c < copy_values[p].size() && copy_slices[p][c] + copy_values[p].size() - c == slice_total) begin
+        bit held_run;
+        held_run = 1'b1;
+        for (int k = copy_slices[p][c]; k < slice_total; k++)
+          if (mode[k] != 1 || region_program[slice_region[k]] != p) held_run = 1'b0;
+        if (held_run) c = copy_values[p].size();
       end
       if (c != copy_values[p].size())
         report_error($sformatf("ring %0d: %0d of %0d copied slices sent their count of %0d", p, c,
