@@ -40,7 +40,7 @@
       "+test=basic +case=basic +cases=build/eco/src/tests/cases",
       "+test=escape +case=escape +cases=build/eco/src/tests/cases",
       "+test=lost_levels +case=lost_levels +cases=build/eco/src/tests/cases",
-      "+test=switch +case=switch +cases=build/eco/src/tests/cases",
+      "+test=switch,switch_points +case=switch,switch_points +cases=build/eco/src/tests/cases",
       "+test=break +case=break +cases=build/eco/src/tests/cases",
       "+test=field_dual +case=field_dual +cases=build/eco/src/tests/cases",
       "+test=syntax +case=syntax +cases=build/eco/src/tests/cases",

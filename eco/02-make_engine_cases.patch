@@ -1,7 +1,7 @@
 --- a/model/make_engine_cases.py
 +++ b/model/make_engine_cases.py
-@@ -516,6 +516,140 @@
-     return table_chunks() + stream_chunks([program], rng)
+@@ -883,6 +883,140 @@
+     return chunks, parts, met
  
  
 +def dead_zone_blocks(sequence, rng):
@@ -141,10 +141,10 @@
  def main():
      total = 0
      cases = [
-@@ -535,6 +669,12 @@
-         total += words
-         print("engine_%s: %d chunk port words, %d ring words, %d messages" % (
+@@ -906,6 +1040,12 @@
              name, words, len(engine.ring), len(engine.messages)))
+     print("engine_switch_points: %d parts, switches at %d places and %d code outcomes" % (
+         len(parts), len({need for need in met if need[0] == "place"}), len({need for need in met if need[0] != "place"})))
 +    chunks, sequences = case_dead_zone()
 +    words, engine = write_case("dead_zone", chunks)
 +    seen = check_dead_zone(engine, sequences)

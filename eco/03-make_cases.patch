@@ -1,6 +1,6 @@
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
-@@ -695,7 +695,40 @@
+@@ -697,7 +697,40 @@
      return case
  
  
@@ -40,4 +40,4 @@
 +BUILDERS += [dead_zone]
  BUILDERS += __import__('review_cases').BUILDERS
  BUILDERS += __import__('directed_cases').BUILDERS
- 
+ BUILDERS += __import__('stream_cases').BUILDERS

@@ -8,7 +8,7 @@
    string copy_case = "escape";
    int seed = 1;
  
-@@ -1306,7 +1307,7 @@
+@@ -1330,7 +1331,7 @@
    endtask
  
    task automatic load_case(input string name);
@@ -17,11 +17,11 @@
      $readmemh({case_dir, "/chunks.hex"}, chunk_file);
      $readmemh({case_dir, "/ring.hex"}, ring_file);
      $readmemh({case_dir, "/rc.hex"}, rc_file);
-@@ -1361,6 +1362,7 @@
-   endtask
- 
-   initial begin
+@@ -1453,6 +1454,7 @@
+     string case_list [$];
+     tests = test_name;
+     cases = case_name;
 +    void'($value$plusargs("cases=%s", case_root));
-     void'($value$plusargs("case=%s", case_name));
-     void'($value$plusargs("test=%s", test_name));
+     void'($value$plusargs("case=%s", cases));
+     void'($value$plusargs("test=%s", tests));
      void'($value$plusargs("seed=%d", seed));

@@ -1,6 +1,6 @@
 --- a/tb/similaun_tr_tb.sv
 +++ b/tb/similaun_tr_tb.sv
-@@ -33,6 +33,7 @@
+@@ -34,6 +34,7 @@
    string case_name = "basic";
    string test_name = "basic";
    string case_dir;
@@ -8,16 +8,16 @@
    string test_list [$];
    string case_list [$];
    int test_number = 0;
-@@ -1480,7 +1481,7 @@
-   function automatic bit known_test(input string name);
-     string names [$] = '{"workload", "basic", "beyond", "faults", "resets", "soft_reset", "slow_stop", "toggles",
-                          "full", "reserve", "reset_sending", "state", "matrix_full", "matrix_pair", "irq",
--                         "context_reads", "table_clear", "table_both", "overflow"};
-+                         "context_reads", "table_clear", "table_both", "overflow", "dead_zone"};
+@@ -1642,7 +1643,7 @@
+                          "context_reads", "table_clear", "table_both", "overflow",
+                          "header_break", "pes_cut", "alignment", "copy_run", "copy_resume", "pid_change",
+                          "input_move", "spi_rates", "pcr_after_break", "move_order", "program_race",
+-                         "context_writes"};
++                         "context_writes", "dead_zone"};
      foreach (names[k]) if (names[k] == name) return 1'b1;
      return 1'b0;
    endfunction
-@@ -1499,7 +1500,7 @@
+@@ -1661,7 +1662,7 @@
    task automatic run_test();
      real limit;
      real deadline;
@@ -26,7 +26,7 @@
      clear_bench();
      load_case();
      if (test_name == "full" || test_name == "reserve" || test_name == "matrix_full" || test_name == "overflow") begin
-@@ -1611,6 +1612,7 @@
+@@ -1777,6 +1778,7 @@
      string cases;
      tests = test_name;
      cases = case_name;
