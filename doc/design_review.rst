@@ -437,3 +437,96 @@ outside the change.
        Metal2, Metal3 and Metal5 already had.
      - drc-only sign-off of the refilled GDS of top_routed, then the whole
        sign-off of top_signoff (runs/top_signoff.rst)
+
+Faults found at the pins
+------------------------
+
+The chip with the dead zone ECO was driven at its pins against the
+specification and the interface. Each row gives a fault of the design, the
+mend at its cause, and the chip or engine bench test that fails without it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - P1
+     - high
+     - Below about 20 MHz of SCLK the first word of a read returned the next
+       register's answer, because its prefetch left with the last dummy
+       clock.
+     - The prefetch of the second word leaves on the edge that takes the
+       first.
+     - ``similaun_tr_tb +test=spi_rates``
+   * - P2
+     - high
+     - A program switch between macroblock_type and the place of
+       quantiser_scale_code left the other program's quant flag, so the code
+       was sent twice or not at all.
+     - The encoder's quant flag is saved in bit 27 of context word 4.
+     - ``slice_engine_tb +test=switch_points``
+   * - P3
+     - high
+     - A break threw away the picture parameters and matrices that its
+       region had already extracted.
+     - A break keeps them for the region's end.
+     - ``similaun_tr_tb +test=header_break``
+   * - P4
+     - low
+     - An adaptation-only PCR packet after a break took the skipped counter
+       value.
+     - It repeats the counter of the last packet with payload.
+     - ``similaun_tr_tb +test=pcr_after_break``
+   * - P5
+     - medium
+     - A packet cut inside its PES header left a PES start with the partial
+       header, and a cut inside a PCR put the engine's queue out of step.
+     - The partial header goes out as a discard chunk (kind 10), which the
+       engine skips, and the break follows at once.
+     - ``similaun_tr_tb +test=pes_cut``
+   * - P6
+     - low
+     - Output PES headers kept data_alignment_indicator set, though the
+       previous slice's last bytes follow them.
+     - The dispatcher clears the flag in every PES start chunk.
+     - ``similaun_tr_tb +test=alignment``
+   * - P7
+     - medium
+     - A program moved to the other input could send its new ring's first
+       packet before the old ring's last.
+     - A ring's initialize record waits while the program's ring on the
+       other engine is open.
+     - ``similaun_tr_tb +test=move_order``
+   * - P8
+     - high
+     - Copied slices sent counts without requests and overflowed the rate
+       controller's count queue, and a run of more than 255 of them stopped
+       the engine once transrating resumed.
+     - A run of copied slices sends one count, their sum.
+     - ``similaun_tr_tb +test=copy_run`` and ``+test=copy_resume``
+   * - P9
+     - medium
+     - A PROGRAM write within five cycles of the application of the previous
+       entry was applied at once, with its flag cleared.
+     - Such a write leaves the flag set, and the packet is handled by the
+       previous entry.
+     - ``similaun_tr_tb +test=program_race``
+   * - P10
+     - high
+     - When the packet that applied a change was not taken, the program's
+       next packet went on with the old stream's state, PID and counters.
+     - The entry in use stays disabled until a packet of the new PID and
+       input starts the program with the initialize mark.
+     - ``similaun_tr_tb +test=pid_change`` and ``+test=input_move``
+   * - P11
+     - medium
+     - A host write to a program's multiplexer context words could stall
+       every program of the input, send packets on PID 0, and outlast the
+       program's next initialization.
+     - Each ring's read pointer, split record and PID are kept in registers
+       of ``ts_mux``, cleared by an engine reset.
+     - ``similaun_tr_tb +test=context_writes``

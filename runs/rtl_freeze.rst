@@ -121,3 +121,11 @@ views, or the engine's own sign-off.
    * - one reset register per engine unit, released on the clock, bypassed in
        test mode
      - recovery -0.140 ns from ``rst_n`` at the engine's sign-off
+   * - the mends of eleven faults found by driving the chip at its pins:
+       the SPI prefetch, the encoder's quant flag in the engine context,
+       breaks and cut headers in the parser, PROGRAM writes and changes in
+       the dispatcher, the multiplexer's ring registers and order, and one
+       count for a run of copied slices (design review, section Faults found
+       at the pins)
+     - the chip and engine bench tests named there, each failing on the RTL
+       before its mend
