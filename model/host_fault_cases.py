@@ -225,10 +225,10 @@ def program_race():
 def context_writes():
     base = case_module()
 
-    # Programs 2, 5 and 6 of input A interleave packet by packet. The host writes program 2's words 39
+    # Programs 2, 14 and 6 of input A interleave packet by packet. The host writes program 2's words 39
     # and 40 (16a+7 and 16a+8), which hold the multiplexer's saved state, with zeros, and later program
     # 6's words 103 and 104 with fixed pseudo-random values. Each is then moved to a new PID, which
-    # initializes it. Only the old PIDs of programs 2 and 6 may carry damaged packets. Program 5, and
+    # initializes it. Only the old PIDs of programs 2 and 6 may carry damaged packets. Program 14, and
     # programs 2 and 6 on their new PIDs, must be exact, and no packet may leave on another PID
     class Corrupt(base.Case):
         def write(self):
@@ -241,7 +241,7 @@ def context_writes():
     old = {2: 0x0400, 6: 0x0420}
     new = {2: 0x0401, 6: 0x0421}
     case.program(2, old[2], 0, base.config_word(120))
-    case.program(5, 0x0410, 0, base.config_word(140))
+    case.program(14, 0x0410, 0, base.config_word(140))
     case.program(6, old[6], 0, base.config_word(100))
     case.by_rule = set(old.values())
 
