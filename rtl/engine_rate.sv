@@ -109,6 +109,25 @@ module engine_rate (
   assign count_value = (!difference[29] && difference[28:25] != 4'd0) ? 26'h1FF_FFFF
                      : (difference[29] && difference[28:25] != 4'hF) ? 26'h200_0000 : difference[25:0];
 
+  // the count is registered ahead of the run sum, which would otherwise follow the subtraction in one cycle
+  logic        staged_valid;
+  logic        staged_copied;
+  logic [25:0] staged_value;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      staged_valid <= 1'b0;
+      staged_copied <= 1'b0;
+      staged_value <= '0;
+    end else begin
+      staged_valid <= count_valid;
+      if (count_valid) begin
+        staged_copied <= count_copied;
+        staged_value <= count_value;
+      end
+    end
+  end
+
   // units whose counts are still in the packer, in order, each with {copied, joins its run}
   logic [1:0]  units [8];
   logic [2:0]  units_head;
@@ -124,8 +143,8 @@ module engine_rate (
       units_waiting <= '0;
     end else begin
       if (macroblock_end) units_tail <= units_tail + 3'd1;
-      if (count_valid) units_head <= units_head + 3'd1;
-      units_waiting <= units_waiting + {3'd0, macroblock_end} - {3'd0, count_valid};
+      if (staged_valid) units_head <= units_head + 3'd1;
+      units_waiting <= units_waiting + {3'd0, macroblock_end} - {3'd0, staged_valid};
     end
   end
 
@@ -145,13 +164,13 @@ module engine_rate (
   logic        hold_count;
   logic        count_push;
   logic [25:0] push_value;
-  assign held_sum = {1'b0, held} + {1'b0, count_value[24:0]};
+  assign held_sum = {1'b0, held} + {1'b0, staged_value[24:0]};
   assign held_closed = units_waiting != 4'd0 ? !units[units_head][0] : !run_open;
-  assign count_joins = count_valid && head_joins;
-  assign release_held = held_valid && !count_joins && (count_valid || held_closed);
-  assign hold_count = count_valid && !count_joins && (count_copied || release_held);
-  assign count_push = release_held || (count_valid && !count_joins && !hold_count);
-  assign push_value = release_held ? {1'b0, held} : count_value;
+  assign count_joins = staged_valid && head_joins;
+  assign release_held = held_valid && !count_joins && (staged_valid || held_closed);
+  assign hold_count = staged_valid && !count_joins && (staged_copied || release_held);
+  assign count_push = release_held || (staged_valid && !count_joins && !hold_count);
+  assign push_value = release_held ? {1'b0, held} : staged_value;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -161,7 +180,7 @@ module engine_rate (
       if (hold_count) held_valid <= 1'b1;
       else if (release_held) held_valid <= 1'b0;
       if (count_joins) held <= held_sum[25] ? 25'h1FF_FFFF : held_sum[24:0];
-      else if (hold_count) held <= count_value[24:0];
+      else if (hold_count) held <= staged_value[24:0];
     end
   end
 
@@ -176,8 +195,9 @@ module engine_rate (
 
   assign send_count = counts_filled != 2'd0;
   assign send_request = !send_count && requests_filled != 3'd0;
-  assign send_switch = switch_pending && !send_count && requests_filled == 3'd0 && !count_valid && !held_valid;
-  assign idle = counts_filled == 2'd0 && requests_filled == 3'd0 && !count_valid && !held_valid;
+  assign send_switch = switch_pending && !send_count && requests_filled == 3'd0 && !count_valid && !staged_valid
+                       && !held_valid;
+  assign idle = counts_filled == 2'd0 && requests_filled == 3'd0 && !count_valid && !staged_valid && !held_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -261,7 +281,7 @@ module engine_rate (
   assert property (@(posedge clk) disable iff (!rst_n) !(answer_valid && encode_filled == 3'd4 && !encode_take));
   assert property (@(posedge clk) disable iff (!rst_n) !(macroblock_end && !merge_end && ends_count == 4'd8 && !age));
   assert property (@(posedge clk) disable iff (!rst_n) !(merge_end && !unit_joins && ends_units[newest] == 2'd3));
-  assert property (@(posedge clk) disable iff (!rst_n) !(macroblock_end && units_waiting == 4'd8 && !count_valid));
-  assert property (@(posedge clk) disable iff (!rst_n) !(count_valid && (units_waiting == 4'd0 || units[units_head][1] != count_copied)));
+  assert property (@(posedge clk) disable iff (!rst_n) !(macroblock_end && units_waiting == 4'd8 && !staged_valid));
+  assert property (@(posedge clk) disable iff (!rst_n) !(staged_valid && (units_waiting == 4'd0 || units[units_head][1] != staged_copied)));
 
 endmodule
