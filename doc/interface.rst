@@ -444,10 +444,10 @@ first word while the dummy clocks run. The first word is taken as its first
 bit leaves, so its answer must have reached the first synchronizer stage by
 the seventh rising edge of SCLK after the last address bit. The fetch of the
 second word starts on the next rising edge, once the first word has been
-taken, so every word of a read is correct at any SCLK rate up to 25 MHz. A read of ``CONFIG`` or ``CONTEXT`` returns
-a correct first word when the host's access to the context memory is granted
-within 20 core cycles of its request, at 108 MHz and SCLK up to 25 MHz; the
-host waits at most 16 cycles there (see Shared resources). Reads of the other
+taken, so every word of a read is correct at any SCLK rate up to 25 MHz. A
+read of ``CONFIG`` or ``CONTEXT`` returns a correct first word when the host's
+access to the context memory is granted within 20 core cycles of its request,
+at 108 MHz and SCLK up to 25 MHz; the host waits at most 16 cycles there (see Shared resources). Reads of the other
 registers and of the code tables use no context memory and are always in
 time.
 

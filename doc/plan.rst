@@ -724,9 +724,9 @@ When the next chunk belongs to another program, the engine drains the
 pipeline, sends the old program's pending counts, saves its eight context
 words (remaining bits, syntax state, picture parameters, scale codes, the open
 macroblock's quant flag, step count and the packer's partial word) into the
-input buffer, and loads the new program's. The switch takes at most 32 cycles of its own. Chunk writes go
-to the input buffer first, and every cycle in which one holds it lengthens
-the switch by a cycle. A pair of matrix chunks writes 34 words in a row,
+input buffer, and loads the new program's. The switch takes at most 32 cycles
+of its own. Chunk writes go to the input buffer first, and every cycle in
+which one holds it lengthens the switch by a cycle. A pair of matrix chunks writes 34 words in a row,
 other payload words come at most one every 8 cycles, since the two inputs
 share one byte a cycle, and at most two chunk closes fall in one switch, so a
 switch takes at most 74 cycles besides pipeline stalls. A chunk with the
