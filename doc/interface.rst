@@ -439,17 +439,17 @@ that word. The master leaves at least 40 ns from ``spi_cs_n`` falling to the
 first rising edge of ``spi_sclk``, and at least 1 us between the end of a
 write word and the end of the next one (at 25 MHz a word takes 1.28 us).
 
-Each word of a read is fetched while the word before it is sent, and the
-first word while the dummy clocks run. The first word is taken as its first
-bit leaves, so its answer must have reached the first synchronizer stage by
-the seventh rising edge of SCLK after the last address bit. The fetch of the
+Each word of a read is fetched while the word before it is sent, and the first
+word while the dummy clocks run. The first word is taken as its first bit
+leaves, so its answer must have reached the first synchronizer stage by the
+seventh rising edge of SCLK after the last address bit. The fetch of the
 second word starts on the next rising edge, once the first word has been
 taken, so every word of a read is correct at any SCLK rate up to 25 MHz. A
 read of ``CONFIG`` or ``CONTEXT`` returns a correct first word when the host's
 access to the context memory is granted within 20 core cycles of its request,
-at 108 MHz and SCLK up to 25 MHz; the host waits at most 16 cycles there (see Shared resources). Reads of the other
-registers and of the code tables use no context memory and are always in
-time.
+at 108 MHz and SCLK up to 25 MHz; the host waits at most 16 cycles there (see
+Shared resources). Reads of the other registers and of the code tables use no
+context memory and are always in time.
 
 Output stream
 -------------

@@ -726,11 +726,12 @@ words (remaining bits, syntax state, picture parameters, scale codes, the open
 macroblock's quant flag, step count and the packer's partial word) into the
 input buffer, and loads the new program's. The switch takes at most 32 cycles
 of its own. Chunk writes go to the input buffer first, and every cycle in
-which one holds it lengthens the switch by a cycle. A pair of matrix chunks writes 34 words in a row,
-other payload words come at most one every 8 cycles, since the two inputs
-share one byte a cycle, and at most two chunk closes fall in one switch, so a
-switch takes at most 74 cycles besides pipeline stalls. A chunk with the
-initialize mark loads initial values instead of the saved words.
+which one holds it lengthens the switch by a cycle. A pair of matrix chunks
+writes 34 words in a row, other payload words come at most one every 8 cycles,
+since the two inputs share one byte a cycle, and at most two chunk closes fall
+in one switch, so a switch takes at most 74 cycles besides pipeline stalls. A
+chunk with the initialize mark loads initial values instead of the saved
+words.
 
 Reset
 ~~~~~
