@@ -239,3 +239,21 @@ FIFO gives out slots. Of twelve sets of load points tried, only 15, 9, 6 and
 3 reached slot 7 before the reset, so a change of the case's timing can lose
 it again. The bench's
 wall time was not measured on an idle machine.
+
+Survivors after the pin fault mends
+-----------------------------------
+
+The mends of the faults found at the pins (runs/pin_faults.rst) moved the
+draw. The check on the merged RTL (-j 3, 1036 s) passed with 27 of 30
+mutants over all modules and 19 of 20 in control logic, and its survivors
+were 3, 11, 21, 22 and 96. Survivor 22 was new: the clock pin of ring 14's
+position register gate stuck at 1 (ts_mux.sv), so that ring's read pointer,
+split record and PID never left their reset value. No case ran program 14 on
+input A. The case ``context_writes`` now keeps its undamaged program on
+program 14, and the next check (914 s) caught survivor 22, with 27 of 30 and
+19 of 20. Survivors 3, 11, 21 and 96 are the answer bit 14, encoder offset,
+``start_q`` and PCR difference mutants of the table above, which no input
+can expose. The engine's own check passed with 29 of 30 and 19 of 20, its
+survivors being the two of engine_rate.sv that runs/engine_mutants.rst
+explains (a count and a pending switch never meet, and the constant reset
+of ``steps``).
