@@ -244,7 +244,7 @@ Survivors after the pin fault mends
 -----------------------------------
 
 The mends of the faults found at the pins (runs/pin_faults.rst) moved the
-draw. The check on the merged RTL (-j 3, 1036 s) passed with 27 of 30
+draw. The check on the merged RTL (-j 3, 1036 s) passed with 26 of 30
 mutants over all modules and 19 of 20 in control logic, and its survivors
 were 3, 11, 21, 22 and 96. Survivor 22 was new: the clock pin of ring 14's
 position register gate stuck at 1 (ts_mux.sv), so that ring's read pointer,
