@@ -442,8 +442,15 @@ proc eco_register_nets {insts} {
       set here [eco_center $inst]
       set best {}
       set best_rank {}
+      set nearest {}
+      set nearest_distance {}
       foreach entry [dict get $trees $root] {
         lassign $entry net net_depth
+        set distance [eco_distance $here [eco_driver_center $net]]
+        if {$net_depth == $depth && ($nearest eq {} || $distance < $nearest_distance)} {
+          set nearest $net
+          set nearest_distance $distance
+        }
         if {[eco_loads $net] >= $max_fanout} continue
         # another depth only where none of this depth has room, as in the reset tree
         set rank [list [expr {$net_depth != $depth}] [eco_distance $here [eco_driver_center $net]]]
@@ -452,6 +459,12 @@ proc eco_register_nets {insts} {
           set best $net
           set best_rank $rank
         }
+      }
+      # A full reset or scan enable net takes the register anyway, and eco_fanout then splits it. A clock
+      # net is not split that way.
+      if {$best eq {} && $pin ne "CLK" && $nearest ne {}} {
+        puts "eco: [$inst getName]/$pin joins the full net [$nearest getName]"
+        set best $nearest
       }
       if {$best eq {}} {
         error "eco: no net of the tree of [$current getName] has a load to spare for [$inst getName]/$pin"
