@@ -12,13 +12,13 @@ start = "build/slice_engine/6_final.odb"
 keep = ["outline", "pins", "pin_order", "placement"]
 reason = "the ECO adds the dead zone to the routed engine of the frozen RTL, and the chip places that engine unchanged; the cells under except are the old cones that the patch leaves without a load (flow/eco_dead_zone.tcl prints each), and the write data register whose mapping changed with its new function"
 except = [
-  "_20040_", "_20043_", "_20044_", "_20047_", "_20146_", "_20155_", "_20156_", "_20157_", "_20158_", "_20309_",
-  "_20313_", "_20314_", "_20315_", "_20316_", "_20318_", "_20319_", "_20320_", "_20324_", "_20325_", "_20326_",
-  "_20327_", "_20328_", "_20329_", "_20330_", "_20331_", "_20332_", "_20333_", "_20334_", "_20335_", "_20336_",
-  "_20338_", "_20339_", "_20340_", "_25397_", "_25398_", "_25400_", "_25401_", "_25402_", "_25403_", "_25404_",
-  "_25405_", "_25406_", "_25407_", "_25408_", "_25409_", "_26370_", "_26372_", "_26384_", "_26385_", "_26386_",
-  "_26387_", "_26388_", "_26389_", "_26390_", "_26391_", "_26392_", "_33082_", "hold5230", "hold_165413",
-  "hold_395436", "hold_875484", "wire2990", "wire3020", "wire3031", "wire4061", "wire5287", "wire5288", "wire5290",
+  "_20406_", "_20410_", "_20411_", "_20413_", "_20590_", "_20591_", "_20598_", "_20600_", "_20601_", "_20602_",
+  "_20603_", "_20608_", "_20609_", "_20610_", "_20611_", "_20612_", "_20616_", "_20617_", "_20618_", "_20619_",
+  "_20621_", "_20622_", "_20623_", "_20625_", "_20626_", "_20627_", "_20628_", "_20629_", "_25629_", "_25631_",
+  "_25632_", "_25634_", "_25636_", "_25637_", "_25638_", "_25639_", "_25640_", "_26606_", "_26607_", "_26609_",
+  "_26626_", "_26627_", "_26628_", "_26630_", "_26631_", "_26632_", "_26634_", "_26635_", "_26636_", "_33320_",
+  "hold5203", "hold5352", "hold5353", "hold5358", "hold_05395", "hold_165411", "hold_495444", "hold_625457",
+  "hold_645459", "wire2849", "wire2881", "wire4018", "wire5283", "wire5284", "wire5285", "wire5286",
   "matrix_write_data*24*$_SDFF_PP0_"
 ]
 
