@@ -47,7 +47,7 @@ $(ECO_ENGINE)/eco_patch.tcl: $(ECO_ENGINE)/1_synth.v build/slice_engine/1_synth.
 	  $< build/slice_engine/6_final.v --tcl $@ --changed $(ECO_CHANGED) > $(ECO_ENGINE)/eco_patch.log
 	grep "cells copied" $(ECO_ENGINE)/eco_patch.log
 
-$(ECO_ENGINE)/6_6_dead_zone.odb: $(ECO_ENGINE)/eco_patch.tcl flow/eco_dead_zone.tcl flow/eco_steps.tcl \
+$(ECO_ENGINE)/6_6_dead_zone.odb: $(ECO_ENGINE)/eco_patch.tcl flow/eco_dead_zone.tcl flow/eco_steps.tcl flow/eco_diodes.tcl \
   flow/backend_settings.tcl flow/routing.tcl
 	LEVEL=slice_engine BUILD=$(ECO_ENGINE) FROZEN=build/slice_engine/6_final.odb PATCH=$< THREADS=4 \
 	  openroad -no_init -exit flow/eco_dead_zone.tcl > $(ECO_ENGINE)/6_6_dead_zone.log 2>&1 \
@@ -55,13 +55,15 @@ $(ECO_ENGINE)/6_6_dead_zone.odb: $(ECO_ENGINE)/eco_patch.tcl flow/eco_dead_zone.
 eco-layout: $(ECO_ENGINE)/6_6_dead_zone.odb
 
 # The frozen hold stage takes the database of the skew stage by name, so the ECO's routed database stands in for
-# it. Its router would take eight threads, and the ECO holds every stage to four.
+# it. Its router would take eight threads, and the ECO holds every stage to four. Its antenna rounds place diodes
+# by flow/eco_diodes.tcl.
 $(ECO_ENGINE)/6_4_skew.odb: $(ECO_ENGINE)/6_6_dead_zone.odb
 	ln -sf $(<F) $@
 $(ECO_ENGINE)/6_5_hold.odb: $(ECO_ENGINE)/6_4_skew.odb flow/hold.tcl flow/hold_paths.tcl flow/extract.tcl \
-  flow/parasitics.tcl flow/eco_steps.tcl flow/resize.tcl $(wildcard constraints/slice_engine/*.sdc)
+  flow/parasitics.tcl flow/eco_steps.tcl flow/eco_diodes.tcl flow/resize.tcl $(wildcard constraints/slice_engine/*.sdc)
 	LEVEL=slice_engine BUILD=$(ECO_ENGINE) openroad -no_init -exit <(echo 'rename set_thread_count flow_thread_count; \
-	  proc set_thread_count {count} {flow_thread_count [expr {min($$count, 4)}]}; source flow/hold.tcl') \
+	  proc set_thread_count {count} {flow_thread_count [expr {min($$count, 4)}]}; source flow/eco_diodes.tcl; \
+	  source flow/hold.tcl') \
 	  > $(ECO_ENGINE)/hold.log 2>&1 || { tail -40 $(ECO_ENGINE)/hold.log; exit 1; }
 
 $(ECO_ENGINE)/6_final.odb: $(ECO_ENGINE)/6_5_hold.odb flow/finish.tcl flow/parasitics.tcl

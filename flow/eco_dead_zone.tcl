@@ -14,6 +14,7 @@ set_corner_rc
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 source flow/routing.tcl
 source flow/eco_steps.tcl
+source flow/eco_diodes.tcl
 set_thread_count $::env(THREADS)
 
 set block [ord::get_db_block]
