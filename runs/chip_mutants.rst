@@ -253,7 +253,9 @@ input A. The case ``context_writes`` now keeps its undamaged program on
 program 14, and the next check (914 s) caught survivor 22, with 27 of 30 and
 19 of 20. Survivors 3, 11, 21 and 96 are the answer bit 14, encoder offset,
 ``start_q`` and PCR difference mutants of the table above, which no input
-can expose. The engine's own check passed with 29 of 30 and 19 of 20, its
-survivors being the two of engine_rate.sv that runs/engine_mutants.rst
-explains (a count and a pending switch never meet, and the constant reset
-of ``steps``).
+can expose. The engine's own check in the test command on commit 5b31b09
+passed with 28 of 30 and 19 of 20. Its survivors are the three that
+runs/engine_mutants.rst explains: the input buffer's idle reads, a count and
+a pending switch that never meet, and the constant reset of ``steps``. The
+chip's check there gave 27 of 30 and 19 of 20 with survivors 3, 11, 21 and
+96.

@@ -57,7 +57,7 @@ from commit 24db5d9, and the chip's top_routed and top_signoff from commit
 | engine decode rate | 108 M codes/s | 108.0 (extra codes over extra cycles); 103.7 over all cycles of 60-bit macroblocks | engine bench `+test=throughput`, `+test=short_mb` |
 | both inputs at 27 MHz | 432 Mbit/s carried, no loss | 432.0 | chip bench `+test=workload` |
 | code to packer latency | 16 cycles | 12 cycles, RTL assertion | engine bench, every run |
-| macroblock count to rate controller | 20 cycles | at most 17, RTL assertion | engine bench, every run |
+| macroblock count to rate controller | 20 cycles | within 20, RTL assertion | engine bench, every run |
 | stream output | within 3 ns of the falling edge of `ts_out_clk`, 10 pF | checked on one edge (multicycle 0/-1) against the forwarded clock in sign-off, one corner a session | sign-off of top_routed |
 | stream input, SPI | 8 ns setup and 2 ns hold; MISO 15 ns after SCLK falls | timed by sign-off in mode func; in mode shift every port against the tester's timing (inputs 10 ns into the 40 ns cycle, outputs strobed 5 ns before its end) | sign-off of top_routed |
 | starting utilization of the L | 52%, to two figures (51.5% to 52.5%, doc/plan.rst) | chip 52.72% on the pipelined RTL (36,866 cells of the top's own against 35,396 at the freeze), outline kept as frozen; 51.99% at RTL freeze | `utilization` on top_lifts |
@@ -66,8 +66,8 @@ from commit 24db5d9, and the chip's top_routed and top_signoff from commit
 | static IR drop | 3% a rail, shared by the levels | engine 0.14% (1.74 mV); chip 0.92% on VDD and 1.04% on VSS at the engines' pins; both levels added 12.74 and 13.11 mV against 32.4 mV | sign-off and `ir_sum` of top_lifts |
 | DC electromigration of the grid | technology LEF limits | engine 0.121 and chip 0.301 of the limit at worst, on Metal1 | `current_density` on signoff_clean and top_lifts |
 | cells | about 32,000 (plan) | engine 21,153 and the top's own 36,866 after synthesis (21,256 and 35,396 frozen) | engine_skew, top_routed |
-| line and branch coverage | 90% | engine 99.94% and 99.67%; chip 98.86% and 98.36% | sign-off of engine_skew and top_routed |
-| mutants | 26 of 30, 14 of 20 | engine 28 of 30 and 19 of 20; chip 27 of 30 and 19 of 20 | runs/engine_mutants.rst, runs/chip_mutants.rst |
+| line and branch coverage | 90% | engine 99.94% and 99.57%; chip 98.79% and 98.03%, input_parser's PES header branch counted | test command (`.ci/run`) on commit 5b31b09 |
+| mutants | 26 of 30, 14 of 20 | engine 28 of 30 and 19 of 20; chip 27 of 30 and 19 of 20 | test command on commit 5b31b09; runs/engine_mutants.rst, runs/chip_mutants.rst |
 | dead zone ECO of the engine | signed off against the frozen engine | SIGNOFF PASS, 31 checks, setup +0.314 ns, hold +0.097 ns, 341 cells added and 69 removed, none moved (release_1_0: 339 added, setup +0.294 ns, and `--release` SIGNOFF PASS) | signoff_clean, release_1_0 |
 | dead zone ECO of the chip | signed off against the frozen chip, with the ECO engine's views | no cell of the top changed; SIGNOFF OPEN, 28 checks passed with `--record` (setup +0.030 ns, hold +0.089 ns, gate simulation 24 of 24, DRC, LVS); frozen and goals open as 'tool:' rows, routing's top layer as for the frozen chip; every own check passes, IR sum 12.83 and 13.18 mV | top_lifts, signoff_clean, eco_chip (runs/eco_dead_zone.rst) |
 | `make signoff` from a clean checkout | within 5 hours | 137 minutes for commit 8638af5, every part run; exit status 2 from the own checks that missed there (the chip's core clock spread, since fixed, and utilization, pending); the chip of commit 169d2f4 was built from signoff_clean's build, not by a clean-checkout run; release_1_0 took 278 minutes with other work beside it | signoff_clean (runs/signoff_clean.rst), top_lifts |
