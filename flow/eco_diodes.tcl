@@ -28,8 +28,11 @@ proc eco_diodes {} {
     set iterm [$inst findITerm [string map {\\ {}} [string range $pin [expr {$slash + 1}] end]]]
     set net [$block findNet $net_name]
     set box [$iterm getBBox]
+    # an earlier ECO stage's diodes keep their names
+    while {[$block findInst eco_diode_$::eco_diode_count] ne "NULL"} {
+      incr ::eco_diode_count
+    }
     set diode [odb::dbInst_create $block $master eco_diode_$::eco_diode_count]
-    incr ::eco_diode_count
     $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
     $diode setPlacementStatus PLACED
     [$diode findITerm A] connect $net
