@@ -9,40 +9,31 @@ restamped PCR. The core runs at 108 MHz, with two hardened slice engines
 (`slice_engine`, placed twice in the chip `similaun_tr`), ten single-port
 SRAMs, an SPI host interface and 68 pads.
 
-![routed chip (run top_lifts, final GDS with its fill hidden): engine 0 west, engine 1 east over the strip, the empty notch to the northeast](runs/similaun_tr_routed.png)
+![routed chip (run signoff_mends, final GDS with its fill hidden): engine 0 west, engine 1 east over the strip, the empty notch to the northeast](runs/similaun_tr_routed.png)
 
-**Status: release 1.0 (tag `v1.0`), and since then the current flow. The
-engine and its ECO are signed off; the chip and its ECO are not, on the
-locked routing limit and the starting utilization alone.** The RTL was frozen
-at commit e054d46 and has since changed only for the reasons listed in
-runs/rtl_freeze.rst (section Changes after the freeze). Release 1.0 is the
-clean-checkout `make signoff` of commit bf75083 (run release_1_0,
-runs/release_1_0.rst). Since then the chip's floorplan and the engine's ECO
-place and remove cells in a repeatable order, the clock tree check measures a
-pad clock from the pad's core-side pin, so that the pads' duty-cycle skew is
-not taken for skew of the tree (runs/clock_duty_cycle.rst), and the clean-checkout
-`make signoff` of commit 8638af5 ran every part in 137 minutes (run
-signoff_clean, runs/signoff_clean.rst). The engine passes its whole `signoff
-run` with SIGNOFF PASS and every one of the project's own checks, and the
-engine's dead zone ECO passes its whole sign-off (SIGNOFF PASS, 341 cells
-added, none moved). The chip's balance stage then changed (commit 169d2f4,
-run top_lifts, runs/top_lifts.rst), and the chip was laid out again from that
-stage and signed off. It ends SIGNOFF OPEN with 29 checks passed and routing
-open: setup +0.030 ns and hold +0.089 ns in both modes at every corner, DRC
-(the main deck, and the kit's full deck on the pass before the last change),
-LVS, antenna and electrical clean, and flat timing across both levels met.
-Every own check passes except the starting utilization, and the core
-clock's tree now lies within 0.3 ns (0.281 ns). The chip cannot reach SIGNOFF PASS while
-the locked routing limit stands: it allows no signal above Metal5, and the
-kit's pad cells join their bond pads on TopMetal2. The chip's ECO changes no
-cell of the top; its sign-off ends SIGNOFF OPEN with 28 checks passed, two of
-its open items being checks that the sign-off command cannot make on a
-database equal to the frozen one. Every miss stands in `signoff/pending` with
-its figure. Figures below name their runs (records in `runs/`): those of
-top_lifts come from commit 169d2f4, those of signoff_clean from commit
-8638af5, those of release_1_0 from commit bf75083, the engine's earlier runs
-from commit 24db5d9, and the chip's top_routed and top_signoff from commit
-20aa3e6 (layout flow of commit 0809335, fill of commit e71644a).
+**Status: release 1.0 (tag `v1.0`), then eleven functional faults mended and
+both levels laid out again. The engine is signed off; the chip is not.** The
+RTL was frozen at commit e054d46 and has since changed only for the reasons
+listed in runs/rtl_freeze.rst (section Changes after the freeze). The last of
+them are the mends of eleven faults found by driving the chip at its pins,
+each with a testbench test that fails without its mend (runs/pin_faults.rst).
+The clean-checkout `make signoff` of commit 4e8d434 (run signoff_mends,
+runs/signoff_mends.rst) laid out and signed off both levels. The engine passes
+its whole sign-off (SIGNOFF PASS, setup +0.310 ns, hold +0.090 ns) and every
+own check. The chip meets setup (+0.020 ns) and hold (+0.096 ns) in both
+modes at every corner, DRC, LVS, antenna and flat timing across both levels,
+and misses the clock slew limit at four pins of one leaf net, its core
+clock's tree spread (0.420 ns) and its starting utilization (54.32%). It
+cannot reach SIGNOFF PASS while the locked routing limit stands: it allows no
+signal above Metal5, and the kit's pad cells join their bond pads on
+TopMetal2. ECOSTATUS Every miss stands in `signoff/pending` with its figure.
+The dead zone ECO is the only ECO, and it runs on this layout. Release 1.0 is
+the clean-checkout `make signoff` of commit bf75083 (run release_1_0,
+runs/release_1_0.rst). Figures below name their runs (records in `runs/`):
+those of signoff_mends come from commit 4e8d434, those of top_lifts from
+commit 169d2f4 and those of signoff_clean from commit 8638af5, both on the RTL
+before the mends, and the older ones from the commits that their records
+give.
 
 ## Targets and results
 
@@ -50,27 +41,27 @@ from commit 24db5d9, and the chip's top_routed and top_signoff from commit
 |---|---|---|---|
 | core clock, slow corner, setup, after placement | within 5% of 9.259 ns (0.46 ns), 0.3 ns uncertainty, 5% OCV | engine +0.024 ns; chip's core clock met at detail placement (the stream output pins read -1.656 ns with both corners in one session, before their clock has a tree) | engine_rtl, top_routed |
 | core clock, slow corner, setup, at global route | 9.259 ns | engine +0.005 ns; chip +0.006 ns after two repair rounds (-0.029 ns after the first; top_routed: +0.002 ns after one) | engine_rtl, signoff_clean |
-| core clock, setup, routed | 9.259 ns | engine +0.488 ns, chip +0.030 ns (sign-off, both modes at every corner; signoff_clean +0.033 ns; was -2.930 ns on the frozen RTL); chip +0.030 ns in flat timing at the slow corner | sign-off of signoff_clean (engine) and top_lifts (chip), `flat_timing` of top_lifts |
+| core clock, setup, routed | 9.259 ns | engine +0.310 ns, chip +0.020 ns (sign-off, both modes at every corner; top_lifts on the RTL before the mends: +0.030 ns); chip +0.016 ns in flat timing at the slow corner | sign-off and `flat_timing` of signoff_mends |
 | recovery, slow | met | engine +2.740 ns (a register path inside the engine since its reset registers) | sign-off of engine_skew |
-| hold, slow and fast | 50 ps uncertainty | engine +0.093 ns and chip +0.089 ns at the fast corner (sign-off; signoff_clean +0.090 ns); chip +0.099 ns in flat timing | sign-off of signoff_clean (engine) and top_lifts (chip), `flat_timing` of top_lifts |
-| clock skew | within the 0.3 ns of uncertainty | engine 0.225 ns at the slow corner (was 0.322 ns); chip, from each clock pad's core-side pin: core clock 0.281 ns, byte clocks 0.227 and 0.265 ns, `spi_sclk` 0.102 ns, output clock 0.042 ns; the pads add 0.63 to 0.65 ns of duty-cycle skew (signoff_clean: core clock 0.578 ns; release_1_0, measured from the pin: 1.130 ns) | `clock_tree` on signoff_clean (engine) and top_lifts (chip) |
+| hold, slow and fast | 50 ps uncertainty | engine +0.090 ns and chip +0.096 ns at the fast corner (sign-off); chip +0.081 ns in flat timing | sign-off and `flat_timing` of signoff_mends |
+| clock skew | within the 0.3 ns of uncertainty | engine 0.274 ns at the slow corner; chip, from each clock pad's core-side pin: core clock 0.420 ns (missed, from `table_read_address[7]` to the lockup latch `lockup_3_12`; top_lifts before the mends: 0.281 ns), byte clocks 0.234 and 0.204 ns, `spi_sclk` 0.113 ns, output clock 0.050 ns; the pads add 0.64 to 0.66 ns of duty-cycle skew | `clock_tree` on signoff_mends |
 | engine decode rate | 108 M codes/s | 108.0 (extra codes over extra cycles); 103.7 over all cycles of 60-bit macroblocks | engine bench `+test=throughput`, `+test=short_mb` |
 | both inputs at 27 MHz | 432 Mbit/s carried, no loss | 432.0 | chip bench `+test=workload` |
 | code to packer latency | 16 cycles | 12 cycles, RTL assertion | engine bench, every run |
 | macroblock count to rate controller | 20 cycles | within 20, RTL assertion | engine bench, every run |
 | stream output | within 3 ns of the falling edge of `ts_out_clk`, 10 pF | checked on one edge (multicycle 0/-1) against the forwarded clock in sign-off, one corner a session | sign-off of top_routed |
 | stream input, SPI | 8 ns setup and 2 ns hold; MISO 15 ns after SCLK falls | timed by sign-off in mode func; in mode shift every port against the tester's timing (inputs 10 ns into the 40 ns cycle, outputs strobed 5 ns before its end) | sign-off of top_routed |
-| starting utilization of the L | 52%, to two figures (51.5% to 52.5%, doc/plan.rst) | chip 52.72% on the pipelined RTL (36,866 cells of the top's own against 35,396 at the freeze), outline kept as frozen; 51.99% at RTL freeze | `utilization` on top_lifts |
-| routing | no violation, no signal above Metal5 | engine 0; chip 0 router violations, and 50 port nets on TopMetal2 where the pads join their bond pads | signoff_clean, top_lifts |
-| DRC, LVS | clean | engine clean with its fill, LVS clean; chip DRC 3 of 3 items with the main deck and LVS 25 of 25 (was M4Fil.h in four 800 um windows before Metal4 joined the chip's own fill); the kit's full deck with its extra rules, 3 of 3 items, on the chip GDS of top_lifts' first pass (before two lockup latches' clock connections moved) and, in release 1.0, on the rehearsal's | sign-off of top_lifts; full deck in runs/top_lifts.rst and runs/release_1_0.rst |
-| static IR drop | 3% a rail, shared by the levels | engine 0.14% (1.74 mV); chip 0.92% on VDD and 1.04% on VSS at the engines' pins; both levels added 12.74 and 13.11 mV against 32.4 mV | sign-off and `ir_sum` of top_lifts |
-| DC electromigration of the grid | technology LEF limits | engine 0.121 and chip 0.301 of the limit at worst, on Metal1 | `current_density` on signoff_clean and top_lifts |
-| cells | about 32,000 (plan) | engine 21,153 and the top's own 36,866 after synthesis (21,256 and 35,396 frozen) | engine_skew, top_routed |
+| starting utilization of the L | 52%, to two figures (51.5% to 52.5%, doc/plan.rst) | chip 54.32% (39,537 cells of the top's own after the mends against 35,396 at the freeze), outline kept as frozen; 52.72% before the mends, 51.99% at RTL freeze | `utilization` on signoff_mends |
+| routing | no violation, no signal above Metal5 | engine 0; chip 0 router violations, and 50 port nets on TopMetal2 where the pads join their bond pads | signoff_mends |
+| DRC, LVS | clean | engine clean with its fill, LVS clean; chip DRC 3 of 3 items with the main deck and LVS 25 of 25; the kit's full deck with its extra rules, 3 of 3 items, on the final chip GDS | sign-off of signoff_mends; full deck in runs/signoff_mends.rst |
+| static IR drop | 3% a rail, shared by the levels | both levels added 12.84 mV on VDD and 13.65 mV on VSS against 32.4 mV | sign-off and `ir_sum` of signoff_mends |
+| DC electromigration of the grid | technology LEF limits | engine 0.118 and chip 0.366 of the limit at worst, on Metal1 | `current_density` on signoff_mends |
+| cells | about 32,000 (plan) | engine 21,332 and the top's own 39,537 after synthesis (21,256 and 35,396 frozen) | signoff_mends |
 | line and branch coverage | 90% | engine 99.94% and 99.57%; chip 98.79% and 98.03%, input_parser's PES header branch counted | test command (`.ci/run`) on commit 5b31b09 |
 | mutants | 26 of 30, 14 of 20 | engine 28 of 30 and 19 of 20; chip 27 of 30 and 19 of 20 | test command on commit 5b31b09; runs/engine_mutants.rst, runs/chip_mutants.rst |
 | dead zone ECO of the engine | signed off against the frozen engine | SIGNOFF PASS, 31 checks, setup +0.314 ns, hold +0.097 ns, 341 cells added and 69 removed, none moved (release_1_0: 339 added, setup +0.294 ns, and `--release` SIGNOFF PASS) | signoff_clean, release_1_0 |
 | dead zone ECO of the chip | signed off against the frozen chip, with the ECO engine's views | no cell of the top changed; SIGNOFF OPEN, 28 checks passed with `--record` (setup +0.030 ns, hold +0.089 ns, gate simulation 24 of 24, DRC, LVS); frozen and goals open as 'tool:' rows, routing's top layer as for the frozen chip; every own check passes, IR sum 12.83 and 13.18 mV | top_lifts, signoff_clean, eco_chip (runs/eco_dead_zone.rst) |
-| `make signoff` from a clean checkout | within 5 hours | 137 minutes for commit 8638af5, every part run; exit status 2 from the own checks that missed there (the chip's core clock spread, since fixed, and utilization, pending); the chip of commit 169d2f4 was built from signoff_clean's build, not by a clean-checkout run; release_1_0 took 278 minutes with other work beside it | signoff_clean (runs/signoff_clean.rst), top_lifts |
+| `make signoff` from a clean checkout | within 5 hours | 160 minutes for commit 4e8d434, with the engine's ECO stopped and finished afterwards in the same checkout (runs/signoff_mends.rst); 137 minutes for commit 8638af5 with every part run | signoff_mends, signoff_clean |
 
 ## Open items
 
@@ -78,9 +69,19 @@ from commit 24db5d9, and the chip's top_routed and top_signoff from commit
   Metal5, and the pad cells' bond connections need TopMetal2 (50 port nets).
   This limit misstates the requirements for a chip with a pad ring, and the
   item stays pending, for the chip and for its ECO.
-- The chip's starting utilization is 52.72%, over the 52% of the
-  specification to two figures, because pipelining added 1,470 cells and the
-  outline stays as frozen.
+- The chip's starting utilization is 54.32%, over the 52% of the
+  specification to two figures, because pipelining and the mends of the
+  faults found at the pins added 4,141 cells and the outline stays as frozen.
+- The chip misses the clock slew limit at four pins (164 ps against 150 ps
+  at the typical corner), all on one leaf net of ring 16's position registers
+  in `ts_mux`, whose flip-flops lie up to 630 um apart, and its core clock's
+  tree spread is 0.420 ns at the slow corner, up to a lockup latch that the
+  balance stage did not move far enough (runs/signoff_mends.rst). Neither was
+  mended on the routed chip in this run.
+- A restamped PCR can be up to 1.3 us short where the dispatcher waits
+  before it takes a sync byte (interface specification, section Output
+  stream), beyond the 500 ns that ISO/IEC 13818-1 allows; the chip testbench's
+  workload run shows 619 ns.
 - The chip's ECO database is the frozen chip's byte for byte, since the top
   already carries the configuration bits that the dead zone uses. The sign-off
   command stops its frozen check on such a database ("frozen.start is the
@@ -92,16 +93,11 @@ from commit 24db5d9, and the chip's top_routed and top_signoff from commit
   chip-sized should run beside `make signoff`'s two chip sign-offs. In
   release 1.0 a full-deck DRC run beside them took the last memory and the
   kernel stopped the ECO chip's sign-off (runs/release_1_0.rst).
-- The chip of commit 169d2f4 was built by the balance stage on from
-  signoff_clean's build, and has not yet been built by a clean-checkout
-  `make signoff`. The clock tree stage's own lifts (`flow/cts.tcl`) still
-  lift whole nets, subtrees included; that script also builds the engine's
-  tree, so it was left as it is.
-- The kit's full deck with its extra rules (3 of 3 items, 56 minutes) ran on
-  the chip GDS of run top_lifts' first pass, which differs from the final one
-  by two lockup latches' clock connections and their nets routed again; the
-  main deck passes on the final GDS. In release 1.0 it ran on the
-  rehearsal's GDS, not on the release's own (runs/release_1_0.rst).
+- The clock tree stage's own lifts (`flow/cts.tcl`) still lift whole nets,
+  subtrees included; that script also builds the engine's tree, so it was
+  left as it is.
+- The router's antenna repair stops with a segmentation fault on the mended
+  engine's ECO, so the ECO stages place their own diodes (flow/eco_diodes.tcl).
 - The clock tree check's bad input is the engine's, which has no pad, so its
   measure from a pad's core-side pin has not been seen to fail on a bad input
   of its own.
