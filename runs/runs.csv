@@ -99,3 +99,7 @@ signoff_clean_eco,slice_engine_eco,rtl with eco/ patches (8638af5 clean checkout
 signoff_clean_eco,similaun_tr_eco,rtl with eco/ patches (8638af5 clean checkout),frozen chip with the ECO engine (whole ECO sign-off: SIGNOFF OPEN; frozen and goals tool rows; routing top layer pending),0.033,0.000,0.090,0,0,803661,36844,signoff_clean.rst
 top_lifts,similaun_tr,rtl (169d2f4; signoff_clean's build up to 6_3_route),6_final from 6_5_hold after 6_4_balance (whole sign-off with --record: SIGNOFF OPEN; routing top layer pending),0.030,0.000,0.089,0,0,802819,36844,top_lifts.rst
 top_lifts_eco,similaun_tr_eco,rtl with eco/ patches (169d2f4),frozen chip of top_lifts with the ECO engine of signoff_clean (whole ECO sign-off with --record: SIGNOFF OPEN; frozen and goals tool rows; routing top layer pending),0.030,0.000,0.089,0,0,802819,36844,top_lifts.rst
+mends_first,slice_engine,rtl (a3ad7c0 clean checkout),6_2 global route (stopped: setup -4.046 ns into u_rate.held),-4.046,,0.050,,,,,pin_faults.rst
+signoff_mends,slice_engine,rtl (4e8d434 clean checkout),6_final and views (whole sign-off with --record: SIGNOFF PASS),0.310,0.000,0.090,0,0,401770,21332,signoff_mends.rst
+signoff_mends,similaun_tr,rtl (4e8d434 clean checkout),6_final from 6_5_hold after 6_4_balance (whole sign-off with --record: SIGNOFF FAIL on clocks slew at 4 pins; routing top layer pending),0.020,0.000,0.096,0,0,911036,39537,signoff_mends.rst
+signoff_mends_eco,slice_engine_eco,rtl with eco/ patches (4e8d434; ECO stages of commit 8bc0fbf),6_final and views (whole ECO sign-off with --record: SIGNOFF PASS),0.243,0.000,0.095,0,0,405649,21444,signoff_mends.rst

@@ -93,3 +93,27 @@ All parts of the deck ended. ``extra5`` wrote 23 markers (``M2.d`` 7,
 x = 380 um and y = 1,367 um, engine 1 to x = 2,730 um), which the chip's run
 takes as black boxes that passed in the engine's own report. No marker lies
 outside the engines.
+
+ECO and the recorded runs
+-------------------------
+
+With these fixes ``make eco-final`` ran again in the same checkout from
+01:42 (the dead zone stage, the frozen hold and finish stages on its
+database, GDS and views), and ``make eco-chip`` from 02:20: the top
+synthesized from the patched sources equals the frozen netlist, and the ECO
+engine's abstract equals the frozen one. The engine, the chip and the ECO
+engine were then signed off with ``--record``, which wrote the figures of
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS slice_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF FAIL similaun_tr (not signed off): 28 passed; failed: clocks; open: routing; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS slice_engine_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The ECO engine passes its frozen check (67 changes allowed) and its goals:
+314 cells added, 12 of them antenna diodes (11 in the dead zone stage, one in
+the hold stage), 67 removed, none moved or resized, 869 nets routed again,
+setup +0.243 ns and hold +0.095 ns. The frozen chip's ``levels`` check,
+which failed in the ``make signoff`` run on the engine's record alone, passes
+once the engine's run is recorded.

@@ -59,7 +59,7 @@ give.
 | cells | about 32,000 (plan) | engine 21,332 and the top's own 39,537 after synthesis (21,256 and 35,396 frozen) | signoff_mends |
 | line and branch coverage | 90% | engine 99.94% and 99.57%; chip 98.79% and 98.03%, input_parser's PES header branch counted | test command (`.ci/run`) on commit 5b31b09 |
 | mutants | 26 of 30, 14 of 20 | engine 28 of 30 and 19 of 20; chip 27 of 30 and 19 of 20 | test command on commit 5b31b09; runs/engine_mutants.rst, runs/chip_mutants.rst |
-| dead zone ECO of the engine | signed off against the frozen engine | SIGNOFF PASS, 31 checks, setup +0.314 ns, hold +0.097 ns, 341 cells added and 69 removed, none moved (release_1_0: 339 added, setup +0.294 ns, and `--release` SIGNOFF PASS) | signoff_clean, release_1_0 |
+| dead zone ECO of the engine | signed off against the frozen engine | SIGNOFF PASS, 30 checks, setup +0.243 ns, hold +0.095 ns, 314 cells added (12 of them antenna diodes) and 67 removed, none moved, 869 nets routed again (signoff_clean before the mends: 341 added, setup +0.314 ns; release_1_0: `--release` SIGNOFF PASS) | signoff_mends |
 | dead zone ECO of the chip | signed off against the frozen chip, with the ECO engine's views | no cell of the top changed; SIGNOFF OPEN, 28 checks passed with `--record` (setup +0.030 ns, hold +0.089 ns, gate simulation 24 of 24, DRC, LVS); frozen and goals open as 'tool:' rows, routing's top layer as for the frozen chip; every own check passes, IR sum 12.83 and 13.18 mV | top_lifts, signoff_clean, eco_chip (runs/eco_dead_zone.rst) |
 | `make signoff` from a clean checkout | within 5 hours | 160 minutes for commit 4e8d434, with the engine's ECO stopped and finished afterwards in the same checkout (runs/signoff_mends.rst); 137 minutes for commit 8638af5 with every part run | signoff_mends, signoff_clean |
 
