@@ -852,174 +852,174 @@ on the falling edge.
      - hold (ns)
      - recovery (ns)
      - removal (ns)
-   * - slice_engine (signoff_clean)
+   * - slice_engine (signoff_mends)
      - func
      - slow
-     - +0.488
-     - +0.272
-     - +2.740
-     - +0.446
-   * - slice_engine (signoff_clean)
+     - +0.310
+     - +0.235
+     - +2.981
+     - +0.531
+   * - slice_engine (signoff_mends)
      - func
      - typical
-     - +3.810
-     - +0.169
-     - +3.373
-     - +0.326
-   * - slice_engine (signoff_clean)
+     - +3.746
+     - +0.157
+     - +3.538
+     - +0.376
+   * - slice_engine (signoff_mends)
      - func
      - fast
-     - +3.988
-     - +0.093
-     - +3.739
-     - +0.265
-   * - slice_engine (signoff_clean)
+     - +3.947
+     - +0.090
+     - +3.825
+     - +0.297
+   * - slice_engine (signoff_mends)
      - shift
      - slow
-     - +18.836
-     - +0.272
-     - +12.017
-     - +0.446
-   * - slice_engine (signoff_clean)
+     - +18.737
+     - +0.235
+     - +13.212
+     - +0.531
+   * - slice_engine (signoff_mends)
      - shift
      - typical
-     - +19.180
-     - +0.169
-     - +15.167
-     - +0.326
-   * - slice_engine (signoff_clean)
+     - +19.117
+     - +0.157
+     - +15.833
+     - +0.376
+   * - slice_engine (signoff_mends)
      - shift
      - fast
-     - +19.358
-     - +0.093
-     - +16.947
-     - +0.265
-   * - similaun_tr (top_lifts)
+     - +19.318
+     - +0.090
+     - +17.326
+     - +0.297
+   * - similaun_tr (signoff_mends)
      - func
      - slow
-     - +0.030
-     - +0.287
-     - +2.386
-     - +1.303
-   * - similaun_tr (top_lifts)
+     - +0.020
+     - +0.274
+     - +2.011
+     - +1.322
+   * - similaun_tr (signoff_mends)
      - func
      - typical
-     - +2.494
-     - +0.176
-     - +5.053
-     - +0.745
-   * - similaun_tr (top_lifts)
+     - +2.528
+     - +0.161
+     - +4.875
+     - +0.773
+   * - similaun_tr (signoff_mends)
      - func
      - fast
-     - +3.147
-     - +0.089
-     - +6.564
-     - +0.437
-   * - similaun_tr (top_lifts)
-     - shift
-     - slow
-     - +16.164
-     - +0.312
-     - +9.914
-     - +7.454
-   * - similaun_tr (top_lifts)
-     - shift
-     - typical
-     - +17.471
-     - +0.176
-     - +9.984
-     - +8.342
-   * - similaun_tr (top_lifts)
-     - shift
-     - fast
-     - +18.257
-     - +0.089
-     - +10.001
-     - +8.827
-   * - slice_engine (signoff_clean ECO)
-     - func
-     - slow
-     - +0.314
-     - +0.260
-     - +2.733
+     - +3.170
+     - +0.096
+     - +6.488
      - +0.452
-   * - slice_engine (signoff_clean ECO)
-     - func
-     - typical
-     - +3.802
-     - +0.167
-     - +3.369
-     - +0.330
-   * - slice_engine (signoff_clean ECO)
-     - func
-     - fast
-     - +3.985
-     - +0.097
-     - +3.737
-     - +0.268
-   * - slice_engine (signoff_clean ECO)
+   * - similaun_tr (signoff_mends)
      - shift
      - slow
-     - +18.838
-     - +0.260
-     - +11.976
+     - +15.926
+     - +0.274
+     - +10.645
+     - +7.059
+   * - similaun_tr (signoff_mends)
+     - shift
+     - typical
+     - +17.329
+     - +0.161
+     - +10.453
+     - +8.107
+   * - similaun_tr (signoff_mends)
+     - shift
+     - fast
+     - +18.150
+     - +0.096
+     - +10.315
+     - +8.675
+   * - slice_engine (signoff_mends ECO)
+     - func
+     - slow
+     - +0.243
+     - +0.262
+     - +2.974
+     - +0.533
+   * - slice_engine (signoff_mends ECO)
+     - func
+     - typical
+     - +3.699
+     - +0.176
+     - +3.537
+     - +0.377
+   * - slice_engine (signoff_mends ECO)
+     - func
+     - fast
+     - +3.945
+     - +0.095
+     - +3.824
+     - +0.298
+   * - slice_engine (signoff_mends ECO)
+     - shift
+     - slow
+     - +18.731
+     - +0.262
+     - +13.202
+     - +0.533
+   * - slice_engine (signoff_mends ECO)
+     - shift
+     - typical
+     - +19.113
+     - +0.176
+     - +15.827
+     - +0.377
+   * - slice_engine (signoff_mends ECO)
+     - shift
+     - fast
+     - +19.316
+     - +0.095
+     - +17.322
+     - +0.298
+   * - similaun_tr (signoff_mends ECO)
+     - func
+     - slow
+     - +0.020
+     - +0.274
+     - +2.011
+     - +1.322
+   * - similaun_tr (signoff_mends ECO)
+     - func
+     - typical
+     - +2.530
+     - +0.161
+     - +4.875
+     - +0.773
+   * - similaun_tr (signoff_mends ECO)
+     - func
+     - fast
+     - +3.172
+     - +0.096
+     - +6.488
      - +0.452
-   * - slice_engine (signoff_clean ECO)
-     - shift
-     - typical
-     - +19.176
-     - +0.167
-     - +15.160
-     - +0.330
-   * - slice_engine (signoff_clean ECO)
-     - shift
-     - fast
-     - +19.356
-     - +0.097
-     - +16.943
-     - +0.268
-   * - similaun_tr (top_lifts ECO)
-     - func
-     - slow
-     - +0.030
-     - +0.287
-     - +2.386
-     - +1.303
-   * - similaun_tr (top_lifts ECO)
-     - func
-     - typical
-     - +2.494
-     - +0.176
-     - +5.053
-     - +0.745
-   * - similaun_tr (top_lifts ECO)
-     - func
-     - fast
-     - +3.147
-     - +0.089
-     - +6.564
-     - +0.437
-   * - similaun_tr (top_lifts ECO)
+   * - similaun_tr (signoff_mends ECO)
      - shift
      - slow
-     - +16.164
-     - +0.312
-     - +9.914
-     - +7.454
-   * - similaun_tr (top_lifts ECO)
+     - +15.926
+     - +0.274
+     - +10.645
+     - +7.059
+   * - similaun_tr (signoff_mends ECO)
      - shift
      - typical
-     - +17.471
-     - +0.176
-     - +9.984
-     - +8.342
-   * - similaun_tr (top_lifts ECO)
+     - +17.329
+     - +0.161
+     - +10.453
+     - +8.107
+   * - similaun_tr (signoff_mends ECO)
      - shift
      - fast
-     - +18.257
-     - +0.089
-     - +10.001
-     - +8.827
+     - +18.150
+     - +0.096
+     - +10.315
+     - +8.675
 
 .. list-table::
    :header-rows: 1
@@ -1028,35 +1028,35 @@ on the falling edge.
      - rail
      - static drop
      - mV
-   * - slice_engine (signoff_clean)
+   * - slice_engine (signoff_mends)
      - VDD
-     - 0.14%
-     - 1.74
-   * - slice_engine (signoff_clean)
+     - 0.11%
+     - 1.34
+   * - slice_engine (signoff_mends)
      - VSS
      - 0.05%
-     - 0.64
-   * - similaun_tr (top_lifts)
+     - 0.61
+   * - similaun_tr (signoff_mends)
      - VSS
-     - 1.04%
-     - 12.50
-   * - similaun_tr (top_lifts)
+     - 1.09%
+     - 13.00
+   * - similaun_tr (signoff_mends)
      - VDD
-     - 0.92%
-     - 11.00
-   * - slice_engine (signoff_clean ECO)
+     - 0.96%
+     - 11.50
+   * - slice_engine (signoff_mends ECO)
      - VDD
-     - 0.14%
-     - 1.73
-   * - slice_engine (signoff_clean ECO)
+     - 0.11%
+     - 1.34
+   * - slice_engine (signoff_mends ECO)
      - VSS
      - 0.05%
-     - 0.64
-   * - similaun_tr (top_lifts ECO)
+     - 0.61
+   * - similaun_tr (signoff_mends ECO)
      - VSS
-     - 1.04%
-     - 12.50
-   * - similaun_tr (top_lifts ECO)
+     - 1.09%
+     - 13.10
+   * - similaun_tr (signoff_mends ECO)
      - VDD
-     - 0.92%
-     - 11.10
+     - 0.96%
+     - 11.60

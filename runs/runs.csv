@@ -103,3 +103,4 @@ mends_first,slice_engine,rtl (a3ad7c0 clean checkout),6_2 global route (stopped:
 signoff_mends,slice_engine,rtl (4e8d434 clean checkout),6_final and views (whole sign-off with --record: SIGNOFF PASS),0.310,0.000,0.090,0,0,401770,21332,signoff_mends.rst
 signoff_mends,similaun_tr,rtl (4e8d434 clean checkout),6_final from 6_5_hold after 6_4_balance (whole sign-off with --record: SIGNOFF FAIL on clocks slew at 4 pins; routing top layer pending),0.020,0.000,0.096,0,0,911036,39537,signoff_mends.rst
 signoff_mends_eco,slice_engine_eco,rtl with eco/ patches (4e8d434; ECO stages of commit 8bc0fbf),6_final and views (whole ECO sign-off with --record: SIGNOFF PASS),0.243,0.000,0.095,0,0,405649,21444,signoff_mends.rst
+signoff_mends_eco,similaun_tr_eco,rtl with eco/ patches (4e8d434; ECO stages of commit 8bc0fbf),frozen chip of signoff_mends with its ECO engine (whole ECO sign-off with --record: SIGNOFF FAIL on clocks as the frozen chip; frozen and goals tool rows; routing top layer pending),0.020,0.000,0.096,0,0,911036,39537,signoff_mends.rst

@@ -1,57 +1,57 @@
 name,figure,value
 similaun_tr,bench_carried_mbps,432
-similaun_tr,cell_area_um2,802819
+similaun_tr,cell_area_um2,911036
 similaun_tr,core_area_um2,5.52993e+06
 similaun_tr,die_area_um2,9.68454e+06
 similaun_tr,excepted_endpoints,670
 similaun_tr,exceptions,10
-similaun_tr,hold_slack_ns,0.088966
+similaun_tr,hold_slack_ns,0.095866
 similaun_tr,max_delays_ns,49.259
 similaun_tr,multicycles,-1
 similaun_tr,period_ns,9.259
-similaun_tr,power_mw,98.743
-similaun_tr,setup_slack_ns,0.029821
-similaun_tr,synth_cells,36844
-similaun_tr,timed_endpoints,33213
-similaun_tr,wire_length_um,3.22919e+06
+similaun_tr,power_mw,103.691
+similaun_tr,setup_slack_ns,0.019596
+similaun_tr,synth_cells,39537
+similaun_tr,timed_endpoints,38707
+similaun_tr,wire_length_um,3.50961e+06
 similaun_tr_eco,bench_carried_mbps,432
-similaun_tr_eco,cell_area_um2,802819
+similaun_tr_eco,cell_area_um2,911036
 similaun_tr_eco,core_area_um2,5.52993e+06
 similaun_tr_eco,die_area_um2,9.68454e+06
 similaun_tr_eco,excepted_endpoints,670
 similaun_tr_eco,exceptions,10
-similaun_tr_eco,hold_slack_ns,0.088694
+similaun_tr_eco,hold_slack_ns,0.095866
 similaun_tr_eco,max_delays_ns,49.259
 similaun_tr_eco,multicycles,-1
 similaun_tr_eco,period_ns,9.259
-similaun_tr_eco,power_mw,99.1695
-similaun_tr_eco,setup_slack_ns,0.029821
-similaun_tr_eco,synth_cells,36844
-similaun_tr_eco,timed_endpoints,33213
-similaun_tr_eco,wire_length_um,3.22919e+06
+similaun_tr_eco,power_mw,104.119
+similaun_tr_eco,setup_slack_ns,0.019596
+similaun_tr_eco,synth_cells,39537
+similaun_tr_eco,timed_endpoints,38707
+similaun_tr_eco,wire_length_um,3.50961e+06
 slice_engine,bench_decode_mcodes_per_s,108
-slice_engine,cell_area_um2,396287
+slice_engine,cell_area_um2,401773
 slice_engine,core_area_um2,1.35367e+06
 slice_engine,die_area_um2,1.35367e+06
 slice_engine,excepted_endpoints,0
 slice_engine,exceptions,1
-slice_engine,hold_slack_ns,0.092884
+slice_engine,hold_slack_ns,0.089638
 slice_engine,period_ns,9.259
-slice_engine,power_mw,27.8457
-slice_engine,setup_slack_ns,0.487907
-slice_engine,synth_cells,21153
-slice_engine,timed_endpoints,13424
-slice_engine,wire_length_um,1.37507e+06
+slice_engine,power_mw,28.6744
+slice_engine,setup_slack_ns,0.310247
+slice_engine,synth_cells,21332
+slice_engine,timed_endpoints,13660
+slice_engine,wire_length_um,1.4005e+06
 slice_engine_eco,bench_decode_mcodes_per_s,108
-slice_engine_eco,cell_area_um2,400471
+slice_engine_eco,cell_area_um2,405649
 slice_engine_eco,core_area_um2,1.35367e+06
 slice_engine_eco,die_area_um2,1.35367e+06
 slice_engine_eco,excepted_endpoints,0
 slice_engine_eco,exceptions,1
-slice_engine_eco,hold_slack_ns,0.097329
+slice_engine_eco,hold_slack_ns,0.095001
 slice_engine_eco,period_ns,9.259
-slice_engine_eco,power_mw,28.0588
-slice_engine_eco,setup_slack_ns,0.313682
-slice_engine_eco,synth_cells,21237
-slice_engine_eco,timed_endpoints,13526
-slice_engine_eco,wire_length_um,1.44725e+06
+slice_engine_eco,power_mw,28.8884
+slice_engine_eco,setup_slack_ns,0.242617
+slice_engine_eco,synth_cells,21444
+slice_engine_eco,timed_endpoints,13762
+slice_engine_eco,wire_length_um,1.46949e+06

@@ -117,3 +117,27 @@ the hold stage), 67 removed, none moved or resized, 869 nets routed again,
 setup +0.243 ns and hold +0.095 ns. The frozen chip's ``levels`` check,
 which failed in the ``make signoff`` run on the engine's record alone, passes
 once the engine's run is recorded.
+
+The chip's ECO database, the frozen chip with the ECO engine, was signed off
+with ``--record`` from 02:47:
+
+.. code-block:: text
+
+   SIGNOFF FAIL similaun_tr_eco (not signed off): 27 passed; failed: clocks; open: frozen, routing, goals; not applicable: rebuilt, faults, record
+
+Its clocks check fails as the frozen chip's, the frozen check still stops
+with ``frozen.start is the final layout itself`` (so goals measures no
+``cells_moved``), and routing's top layer is pending as before. DRC 3 of 3,
+LVS 25 of 25, setup +0.020 ns and hold +0.096 ns. The ECO's own checks pass
+but the clock tree at the slow corner: the ECO engine's 0.313 ns and the ECO
+chip's 0.444 ns, both up to the ECO's new register ``dead_zone[4]`` of the
+requantizer, which its stage hung on a late clock leaf. The IR sum with the
+ECO engines is 12.94 mV on VDD and 13.72 mV on VSS.
+
+Not done
+--------
+
+Neither clock miss of the chip and neither of the ECO was mended on the
+routed databases. The whole ``make signoff`` was not run again after the
+ECO's fixes; its ECO parts ran in the same checkout from the frozen levels
+that it had built.

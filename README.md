@@ -26,7 +26,7 @@ and misses the clock slew limit at four pins of one leaf net, its core
 clock's tree spread (0.420 ns) and its starting utilization (54.32%). It
 cannot reach SIGNOFF PASS while the locked routing limit stands: it allows no
 signal above Metal5, and the kit's pad cells join their bond pads on
-TopMetal2. ECOSTATUS Every miss stands in `signoff/pending` with its figure.
+TopMetal2. The engine's dead zone ECO passes its whole sign-off (SIGNOFF PASS, 314 cells added, none moved); the chip's ECO changes no cell of the top and carries the frozen chip's misses, and the ECO engine's new register dead_zone[4] widens both levels' clock spread. Every miss stands in `signoff/pending` with its figure.
 The dead zone ECO is the only ECO, and it runs on this layout. Release 1.0 is
 the clean-checkout `make signoff` of commit bf75083 (run release_1_0,
 runs/release_1_0.rst). Figures below name their runs (records in `runs/`):
@@ -60,7 +60,7 @@ give.
 | line and branch coverage | 90% | engine 99.94% and 99.57%; chip 98.79% and 98.03%, input_parser's PES header branch counted | test command (`.ci/run`) on commit 5b31b09 |
 | mutants | 26 of 30, 14 of 20 | engine 28 of 30 and 19 of 20; chip 27 of 30 and 19 of 20 | test command on commit 5b31b09; runs/engine_mutants.rst, runs/chip_mutants.rst |
 | dead zone ECO of the engine | signed off against the frozen engine | SIGNOFF PASS, 30 checks, setup +0.243 ns, hold +0.095 ns, 314 cells added (12 of them antenna diodes) and 67 removed, none moved, 869 nets routed again (signoff_clean before the mends: 341 added, setup +0.314 ns; release_1_0: `--release` SIGNOFF PASS) | signoff_mends |
-| dead zone ECO of the chip | signed off against the frozen chip, with the ECO engine's views | no cell of the top changed; SIGNOFF OPEN, 28 checks passed with `--record` (setup +0.030 ns, hold +0.089 ns, gate simulation 24 of 24, DRC, LVS); frozen and goals open as 'tool:' rows, routing's top layer as for the frozen chip; every own check passes, IR sum 12.83 and 13.18 mV | top_lifts, signoff_clean, eco_chip (runs/eco_dead_zone.rst) |
+| dead zone ECO of the chip | signed off against the frozen chip, with the ECO engine's views | no cell of the top changed; SIGNOFF FAIL with `--record`, 27 checks passed (setup and hold as the frozen chip's, gate simulation, DRC 3 of 3, LVS 25 of 25); clocks fails as for the frozen chip, frozen and goals stay open as 'tool:' rows, routing's top layer as for the frozen chip; own checks pass but the core clock's tree (0.444 ns) and the ECO engine's (0.313 ns); IR sum 12.94 and 13.72 mV | signoff_mends |
 | `make signoff` from a clean checkout | within 5 hours | 160 minutes for commit 4e8d434, with the engine's ECO stopped and finished afterwards in the same checkout (runs/signoff_mends.rst); 137 minutes for commit 8638af5 with every part run | signoff_mends, signoff_clean |
 
 ## Open items
