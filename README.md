@@ -20,20 +20,22 @@ each with a testbench test that fails without its mend (runs/pin_faults.rst).
 The clean-checkout `make signoff` of commit 4e8d434 (run signoff_mends,
 runs/signoff_mends.rst) laid out and signed off both levels. The engine passes
 its whole sign-off (SIGNOFF PASS, setup +0.310 ns, hold +0.090 ns) and every
-own check. The chip meets setup (+0.020 ns) and hold (+0.096 ns) in both
-modes at every corner, DRC, LVS, antenna and flat timing across both levels,
-and misses the clock slew limit at four pins of one leaf net, its core
-clock's tree spread (0.420 ns) and its starting utilization (54.32%). It
-cannot reach SIGNOFF PASS while the locked routing limit stands: it allows no
-signal above Metal5, and the kit's pad cells join their bond pads on
-TopMetal2. The engine's dead zone ECO passes its whole sign-off (SIGNOFF PASS, 314 cells added, none moved); the chip's ECO changes no cell of the top and carries the frozen chip's misses, and the ECO engine's new register dead_zone[4] widens both levels' clock spread. Every miss stands in `signoff/pending` with its figure.
-The dead zone ECO is the only ECO, and it runs on this layout. Release 1.0 is
-the clean-checkout `make signoff` of commit bf75083 (run release_1_0,
+own check. The chip meets setup (+0.020 ns) and hold (+0.096 ns) in both modes
+at every corner, DRC, LVS, antenna and flat timing across both levels, and
+misses the clock slew limit at four pins of one leaf net, its core clock's
+tree spread (0.420 ns) and its starting utilization (54.32%). It cannot reach
+SIGNOFF PASS while the locked routing limit stands: it allows no signal above
+Metal5, and the kit's pad cells join their bond pads on TopMetal2. The
+engine's dead zone ECO passes its whole sign-off (SIGNOFF PASS, 314 cells
+added, none moved); the chip's ECO changes no cell of the top and carries the
+frozen chip's misses, and the ECO engine's new register dead_zone[4] widens
+both levels' clock spread. Every miss stands in `signoff/pending` with its
+figure. The dead zone ECO is the only ECO, and it runs on this layout. Release
+1.0 is the clean-checkout `make signoff` of commit bf75083 (run release_1_0,
 runs/release_1_0.rst). Figures below name their runs (records in `runs/`):
 those of signoff_mends come from commit 4e8d434, those of top_lifts from
 commit 169d2f4 and those of signoff_clean from commit 8638af5, both on the RTL
-before the mends, and the older ones from the commits that their records
-give.
+before the mends, and the older ones from the commits that their records give.
 
 ## Targets and results
 
