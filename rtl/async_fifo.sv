@@ -13,7 +13,9 @@ module async_fifo #(
   input  logic             read_rst_n,
   input  logic             read_enable,
   output logic [WIDTH-1:0] read_data,
-  output logic             empty
+  output logic             empty,
+  output logic             visible,
+  output logic [WIDTH-1:0] visible_data
 );
 
   localparam int DEPTH = 1 << ADDRESS_BITS;
@@ -80,6 +82,22 @@ module async_fifo #(
     end else if (read_accepted) begin
       read_binary <= read_binary_next;
       read_gray <= read_binary_next ^ (read_binary_next >> 1);
+    end
+  end
+
+  // each entry once, in the cycle in which it becomes visible here, however long it then waits to be read
+  logic [ADDRESS_BITS:0] look_binary;
+  logic [ADDRESS_BITS:0] look_gray;
+
+  assign look_gray = look_binary ^ (look_binary >> 1);
+  assign visible = look_gray != write_gray_synced;
+  assign visible_data = storage[look_binary[ADDRESS_BITS-1:0]];
+
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      look_binary <= '0;
+    end else if (visible) begin
+      look_binary <= look_binary + 1'b1;
     end
   end
 

@@ -3,7 +3,7 @@ module dispatcher (
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic [1:0]   input_busy,
-  input  logic [30:0]  current_time,
+  input  logic [61:0]  start_arrival,
 
   input  logic [1:0]   entry_empty,
   input  logic [19:0]  entry,
@@ -444,7 +444,7 @@ module dispatcher (
       .rst_n(rst_n),
       .input_busy(input_busy[parser]),
       .slot(slot_owner == parser[0]),
-      .current_time(current_time),
+      .start_arrival(start_arrival[parser*31 +: 31]),
       .entry_empty(entry_empty[parser]),
       .entry(entry[parser*10 +: 10]),
       .entry_pop(entry_pop[parser]),

@@ -5,7 +5,7 @@ module input_parser #(
   input  logic        rst_n,
   input  logic        input_busy,
   input  logic        slot,
-  input  logic [30:0] current_time,
+  input  logic [30:0] start_arrival,
 
   input  logic        entry_empty,
   input  logic [9:0]  entry,
@@ -297,7 +297,8 @@ module input_parser #(
   assign save_word1 = {matrix_slot_valid ? matrix_slot : NO_SLOT, emit_parameters, emit_non_intra, emit_intra,
                        picture_type, sequence_seen, previous_byte, matrix_shift, matrix_index, matrix_intra,
                        matrix_active, header_index, header_kind, held_one, held_zeros, cc_valid, cc_last};
-  assign save_word2 = {1'b0, matrix_word, picture_flags, picture_structure, f_codes};
+  // a program whose packet ended before its first chunk keeps the initialize mark for its next packet
+  assign save_word2 = {initialize_mark, matrix_word, picture_flags, picture_structure, f_codes};
 
   // next state
   logic        consume;
@@ -568,6 +569,9 @@ module input_parser #(
     if (context_grant) begin
       if (save_count != 2'd0) begin
         save_count_next = save_count - 2'd1;
+        if (save_count == 2'd1) begin
+          initialize_mark_next = 1'b0;
+        end
       end else begin
         load_count_next = load_count - 2'd1;
       end
@@ -597,6 +601,8 @@ module input_parser #(
         emit_non_intra_next = context_read_data[41:40];
         emit_parameters_next = context_read_data[42];
       end else if (load_returns == 2'd1 && state != STATE_MOVED && !initialize) begin
+        // a packet that closes the old entry's ring starts the program afresh or passes through
+        initialize_mark_next = context_read_data[47] && !flush_here;
         f_codes_next = context_read_data[15:0];
         picture_structure_next = context_read_data[17:16];
         picture_flags_next = context_read_data[22:18];
@@ -709,7 +715,6 @@ module input_parser #(
               state_next = STATE_HEAD;
               byte_index_next = 8'd1;
               before_payload_next = 1'b1;
-              arrival_next = current_time;
               pack_next = {8'h47, 24'd0};
               event_overflow = byte_kind == ENTRY_START_AFTER_OVERFLOW;
             end else begin
@@ -724,6 +729,8 @@ module input_parser #(
             byte_index_next = byte_index + 8'd1;
             before_payload_next = before_advanced;
             if (byte_index == 8'd1) begin
+              // the sync byte's stamp is complete once the byte after it has shown
+              arrival_next = start_arrival;
               pack_next[23:16] = byte_value;
               transport_error_next = byte_value[7];
               pusi_next = byte_value[6];

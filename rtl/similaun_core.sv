@@ -117,6 +117,8 @@ module similaun_core (
   logic [1:0]  entry_empty;
   logic [19:0] entry;
   logic [1:0]  entry_pop;
+  logic [61:0] start_arrival;
+  logic [30:0] current_time;
 
   ts_input u_input_a (
     .byte_clk(byte_clk[0]),
@@ -127,9 +129,11 @@ module similaun_core (
     .ts_start(ts_a_start),
     .clk(clk),
     .rst_n(engine_rst_n[0]),
+    .current_time(current_time),
     .entry_pop(entry_pop[0]),
     .entry(entry[9:0]),
-    .entry_empty(entry_empty[0])
+    .entry_empty(entry_empty[0]),
+    .start_arrival(start_arrival[30:0])
   );
 
   ts_input u_input_b (
@@ -141,9 +145,11 @@ module similaun_core (
     .ts_start(ts_b_start),
     .clk(clk),
     .rst_n(engine_rst_n[1]),
+    .current_time(current_time),
     .entry_pop(entry_pop[1]),
     .entry(entry[19:10]),
-    .entry_empty(entry_empty[1])
+    .entry_empty(entry_empty[1]),
+    .start_arrival(start_arrival[61:31])
   );
 
   // context memory: clients 0 and 1 the dispatcher's inputs, 2 rate controller, 3 multiplexer, 4 host
@@ -488,9 +494,6 @@ module similaun_core (
     .rc_answer_offset(engine_rc_answer_offset[1])
   );
 
-  // time base and output
-  logic [30:0] current_time;
-
   // the chains end in the engines, and their outputs stay low outside shift so that no functional path reaches the pads
   assign scan_out = engine_scan_out & {4{scan_en}};
 
@@ -607,7 +610,7 @@ module similaun_core (
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .input_busy(input_busy),
-    .current_time(current_time),
+    .start_arrival(start_arrival),
     .entry_empty(entry_empty),
     .entry(entry),
     .entry_pop(entry_pop),

@@ -167,8 +167,8 @@ reason = "chip select holds the SPI bit counter and shift register while high, a
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*_pointer_sync.d", "*request_toggle*", "*answer_toggle*"]
-reason = "Gray pointers of the input FIFOs (registered at the synchroniser's input, d) and the SPI request and answer toggles, each through a sync_cell"
+from = ["*_pointer_sync.d", "*request_toggle*", "*answer_toggle*", "*byte_edge_toggle*"]
+reason = "Gray pointers of the input FIFOs (registered at the synchroniser's input, d), the SPI request and answer toggles and each input's byte clock edge toggle, each through a sync_cell"
 
 [[crossing]]
 scheme = "qualified"
