@@ -354,8 +354,10 @@ Header elements are copied bit for bit, except the following:
 
 The output slice's last macroblock ends with zero bits up to the next byte
 boundary, and the copied bytes of the region follow. A macroblock that an
-illegal code cuts before the place of its quantiser_scale_code keeps the
-input's macroblock_type.
+illegal motion type (frame_motion_type or field_motion_type 00) cuts carries
+its re-encoded macroblock_type and no quantiser_scale_code. Where the input's
+type has the quant flag, the five bits at the place of its
+quantiser_scale_code stand for the input's code.
 
 .. list-table:: Code table entry
    :header-rows: 1
