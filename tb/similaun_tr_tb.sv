@@ -29,6 +29,10 @@ module similaun_tr_tb;
   localparam logic [15:0] ADDRESS_CODE_TABLE1 = 16'h2400;
   localparam logic [15:0] ADDRESS_CODE_TABLE_BOTH = 16'h2800;
 
+  // restamp bound, in ticks of 27 MHz
+  localparam real PCR_SHORT_TICKS = 3.0;
+  localparam real PCR_OVER_TICKS = 2.0;
+
   real period_ns = 9.259;
   real sclk_period_ns = SCLK_PERIOD_NS;
   string case_name = "basic";
@@ -124,6 +128,11 @@ module similaun_tr_tb;
   int arrival_next [8192];
   int arrivals_compared = 0;
 
+  // restamp errors over the whole run, in ticks
+  real largest_short = 0.0;
+  real largest_over = 0.0;
+  int restamps = 0;
+
   // input packets as sent, for the rules on PCR and pass-through
   logic [7:0] store_byte [0:STORE_PACKETS * 188 - 1];
   int store_pid [STORE_PACKETS];
@@ -195,13 +204,17 @@ module similaun_tr_tb;
   logic irq_after_rise = 1'b1;
   int irq_falls = 0;
 
+  task automatic finish_bench(input string verdict);
+    $display("PCR restamp: largest shortfall %0.1f ns, largest excess %0.1f ns, %0d PCRs", largest_short * TICK_NS,
+             largest_over * TICK_NS, restamps);
+    $display("%s", verdict);
+    $finish;
+  endtask
+
   task automatic report_error(input string text);
     errors++;
     $display("error: %0.1f ns: %s", $realtime, text);
-    if (errors >= MAX_ERRORS) begin
-      $display("BENCH FAIL: %0d errors in %s", errors, test_name);
-      $finish;
-    end
+    if (errors >= MAX_ERRORS) finish_bench($sformatf("BENCH FAIL: %0d errors in %s", errors, test_name));
   endtask
 
   function automatic logic [9:0] input_entry(input int index, input int k);
@@ -362,17 +375,27 @@ module similaun_tr_tb;
   always @(posedge ts_b_clk) sample_input(1, ts_b_start, ts_b_valid, ts_b_data);
 
   // PCR restamp rule: PCR' - PCR must equal the packet's time from its sync byte at the input pins to its
-  // sync byte at the output pins. The chip stamps arrival when the sync byte enters the core, which trails
-  // the pins by the capture register and the FIFO write (two byte periods), the synchronizer (under one
-  // tick) and at most 16 bytes waiting in the input FIFO, drained at 27 Mbyte/s or more (16 ticks). Both
-  // stamps are whole ticks, so the difference may fall short of the pin-to-pin time by two byte periods
-  // plus 19 ticks and exceed it by 2 ticks.
+  // sync byte at the output pins. Arrival is stamped from the byte clock edge that samples the sync byte, so
+  // the error depends neither on the byte clock period nor on the dispatcher's waits. Both stamps are whole
+  // ticks, and the arrival stamp crosses into the core clock, so the difference may fall short of the
+  // pin-to-pin time by up to PCR_SHORT_TICKS and exceed it by up to PCR_OVER_TICKS.
+  function automatic bit restamp_fits(input longint difference, input real measured);
+    return real'(difference) >= measured - PCR_SHORT_TICKS && real'(difference) <= measured + PCR_OVER_TICKS;
+  endfunction
+
+  task automatic note_restamp(input longint difference, input real measured);
+    if (measured - real'(difference) > largest_short) largest_short = measured - real'(difference);
+    if (real'(difference) - measured > largest_over) largest_over = real'(difference) - measured;
+  endtask
+
   task automatic check_pcr(input int pid, input logic [7:0] bytes [188], input real depart);
     longint output_pcr;
     longint modulus;
     longint difference;
     real measured;
     real nearest;
+    longint nearest_difference;
+    real nearest_measured;
     int entry;
     int first;
     logic [7:0] input_bytes [188];
@@ -389,14 +412,20 @@ module similaun_tr_tb;
       difference = (output_pcr - packet_pcr(input_bytes)) % modulus;
       if (difference < 0) difference += modulus;
       if (difference > modulus / 2) difference -= modulus;
-      if (real'(difference) >= measured - 2.0 * store_byte_period[entry] / TICK_NS - 19.0
-          && real'(difference) <= measured + 2.0) begin
+      if (restamp_fits(difference, measured)) begin
+        note_restamp(difference, measured);
+        restamps++;
         pcr_cursor[pid] = entry;
         return;
       end
-      if (real'(difference) - measured < nearest && real'(difference) - measured > -nearest)
+      if (real'(difference) - measured < nearest && real'(difference) - measured > -nearest) begin
         nearest = real'(difference) - measured;
+        nearest_difference = difference;
+        nearest_measured = measured;
+      end
     end
+    restamps++;
+    if (nearest < 1.0e30) note_restamp(nearest_difference, nearest_measured);
     report_error($sformatf("PID %h: PCR %0d matches no input PCR by the restamp rule (nearest off by %0.1f ticks)",
                            pid, output_pcr, nearest));
   endtask
@@ -441,8 +470,8 @@ module similaun_tr_tb;
     if (difference > modulus / 2) difference -= modulus;
     measured = (depart - store_time[found]) / TICK_NS;
     arrivals_compared++;
-    if (real'(difference) < measured - 2.0 * store_byte_period[found] / TICK_NS - 19.0
-        || real'(difference) > measured + 2.0)
+    note_restamp(difference, measured);
+    if (!restamp_fits(difference, measured))
       report_error($sformatf("PID %h packet %0d: PCR' - PCR is %0d ticks, but its sync byte on %s line %0d took %0.1f",
                              pid, expect_next[pid], difference, entry[31] ? "B" : "A", entry[30:0], measured));
   endtask
@@ -865,8 +894,7 @@ module similaun_tr_tb;
     if (host_total >= HOST_LINES || input_total[0] >= INPUT_LINES || input_total[1] >= INPUT_LINES
         || pid_total > 256) begin
       $display("error: case %s is larger than the bench holds", case_dir);
-      $display("BENCH FAIL");
-      $finish;
+      finish_bench("BENCH FAIL");
     end
 
     for (int k = 1; k <= host_total; k++)
@@ -893,8 +921,7 @@ module similaun_tr_tb;
       lines = int'(expect_file[0]);
       if (lines % 188 != 0 || expect_used + lines > EXPECT_LINES || pid == 13'h1FFF) begin
         $display("error: expect file of PID %h has %0d lines", pid, lines);
-        $display("BENCH FAIL");
-        $finish;
+        finish_bench("BENCH FAIL");
       end
       expect_base[pid] = expect_used;
       expect_packets[pid] = lines / 188;
@@ -909,8 +936,7 @@ module similaun_tr_tb;
     arrival_total = int'(arrival_file[0]);
     if (arrival_total >= ARRIVAL_LINES) begin
       $display("error: case %s has %0d arrival words", case_dir, arrival_total);
-      $display("BENCH FAIL");
-      $finish;
+      finish_bench("BENCH FAIL");
     end
     for (int k = arrival_total; k >= 1; k--) begin
       pid = int'(arrival_file[k][44:32]);
@@ -1688,8 +1714,7 @@ module similaun_tr_tb;
         #(limit);
         if (number == test_number) begin
           $display("error: watchdog at %0.1f ns", $realtime);
-          $display("BENCH FAIL: watchdog in %s", test_name);
-          $finish;
+          finish_bench($sformatf("BENCH FAIL: watchdog in %s", test_name));
         end
       end
     join_none
@@ -1784,13 +1809,11 @@ module similaun_tr_tb;
     foreach (test_list[k])
       if (!known_test(test_list[k])) begin
         $display("error: unknown test %s", test_list[k]);
-        $display("BENCH FAIL");
-        $finish;
+        finish_bench("BENCH FAIL");
       end
     if (case_list.size() != 1 && case_list.size() != test_list.size()) begin
       $display("error: %0d tests and %0d cases", test_list.size(), case_list.size());
-      $display("BENCH FAIL");
-      $finish;
+      finish_bench("BENCH FAIL");
     end
 
     foreach (test_list[k]) begin
@@ -1802,9 +1825,8 @@ module similaun_tr_tb;
       run_test();
     end
 
-    if (errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL: %0d errors", errors);
-    $finish;
+    if (errors == 0) finish_bench("BENCH PASS");
+    else finish_bench($sformatf("BENCH FAIL: %0d errors", errors));
   end
 
 endmodule
