@@ -4,10 +4,10 @@ import shutil
 import sys
 
 import ts_stream as ts
-from es_parser import ProgramParser
+from es_parser import ProgramParser, chunk_header
 from mpeg2_video import START_EXTENSION, START_SEQUENCE, is_slice_code
 from review_cases import case_module
-from similaun_model import PROGRAM_ENABLE, PROGRAM_INPUT, SimilaunModel
+from similaun_model import PROGRAM_ENABLE, PROGRAM_INPUT, SimilaunModel, split_packets
 
 PICTURE_CODING_EXTENSION = 8
 
@@ -299,7 +299,218 @@ def input_move():
     return case
 
 
-BUILDERS = [header_break, pes_cut, alignment, copy_run, copy_resume, pid_change, input_move]
+class InputMarkModel(SimilaunModel):
+    """The chip model with one initialize mark for each input in place of one for each program. The mark is
+    set by a program's first packet after a table change and taken by the next chunk of any program on
+    that input."""
+
+    def __init__(self):
+        super().__init__()
+        self.marks = [False, False]
+
+    def _program_packet(self, index, input, packet, whole, unit_start, error):
+        program = self.programs[index]
+        if program.initialize_pending:
+            self.marks[input] = True
+            program.initialize_pending = False
+        super()._program_packet(index, input, packet, whole, unit_start, error)
+
+    def _send_program(self, index, header_kind, count, payload):
+        program = self.programs[index]
+        input = program.current.input
+        header = chunk_header(header_kind, index, count, program.config, self.marks[input])
+        self.marks[input] = False
+        self._send(input, header, payload)
+
+    def _send_parsed(self, index, chunks):
+        input = self.programs[index].current.input
+        for header, payload in chunks:
+            if self.marks[input]:
+                header |= 0x8000
+                self.marks[input] = False
+            self._send(input, header, payload)
+
+
+START_PROGRAM = 2
+OTHER_PROGRAM = 5
+OLD_PID = 0x0E10
+NEW_PID = 0x0E11
+OTHER_PID = 0x0E20
+
+# 80 us with both inputs idle, so that a host write in the middle lands in the pause however the host
+# timing moves
+START_PAUSE = 2160
+
+
+def alternate(first, second):
+    """Packets of two lists taken in turn, the longer list's rest at the end."""
+    mixed = []
+    for index in range(max(len(first), len(second))):
+        mixed += first[index:index + 1] + second[index:index + 1]
+    return mixed
+
+
+def without_pids(lines, pids):
+    """Byte clock lines with the packets of the given PIDs replaced by null packets."""
+    lines = list(lines)
+    null = ts.null_packet().data
+    for first, last, data, state in split_packets(lines):
+        if state != 'whole' or (data[1] & 0x1F) << 8 | data[2] not in pids:
+            continue
+        position = 0
+        for index in range(first, last + 1):
+            if lines[index] & ts.VALID_FLAG:
+                lines[index] = lines[index] & ~0xFF | null[position]
+                position += 1
+    return lines
+
+
+def inside_slice(packets, es, index):
+    """Whether a packet without payload_unit_start_indicator carries only bytes of one slice."""
+    base = case_module()
+    offset = sum(len(base.es_payload(packet.data)) for packet in packets[:index])
+    end = offset + len(base.es_payload(packets[index].data))
+    return (not packets[index].data[1] & 0x40 and base.in_slice(es, offset + 4)
+            and es.find(b'\x00\x00\x01', offset - 2, end) < 0)
+
+
+def starting_stream(pid, es, rng, held):
+    """A program's new stream: its first packet ends without a chunk, and the stream then runs from the
+    first sequence header on. The first packet is either an adaptation field without a PCR, or stuffing
+    and the first three bytes of the sequence header's start code, which are held back. Returns the
+    first packet and the packets after it."""
+    units = pes_units(es, rng)
+    if not held:
+        packetizer = ts.PidPacketizer(pid, 0)
+        return ts.build_packet(pid, 15, b''), [packet for pes in units for packet in packetizer.pes_packets(pes)]
+    packetizer = ts.PidPacketizer(pid, 15)
+    first = units[0]
+    data = first[9 + first[8]:]
+    if data[:4] != b'\x00\x00\x01\xb3':
+        raise RuntimeError('PID 0x%04x: the stream does not begin with a sequence header' % pid)
+    start = packetizer._packet(data[:3])
+    packets = [packetizer._packet(data[position:position + ts.PAYLOAD_BYTES])
+               for position in range(3, len(data), ts.PAYLOAD_BYTES)]
+    return start, packets + [packet for pes in units[1:] for packet in packetizer.pes_packets(pes)]
+
+
+def closed(packets, least):
+    """The packets up to a packet with payload_unit_start_indicator, at least least of them before it,
+    so that the records before its PES start leave."""
+    close = next(index for index, packet in enumerate(packets) if index >= least and packet.data[1] & 0x40)
+    return packets[:close], packets[close]
+
+
+def check_start(case, moved, applying, start):
+    """The model's output is what the specification gives for a program whose first packet after a table
+    change makes no chunk, and the model with one initialize mark for each input gives another."""
+    _, model, _ = case.run_model()
+    _, operations = case.schedule()
+    output = model.output
+    new_pid = OLD_PID if moved else NEW_PID
+
+    # the other program's output as without the change
+    alone = SimilaunModel()
+    alone.run(*[without_pids(lines, {OLD_PID, NEW_PID}) for lines in case.lines], operations)
+    if alone.output.get(OTHER_PID) != output.get(OTHER_PID):
+        raise RuntimeError('%s: the change moves the output of PID 0x%04x' % (case.name, OTHER_PID))
+
+    # the applying packet passes through, and the new stream's packets count from 0
+    old = output.get(OLD_PID, [])
+    if bytes(applying.data) not in old:
+        raise RuntimeError('%s: the applying packet does not pass through unchanged' % case.name)
+    new = old[old.index(bytes(applying.data)) + 1:] if moved else output.get(NEW_PID, [])
+    if not moved and old[-1] != bytes(applying.data):
+        raise RuntimeError('%s: PID 0x%04x goes on after the applying packet' % (case.name, OLD_PID))
+    if len(new) < 2 or [packet[3] & 0xF for packet in new] != [number & 0xF for number in range(len(new))]:
+        raise RuntimeError('%s: PID 0x%04x does not count from 0 after the change' % (case.name, new_pid))
+    if bytes(start.data) in new:
+        raise RuntimeError('%s: the first packet of the new stream leaves' % case.name)
+
+    faulty = InputMarkModel()
+    faulty.run(case.lines[0], case.lines[1], operations)
+    for pid in (OTHER_PID, new_pid):
+        if faulty.output.get(pid) == output.get(pid):
+            raise RuntimeError('%s: PID 0x%04x does not depend on the initialize mark' % (case.name, pid))
+
+
+def program_start(name, seed, moved, held):
+    """Program 2 changes its PID, or moves to the other input, in a pause of both inputs. The old PID's
+    next packet with payload_unit_start_indicator passes through, and the program's first packet after it
+    makes no chunk. Program 5, on the input where program 2 then starts, sends a packet from inside a
+    slice right after it, and both streams go on packet by packet."""
+    base = case_module()
+    old_input = 1 if held else 0
+    new_input = 1 - old_input if moved else old_input
+    case = base.Case(name, seed)
+    case.code_tables()
+    case.program(START_PROGRAM, OLD_PID, old_input, base.config_word(70))
+    case.program(OTHER_PROGRAM, OTHER_PID, new_input, base.config_word(90))
+
+    old = base.video_source(case, OLD_PID, 1, 1.0, seed, pcr_every=0, stuffing_rate=0.0, width=6, height=2,
+                            pictures=('I', 'P', 'B', 'P'))[0].packets
+    unit_starts = [index for index, packet in enumerate(old) if packet.data[1] & 0x40]
+    before, applying = old[:unit_starts[2]], old[unit_starts[2]]
+    other_source, other_es = base.video_source(case, OTHER_PID, 9000, 1.0, seed + 1, pcr_every=0,
+                                               stuffing_rate=0.0, width=8, height=2,
+                                               pictures=('I', 'P', 'B', 'P', 'B', 'P'))
+    other = other_source.packets
+    new_es = base.elementary_stream(seed + 2, 1, width=6, height=2, pictures=('I', 'P', 'B', 'P'))
+    start, new = starting_stream(OLD_PID if moved else NEW_PID, new_es, case.rng, held)
+    new_body, new_close = closed(new, 6)
+
+    # the other program's packet after the first packet of the new stream lies inside a slice
+    middle = next(index for index in range(len(before), len(other)) if inside_slice(other, other_es, index))
+    other_body, other_close = closed(other[middle + 1:], len(new_body))
+    after = [start, other[middle]] + alternate(new_body, other_body) + [new_close, other_close] + nulls(4)
+
+    if moved:
+        lead = [with_nulls(before, 1, 0), with_nulls(other[:middle], 1, 0)]
+        length = max(map(len, lead))
+        lead = [packets + nulls(length - len(packets)) for packets in lead]
+        packets = [None, None]
+        packets[old_input] = lead[0] + [applying] + nulls(4)
+        packets[new_input] = lead[1] + after
+        idle = [None, None]
+        idle[old_input] = {length: START_PAUSE}
+        idle[new_input] = {length: START_PAUSE + 2 * ts.PACKET_BYTES}
+    else:
+        length = len(before) + middle
+        packets = [None, None]
+        packets[old_input] = alternate(before, other[:middle]) + [applying] + after
+        packets[1 - old_input] = nulls(4)
+        idle = [{length: START_PAUSE}, {length: START_PAUSE}]
+    for input in (0, 1):
+        case.lines[input] = ts.write_lines(packets[input], idle_before=idle[input])
+
+    line = length * ts.PACKET_BYTES + START_PAUSE // 2
+    entry = PROGRAM_ENABLE | (PROGRAM_INPUT if new_input else 0) | (OLD_PID if moved else NEW_PID)
+    case.at(line, base.OP_WRITE, base.REGISTER_PROGRAM + START_PROGRAM, entry)
+    case.at(line + 200, base.OP_READ, base.REGISTER_PROGRAM + START_PROGRAM)
+    case.end_reads(base.REGISTER_PROGRAM + START_PROGRAM, base.REGISTER_PROGRAM + OTHER_PROGRAM,
+                   base.REGISTER_IRQ_STATUS)
+    check_start(case, moved, applying, start)
+    return case
+
+
+def pid_change_adaptation():
+    return program_start('pid_change_adaptation', 56, False, False)
+
+
+def pid_change_held():
+    return program_start('pid_change_held', 57, False, True)
+
+
+def input_move_adaptation():
+    return program_start('input_move_adaptation', 58, True, False)
+
+
+def input_move_held():
+    return program_start('input_move_held', 59, True, True)
+
+
+BUILDERS = [header_break, pes_cut, alignment, copy_run, copy_resume, pid_change, input_move,
+            pid_change_adaptation, pid_change_held, input_move_adaptation, input_move_held]
 
 
 def main(names=()):
