@@ -76,11 +76,11 @@
       "+test=faults,header_break,pes_cut,pcr_after_break +case=faults,header_break,pes_cut,pcr_after_break",
       "+test=soft_reset +case=soft_reset",
       "+test=slow_stop,context_writes,copy_run +case=input_stop,context_writes,copy_run",
-      "+test=toggles,pid_change,input_move +case=toggle,pid_change,input_move",
+      "+test=toggles,pid_change,input_move,pid_change_adaptation,pid_change_held +case=toggle,pid_change,input_move,pid_change_adaptation,pid_change_held",
       "+test=full +case=full_destination",
       "+test=reserve,program_race +case=pass_through_reserve,program_race",
       "+test=reset_sending,spi_rates,copy_resume +case=soft_reset_sending,spi_rates,copy_resume",
-      "+test=state,alignment,move_order +case=program_state,alignment,move_order",
+      "+test=state,alignment,move_order,input_move_adaptation,input_move_held +case=program_state,alignment,move_order,input_move_adaptation,input_move_held",
       "+test=irq,overflow,table_both,table_clear,context_reads,matrix_pair,matrix_full +case=irq_events,overflow,table_reset,table_reset,context_reads,matrix_pair,matrix_full"
     ]
   },

@@ -1,6 +1,6 @@
 --- a/tb/similaun_tr_tb.sv
 +++ b/tb/similaun_tr_tb.sv
-@@ -34,6 +34,7 @@
+@@ -38,6 +38,7 @@
    string case_name = "basic";
    string test_name = "basic";
    string case_dir;
@@ -8,16 +8,16 @@
    string test_list [$];
    string case_list [$];
    int test_number = 0;
-@@ -1642,7 +1643,7 @@
-                          "context_reads", "table_clear", "table_both", "overflow",
+@@ -1669,7 +1670,7 @@
                           "header_break", "pes_cut", "alignment", "copy_run", "copy_resume", "pid_change",
                           "input_move", "spi_rates", "pcr_after_break", "move_order", "program_race",
--                         "context_writes"};
-+                         "context_writes", "dead_zone"};
+                          "context_writes", "pid_change_adaptation", "pid_change_held", "input_move_adaptation",
+-                         "input_move_held"};
++                         "input_move_held", "dead_zone"};
      foreach (names[k]) if (names[k] == name) return 1'b1;
      return 1'b0;
    endfunction
-@@ -1661,7 +1662,7 @@
+@@ -1688,7 +1689,7 @@
    task automatic run_test();
      real limit;
      real deadline;
@@ -26,7 +26,7 @@
      clear_bench();
      load_case();
      if (test_name == "full" || test_name == "reserve" || test_name == "matrix_full" || test_name == "overflow") begin
-@@ -1777,6 +1778,7 @@
+@@ -1803,6 +1804,7 @@
      string cases;
      tests = test_name;
      cases = case_name;

@@ -1668,7 +1668,8 @@ module similaun_tr_tb;
                          "context_reads", "table_clear", "table_both", "overflow",
                          "header_break", "pes_cut", "alignment", "copy_run", "copy_resume", "pid_change",
                          "input_move", "spi_rates", "pcr_after_break", "move_order", "program_race",
-                         "context_writes"};
+                         "context_writes", "pid_change_adaptation", "pid_change_held", "input_move_adaptation",
+                         "input_move_held"};
     foreach (names[k]) if (names[k] == name) return 1'b1;
     return 1'b0;
   endfunction
