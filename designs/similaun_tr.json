@@ -73,7 +73,7 @@
       "+test=workload +case=workload",
       "+test=basic,resets +case=basic",
       "+test=beyond +case=beyond_design_point",
-      "+test=faults,header_break,pes_cut,pcr_after_break +case=faults,header_break,pes_cut,pcr_after_break",
+      "+test=faults,header_break,pes_cut,pcr_after_break,pcr_after_matrices +case=faults,header_break,pes_cut,pcr_after_break,pcr_after_matrices",
       "+test=soft_reset +case=soft_reset",
       "+test=slow_stop,context_writes,copy_run +case=input_stop,context_writes,copy_run",
       "+test=toggles,pid_change,input_move,pid_change_adaptation,pid_change_held +case=toggle,pid_change,input_move,pid_change_adaptation,pid_change_held",

@@ -12,8 +12,8 @@
                           "header_break", "pes_cut", "alignment", "copy_run", "copy_resume", "pid_change",
                           "input_move", "spi_rates", "pcr_after_break", "move_order", "program_race",
                           "context_writes", "pid_change_adaptation", "pid_change_held", "input_move_adaptation",
--                         "input_move_held"};
-+                         "input_move_held", "dead_zone"};
+-                         "input_move_held", "pcr_after_matrices"};
++                         "input_move_held", "pcr_after_matrices", "dead_zone"};
      foreach (names[k]) if (names[k] == name) return 1'b1;
      return 1'b0;
    endfunction

@@ -6,7 +6,8 @@ import sys
 
 import ts_stream as ts
 from es_parser import KIND_MATRIX
-from mpeg2_video import generate_elementary_stream
+from mpeg2_video import (build_sequence, generate_elementary_stream, sequence_extension, sequence_header,
+                         write_regions)
 from review_cases import backlogged, case_module
 from similaun_model import REGISTER_CONTEXT, SimilaunModel
 
@@ -15,6 +16,9 @@ SEQUENCE_HEADER = b'\x00\x00\x01\xb3'
 
 # bytes from a sequence header's start code to its first intra weight
 FIRST_WEIGHT = 11
+
+# a sequence header that loads both matrices
+HEADER_BYTES = 140
 
 
 class MatrixDroppingModel(SimilaunModel):
@@ -255,7 +259,73 @@ def overflow():
     return case
 
 
-BUILDERS = [matrix_full, matrix_pair, irq_events, context_reads, table_reset, overflow]
+def matrix_pictures(seed, **options):
+    """An elementary stream in which every picture follows a sequence header that loads both matrices and
+    a sequence extension."""
+    sequence = build_sequence(seed, matrices='sequence', **options)
+    header = sequence_header(sequence) + sequence_extension(sequence)
+    if len(sequence_header(sequence)) != HEADER_BYTES:
+        raise RuntimeError('sequence header of %d bytes' % len(sequence_header(sequence)))
+    data = b''
+    previous = None
+    for _, _, region in write_regions(sequence):
+        if region[:4] == b'\x00\x00\x01\x00' and previous != 0xB8:
+            data += header
+        data += region
+        previous = region[3]
+    return data
+
+
+def matrix_units(pid, es, rng):
+    """Packets of one PES for each picture. The first packet of each ends with the start code of the
+    sequence extension, whose last byte ends the sequence header's region, and the next one carries a
+    PCR."""
+    packetizer = ts.PidPacketizer(pid)
+    units = []
+    for pes in ts.video_pes_list(es, rng, True):
+        start = 9 + pes[8]
+        if pes[start:start + 4] != SEQUENCE_HEADER:
+            raise RuntimeError('PID 0x%04x: a PES packet does not begin with a sequence header' % pid)
+        end = start + HEADER_BYTES + 4
+        packets = [packetizer._packet(pes[:end], True), packetizer._packet(pes[end:end + 176], False, True)]
+        packets += [packetizer._packet(pes[position:position + ts.PAYLOAD_BYTES])
+                    for position in range(end + 176, len(pes), ts.PAYLOAD_BYTES)]
+        units.append(packets)
+    return units
+
+
+def pcr_after_matrices():
+    base = case_module()
+
+    # One program on each input, every picture behind a sequence header that loads both matrices. The
+    # packet that completes the start code after such a header is followed at once by a packet of the same
+    # program with a PCR, so the dispatcher takes the sync byte of the PCR's packet only after the region's
+    # end has sent both matrices. Input B's packet of the same kind comes 0 to 3 packets after or before
+    # input A's, and the packets on each input run back to back
+    case = base.Case('pcr_after_matrices', 37)
+    case.code_tables()
+    case.program(0, 0x0300, 0, base.config_word(80))
+    case.program(1, 0x0310, 1, base.config_word(100))
+    pictures = ('I', 'P', 'B', 'P', 'B', 'P', 'B', 'P')
+    units = [matrix_units(0x0300, matrix_pictures(370, width=4, height=2, pictures=pictures), case.rng),
+             matrix_units(0x0310, matrix_pictures(371, width=4, height=2, pictures=pictures), case.rng)]
+    offsets = (0, 1, -1, 2, -2, 3, -3, 0)
+    packets = [[], []]
+    for number, offset in enumerate(offsets):
+        first = max(len(packets[0]), len(packets[1]) - offset)
+        for input, slot in ((0, first), (1, first + offset)):
+            packets[input] += [ts.null_packet() for _ in range(slot - len(packets[input]))]
+            packets[input] += units[input][number]
+        length = max(map(len, packets)) + 4
+        for input in (0, 1):
+            packets[input] += [ts.null_packet() for _ in range(length - len(packets[input]))]
+    case.lines[0] = ts.write_lines(packets[0], pcr_origin=37 << 28)
+    case.lines[1] = ts.write_lines(packets[1], pcr_origin=38 << 28)
+    case.end_reads(base.REGISTER_IRQ_STATUS, base.REGISTER_DROP_COUNT_A, base.REGISTER_DROP_COUNT_B)
+    return case
+
+
+BUILDERS = [matrix_full, matrix_pair, irq_events, context_reads, table_reset, overflow, pcr_after_matrices]
 
 
 def main(names=()):

@@ -1669,7 +1669,7 @@ module similaun_tr_tb;
                          "header_break", "pes_cut", "alignment", "copy_run", "copy_resume", "pid_change",
                          "input_move", "spi_rates", "pcr_after_break", "move_order", "program_race",
                          "context_writes", "pid_change_adaptation", "pid_change_held", "input_move_adaptation",
-                         "input_move_held"};
+                         "input_move_held", "pcr_after_matrices"};
     foreach (names[k]) if (names[k] == name) return 1'b1;
     return 1'b0;
   endfunction
