@@ -74,14 +74,14 @@
       "+test=workload +case=workload +cases=build/eco/src/tests/cases",
       "+test=basic,resets +case=basic +cases=build/eco/src/tests/cases",
       "+test=beyond +case=beyond_design_point +cases=build/eco/src/tests/cases",
-      "+test=faults,header_break,pes_cut,pcr_after_break +case=faults,header_break,pes_cut,pcr_after_break +cases=build/eco/src/tests/cases",
+      "+test=faults,header_break,pes_cut,pcr_after_break,pcr_after_matrices +case=faults,header_break,pes_cut,pcr_after_break,pcr_after_matrices +cases=build/eco/src/tests/cases",
       "+test=soft_reset +case=soft_reset +cases=build/eco/src/tests/cases",
       "+test=slow_stop,context_writes,copy_run +case=input_stop,context_writes,copy_run +cases=build/eco/src/tests/cases",
-      "+test=toggles,pid_change,input_move +case=toggle,pid_change,input_move +cases=build/eco/src/tests/cases",
+      "+test=toggles,pid_change,input_move,pid_change_adaptation,pid_change_held +case=toggle,pid_change,input_move,pid_change_adaptation,pid_change_held +cases=build/eco/src/tests/cases",
       "+test=full +case=full_destination +cases=build/eco/src/tests/cases",
       "+test=reserve,program_race +case=pass_through_reserve,program_race +cases=build/eco/src/tests/cases",
       "+test=reset_sending,spi_rates,copy_resume +case=soft_reset_sending,spi_rates,copy_resume +cases=build/eco/src/tests/cases",
-      "+test=state,alignment,move_order +case=program_state,alignment,move_order +cases=build/eco/src/tests/cases",
+      "+test=state,alignment,move_order,input_move_adaptation,input_move_held +case=program_state,alignment,move_order,input_move_adaptation,input_move_held +cases=build/eco/src/tests/cases",
       "+test=irq,overflow,table_both,table_clear,context_reads,matrix_pair,matrix_full,dead_zone +case=irq_events,overflow,table_reset,table_reset,context_reads,matrix_pair,matrix_full,dead_zone +cases=build/eco/src/tests/cases"
     ]
   },

@@ -463,18 +463,14 @@ queued at a packet boundary, a null packet (0x47 0x1F 0xFF 0x10, then 184
 bytes of 0xFF) is sent. A packet whose adaptation field carries a PCR leaves
 with PCR' = PCR + (departure - arrival), in periods of ``ts_out_clk``; the
 sum wraps as the PCR does (base modulo 2^33, extension modulo 300). Arrival is
-the time at which the dispatcher takes the sync byte from the input FIFO, and
-departure the time at which the sync byte leaves the chip. Arrival comes 3
-periods of ``ts_out_clk`` at most after the rising edge of the byte clock that
-samples the sync byte when the dispatcher does not wait. The dispatcher can
-wait at the packet FIFO, at ``u_contexts`` (section Shared resources), for
-the matrix and parameter chunks that a region's end sends, and for engine
-credits, and only the 32-byte input FIFO bounds these waits: a sync byte
-taken later than 33 byte clock periods after it was sampled belongs to a
-packet that is lost. With a 27 MHz byte clock, PCR' can therefore fall short
-of the exact value by up to 35 periods of ``ts_out_clk`` (1.3 us), beyond the
-500 ns that ISO/IEC 13818-1, 2.4.2.2, allows. The chip testbench's workload
-run shows 619 ns on input B, after a region end with both matrices.
+the time of the rising edge of the byte clock that samples the sync byte at
+the input pins, and departure the time at which the sync byte leaves the chip.
+Both are whole periods of ``ts_out_clk``, so PCR' falls short of PCR plus the
+sync byte's transit, from that byte clock edge to the falling edge of
+``ts_out_clk`` that sends it, by more than 0 and less than 3 periods (111 ns)
+at any byte clock rate up to 27 MHz, whatever the dispatcher waits for before
+it takes the packet. This is within the 500 ns that ISO/IEC 13818-1, 2.4.2.2,
+allows.
 
 Video packets of a program carry its PID, continuity counters that count up
 from 0 after initialization (skipping one value after a break), adaptation

@@ -858,8 +858,18 @@ test mode the mux passes ``core_clk``, and the output registers shift with the
 rest of the top.
 
 Crossings use two-stage synchronizers (``sync_cell``): the Gray-coded pointers
-of the input FIFOs, the SPI request toggle and response handshake, the soft
-resets into the byte-clock domains, and the reset releases.
+of the input FIFOs, a toggle on every edge of each byte clock, the SPI request
+toggle and response handshake, the soft resets into the byte-clock domains,
+and the reset releases.
+Each input keeps the core time of the last two byte clock edges that its
+toggle shows. A sync byte is written into the FIFO on the edge after the one
+that sampled it, and that edge's toggle and the FIFO's write pointer reach the
+core within a cycle of each other, while the next edge comes at least four
+core cycles later. One cycle after the sync byte becomes visible at the
+FIFO's read side, its sampling edge is therefore the newer of the two stored
+edges if the writing edge shows in that cycle, and the older one otherwise.
+That edge's time is the packet's arrival, however long the byte then waits to
+be read.
 The SPI request words change only on the SCLK rising edge that flips the
 request toggle. The answer word is loaded in the core cycle in which the answer
 toggle changes, and the SPI side takes it only after that toggle has passed

@@ -31,7 +31,7 @@ module similaun_tr_tb;
 
   // restamp bound, in ticks of 27 MHz
   localparam real PCR_SHORT_TICKS = 3.0;
-  localparam real PCR_OVER_TICKS = 2.0;
+  localparam real PCR_OVER_TICKS = 0.0;
 
   real period_ns = 9.259;
   real sclk_period_ns = SCLK_PERIOD_NS;
@@ -377,8 +377,8 @@ module similaun_tr_tb;
   // PCR restamp rule: PCR' - PCR must equal the packet's time from its sync byte at the input pins to its
   // sync byte at the output pins. Arrival is stamped from the byte clock edge that samples the sync byte, so
   // the error depends neither on the byte clock period nor on the dispatcher's waits. Both stamps are whole
-  // ticks, and the arrival stamp crosses into the core clock, so the difference may fall short of the
-  // pin-to-pin time by up to PCR_SHORT_TICKS and exceed it by up to PCR_OVER_TICKS.
+  // ticks, and the arrival stamp crosses into the core clock, so the difference falls short of the
+  // pin-to-pin time by less than PCR_SHORT_TICKS and never exceeds it (PCR_OVER_TICKS 0).
   function automatic bit restamp_fits(input longint difference, input real measured);
     return real'(difference) >= measured - PCR_SHORT_TICKS && real'(difference) <= measured + PCR_OVER_TICKS;
   endfunction
