@@ -530,3 +530,24 @@ mend at its cause, and the chip or engine bench test that fails without it.
      - Each ring's read pointer, split record and PID are kept in registers
        of ``ts_mux``, cleared by an engine reset.
      - ``similaun_tr_tb +test=context_writes``
+   * - P12
+     - high
+     - After a PROGRAM change, a program whose first packet closed no chunk
+       (an adaptation field without a PCR, or a payload held back for a
+       start code) left the input's initialize mark to the next chunk of
+       any program, which restarted that program's counters and cut its
+       slice, while the changed program went on with its old PID and
+       counters.
+     - The mark is saved with the program's parse words (bit 47 of word 2)
+       and comes back with its next packet.
+     - ``similaun_tr_tb +test=pid_change_adaptation``, ``+test=pid_change_held``,
+       ``+test=input_move_adaptation`` and ``+test=input_move_held``
+   * - P13
+     - high
+     - Arrival was stamped when the dispatcher took the sync byte, so its
+       waits at a region's matrix chunks counted and a restamped PCR fell up
+       to 825 ns short, beyond the 500 ns of ISO/IEC 13818-1, 2.4.2.2.
+     - Arrival is the time of the byte clock edge that sampled the sync
+       byte, seen through a toggle on every edge.
+     - ``similaun_tr_tb +test=pcr_after_matrices`` and the restamp rule of
+       every run

@@ -129,3 +129,9 @@ views, or the engine's own sign-off.
        at the pins)
      - the chip and engine bench tests named there, each failing on the RTL
        before its mend
+   * - the initialize mark saved with a program's parse words, and arrival
+       stamped from the byte clock edge that sampled the sync byte (design
+       review, section Faults found at the pins, P12 and P13)
+     - ``pid_change_adaptation``, ``pid_change_held``,
+       ``input_move_adaptation``, ``input_move_held`` and
+       ``pcr_after_matrices``, each failing on the RTL before its mend
