@@ -274,4 +274,8 @@ arrival stamp register (``u_input_a.u_start_arrival``). The functional bench
 holds ``scan_en`` low, and the RTL has no scan chains, so no bench input can
 tell this mutant apart. The pin carries the shift clock only in mode shift,
 which ``scripts/scan_shift.py`` simulates on the netlist through every chain;
-that script was not run against this mutant.
+that script was not run against this mutant. A bench test that bound a
+checker to every clock gate cell and held mode shift for 32 cycles caught it
+(27 of 30), but the sign-off command's design check allows the bench no
+``bind`` and no reference inside the design ("bench/inside"), so that test
+was not kept.
