@@ -128,7 +128,15 @@ for {set round 0} {$round < $clock_route_rounds} {incr round} {
 
 # A lockup latch opens on the falling edge, which the tree's buffers delay about 10 ps a stage more than the rising
 # edge (runs/clock_duty_cycle.rst). A core clock latch whose falling edge, less half a period and the pad's share,
-# still comes after the top's latest register moves up to the net that feeds its leaf buffer, at most two levels.
+# still comes after the top's latest register moves up to the net that feeds its leaf buffer, at most two levels,
+# while that net has room under the Liberty's fanout limit.
+set fanout_limit 8
+proc clock_loads {net} {
+  llength [lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+    set iterm
+  }]
+}
 set clock_object [lindex [get_clocks $core_clock] 0]
 set half [sta::time_sta_ui [$clock_object time fall]]
 set pad_side {}
@@ -155,6 +163,7 @@ foreach inst [$block getInsts] {
     if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} break
     set lower [$gate getNet]
     set upper [[[$driver getInst] findITerm A] getNet]
+    if {[clock_loads $upper] >= $fanout_limit} break
     $gate disconnect
     $gate connect $upper
     foreach net [list $lower $upper] {
@@ -213,6 +222,43 @@ foreach inst [$block getInsts] {
 # setup on the routed wires
 source flow/resize.tcl
 resize_slow_gates
+
+# Slew on the routed wires: the driver of every pin over its Liberty limit at the slow corner gets the next drive
+# strength of its kind. Placement can leave a weak gate at the far end of a wire under the repair's length bound.
+# The pads' bond pins face the board and are not judged.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set report [split [sta::redirect_string_end] "\n"]
+set slow_drivers {}
+set section ""
+foreach line $report {
+  set line [string trim $line]
+  if {$line eq "" || [string match "Pin *" $line] || [string match "---*" $line]} continue
+  if {$line eq "max slew"} {
+    set section $line
+    continue
+  }
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name] || $section eq ""} {
+    error "slew report: unparsed line '$line'"
+  }
+  set pin [get_pins $name]
+  if {[string match sg13g2_IOPad* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  if {[get_property $pin direction] ne "output"} {
+    set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  }
+  set cell [get_cells -of_objects $pin]
+  dict set slow_drivers [get_full_name $cell] $cell
+}
+dict for {name cell} $slow_drivers {
+  set master [stronger [get_property $cell ref_name]]
+  if {$master eq ""} {
+    puts "slew: $name ([get_property $cell ref_name]) has no stronger kind"
+    continue
+  }
+  puts "slew: $name [get_property $cell ref_name] to $master"
+  replace_cell $cell [lindex [get_lib_cells */$master] 0]
+}
+puts "slew: [dict size $slow_drivers] drivers over the limit"
 
 # antennas wait for the hold stage's round, since each round is another routing pass
 eco_finish 6_4_balance 0
