@@ -487,8 +487,13 @@ registers, in up to five rounds. The buffers that such a net also feeds stay
 ahead of it, so that their subtrees are not delayed along with it. A core
 clock lockup latch whose falling edge, less half a period and the pad's
 duty-cycle skew, still comes after the top's latest register then moves to the
-net that feeds its leaf buffer, at most two levels up (runs/top_lifts.rst). Last, ``sg13g2_buf_8`` stages go ahead of each engine's pin
-until its registers meet the top's median to within half a buffer's delay.
+net that feeds its leaf buffer, at most two levels up and only onto a net with
+fewer than eight loads (runs/top_lifts.rst). Last, ``sg13g2_buf_8`` stages go
+ahead of each engine's pin until its registers meet the top's median to within
+half a buffer's delay. The same stage gives the driver of every pin over its
+Liberty slew limit at the slow corner on the routed wires the next drive
+strength of its kind, since placement can leave a weak gate at the far end of
+a wire shorter than the 500 um bound of design repair.
 In run top_routed the steps took 21 tap buffers, 344 leaf buffers and five at
 engine 1, and the top's registers then lay from 3.374 to 3.642 ns, with the
 engines' medians 0.022 ns before and 0.054 ns after the top's. In run
