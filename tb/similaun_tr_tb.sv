@@ -262,9 +262,21 @@ module similaun_tr_tb;
     return $floor(period * 500.0) / 1000.0;
   endfunction
 
-  // rst_n falls after time zero, so that every asynchronous reset sees its edge: gate models that act on the
-  // edge would otherwise keep their random start values up to the first clock edge
-  initial #1.0 rst_n = 1'b0;
+  // test_mode is held high while rst_n falls, rises and falls again before the first clock edge, so that every
+  // reset comes straight from rst_n. gate models act only on the edge of an asynchronous reset and would otherwise
+  // keep their random start values.
+  initial begin
+    #0.1;
+    test_mode = 1'b1;
+    #0.1;
+    rst_n = 1'b0;
+    #0.3;
+    rst_n = 1'b1;
+    #0.5;
+    rst_n = 1'b0;
+    #0.1;
+    test_mode = 1'b0;
+  end
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
