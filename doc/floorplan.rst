@@ -471,7 +471,8 @@ against the limit of 150 ps there). The leaf is halved along its longer side
 until each part spans at most 300 um. Its buffer moves to the centre of the
 part nearest it, and each other part gets a copy of the buffer at its centre,
 fed from the same net. Only the leaves near the limit are cut, since each
-copy loads the net above. In run clock_leaves 22 leaves took 38 copies. A
+copy loads the net above. In run clock_leaves 22 leaves took 38 copies, and
+in run mark_arrival 22 leaves took 45. A
 later lift of a leaf driven by ``sg13g2_buf_16`` is a ``sg13g2_buf_16`` too,
 since it drives the leaf's whole wire.
 
@@ -501,7 +502,9 @@ top_lifts they took 21 tap buffers, 257 register lifts, two latch moves and
 four buffers at engine 1, and the top's registers lay from 3.339 to 3.605 ns
 as the stage measured them. In run clock_leaves, on the cut leaves, they took
 23 tap buffers, 691 leaf lifts and seven buffers at the engines, and the
-top's registers lay from 3.474 to 3.901 ns as the stage measured them. The
+top's registers lay from 3.474 to 3.901 ns as the stage measured them. In
+run mark_arrival they took 49 tap buffers, 853 leaf lifts and eleven buffers
+at the engines, and the top's registers lay from 3.708 to 4.100 ns. The
 balance holds at one corner only: the engines' trees and the top's differ in depth and
 wire, so the offset changes with the corner (runs/top_balance.rst,
 runs/top_views.rst, runs/top_routed.rst).
