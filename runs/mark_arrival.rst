@@ -197,10 +197,10 @@ third time.
      - mark_arrival
    * - chip sign-off
      - SIGNOFF OPEN, 29 passed, routing open
-     - CHIP_VERDICT
+     - SIGNOFF OPEN, 29 passed, routing open
    * - chip setup, hold (sign-off, every mode and corner)
      - +0.012 ns, +0.092 ns
-     - CHIP_SETUP, CHIP_HOLD
+     - +0.024 ns, +0.094 ns
    * - chip flat timing, setup (slow) and hold (fast)
      - +0.006 ns, +0.091 ns
      - +0.020 ns, +0.091 ns
@@ -212,10 +212,10 @@ third time.
      - 54.71%
    * - IR drop of both levels, VDD and VSS
      - 12.84 mV, 13.69 mV
-     - IR_FROZEN
+     - 13.08 mV, 13.91 mV
    * - grid current density, chip
      - 0.367 of the limit
-     - CHIP_DENSITY
+     - 0.351 of the limit
    * - engine sign-off
      - SIGNOFF PASS, setup +0.310 ns, hold +0.090 ns
      - SIGNOFF PASS, setup +0.310 ns, hold +0.090 ns

@@ -113,7 +113,7 @@ clock_leaves,similaun_tr,rtl (4e8d434; stages from 6_3_split of commit 72c3812 o
 clock_leaves_eco,slice_engine_eco,rtl with eco/ patches (4e8d434; ECO stages of commit 0d77f2a),6_final and views (whole ECO sign-off with --record: SIGNOFF PASS),0.235,0.000,0.097,0,0,405627,21444,clock_leaves.rst
 clock_leaves_eco,similaun_tr_eco,rtl with eco/ patches (4e8d434; ECO stages of commit 0d77f2a),chip of clock_leaves with its ECO engine (whole ECO sign-off with --record: SIGNOFF OPEN; frozen and goals tool rows; routing top layer pending),0.012,0.000,0.092,0,0,918415,39537,clock_leaves.rst
 mark_arrival_1,similaun_tr,rtl (33148dc; flow of run clock_leaves),6_final (sign-off stopped: electrical failed on one slew and one fanout; gate simulation failed from seed 3),0.009,0.000,0.091,0,,,40170,mark_arrival.rst
-mark_arrival,similaun_tr,rtl (33148dc; balance stage of commit 312ff86; bench of commit 967dc5f),6_final from 6_4_balance (CHIPROW),0.024,0.000,0.094,0,0,944983,40170,mark_arrival.rst
+mark_arrival,similaun_tr,rtl (33148dc; balance stage of commit 312ff86; bench of commit 967dc5f),6_final from 6_4_balance (sign-off with --record: SIGNOFF OPEN; routing top layer pending),0.024,0.000,0.094,0,0,944983,40170,mark_arrival.rst
 mark_arrival,slice_engine,rtl (4e8d434; database of run signoff_mends; GDS streamed and filled again),6_final and views (sign-off again with --record: SIGNOFF PASS),0.310,0.000,0.090,0,0,401773,21332,mark_arrival.rst
 mark_arrival_eco,slice_engine_eco,rtl with eco/ patches (33148dc; ECO stages of commit 0d77f2a),6_final and views (sign-off with --record: SIGNOFF PASS),0.235,0.000,0.097,0,0,405627,21444,mark_arrival.rst
 mark_arrival_eco,similaun_tr_eco,rtl with eco/ patches (33148dc; ECO stages of commit 0d77f2a),chip of mark_arrival with its ECO engine (sign-off with --record: SIGNOFF OPEN; frozen and goals tool rows; routing top layer pending),0.024,0.000,0.094,0,0,944983,40170,mark_arrival.rst

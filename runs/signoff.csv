@@ -9,7 +9,7 @@ similaun_tr,hold_slack_ns,0.094118
 similaun_tr,max_delays_ns,49.259
 similaun_tr,multicycles,-1
 similaun_tr,period_ns,9.259
-similaun_tr,power_mw,48.966
+similaun_tr,power_mw,106.315
 similaun_tr,setup_slack_ns,0.024165
 similaun_tr,synth_cells,40170
 similaun_tr,timed_endpoints,39591
