@@ -113,9 +113,9 @@ registers.
    * - top registers after the balance stage
      - 3.474 to 3.901 ns
      - 3.708 to 4.100 ns
-   * - hold stage, worst setup after repair
+   * - hold stage
      - 589 delay cells ahead of 583 pins
-     - +0.016 ns, 455 delay cells ahead of 449 pins
+     - 457 delay cells ahead of 451 pins, worst setup +0.030 ns after it
 
 The top's latest register before the balance stage came at 4.100 ns (3.901 ns
 in run clock_leaves), under tap ``clktap_east_high``, whose registers span
@@ -229,10 +229,9 @@ third time.
      - 600.8 ns (workload)
      - 63.7 ns
 
-The core clock's tree spreads further than in run clock_leaves. The top's
-latest register before the balance stage came at 4.100 ns (3.901 ns there),
-under tap ``clktap_east_high``, and ``lockup_3_12``, whose move the fanout
-limit now stops, opens at 4.960 ns from the pin with the pad's duty-cycle
+The core clock's tree spreads further than in run clock_leaves, from the
+later top registers above and from ``lockup_3_12``, whose move the fanout
+limit now stops: it opens at 4.960 ns from the pin with the pad's duty-cycle
 skew, against ring 27's ``counter[2]`` at 3.726 ns.
 
 Not run or not checked: the clean-checkout ``make signoff`` (the engine's
