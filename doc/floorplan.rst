@@ -342,6 +342,28 @@ its first pass after 15 minutes (runs/top_backend.rst), while the incremental
 route reroutes only the moved nets. A round that leaves the worst slack lower
 than the round before ends the repair at either level.
 
+Antennas
+--------
+
+The router's antenna check sees a memory or an engine only through its
+abstract, which gives a pin's gate or diffusion area but none of the metal
+behind it. The kit's rule counts a driver or diode only from the metal layer
+that joins it to the gate, so a net into an engine's gates or out of an
+engine's driver can break it in the GDS while the check passes. Before global
+routing, every input pin of an SRAM or engine therefore gets an
+``sg13g2_antennanp`` of its own, in the first row past the halo on the pin's
+side, and so does every gate that an SRAM or engine output drives, beside its
+pin (``flow/macro_diodes.tcl``). Each later stage that changes connections
+(clock leaf cuts, balance, skew, hold and the ECO) gives a new pin of this kind
+its diode in the same way. The router's own repair then handles the nets
+between standard cells.
+
+The project's ``antenna`` check runs the kit's antenna deck on the chip's
+final GDS, engines included, with the diode term moved into each layer's
+ratio, so that a diode or driver counts only from the layer that joins it
+(``scripts/antenna_strict.py``). A gate fails above a ratio of 220, and gates
+between the technology LEF's 200 and 220 are listed.
+
 Clocks
 ------
 

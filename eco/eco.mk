@@ -48,7 +48,7 @@ $(ECO_ENGINE)/eco_patch.tcl: $(ECO_ENGINE)/1_synth.v build/slice_engine/1_synth.
 	grep "cells copied" $(ECO_ENGINE)/eco_patch.log
 
 $(ECO_ENGINE)/6_6_dead_zone.odb: $(ECO_ENGINE)/eco_patch.tcl flow/eco_dead_zone.tcl flow/eco_clock_leaves.tcl \
-  flow/eco_steps.tcl flow/eco_diodes.tcl flow/backend_settings.tcl flow/routing.tcl
+  flow/eco_steps.tcl flow/macro_diodes.tcl flow/eco_diodes.tcl flow/backend_settings.tcl flow/routing.tcl
 	LEVEL=slice_engine BUILD=$(ECO_ENGINE) FROZEN=build/slice_engine/6_final.odb PATCH=$< THREADS=4 \
 	  openroad -no_init -exit flow/eco_dead_zone.tcl > $(ECO_ENGINE)/6_6_dead_zone.log 2>&1 \
 	  || { tail -40 $(ECO_ENGINE)/6_6_dead_zone.log; exit 1; }
@@ -60,7 +60,7 @@ eco-layout: $(ECO_ENGINE)/6_6_dead_zone.odb
 $(ECO_ENGINE)/6_4_skew.odb: $(ECO_ENGINE)/6_6_dead_zone.odb
 	ln -sf $(<F) $@
 $(ECO_ENGINE)/6_5_hold.odb: $(ECO_ENGINE)/6_4_skew.odb flow/hold.tcl flow/hold_paths.tcl flow/extract.tcl \
-  flow/parasitics.tcl flow/eco_steps.tcl flow/eco_diodes.tcl flow/resize.tcl $(wildcard constraints/slice_engine/*.sdc)
+  flow/parasitics.tcl flow/eco_steps.tcl flow/macro_diodes.tcl flow/eco_diodes.tcl flow/resize.tcl $(wildcard constraints/slice_engine/*.sdc)
 	LEVEL=slice_engine BUILD=$(ECO_ENGINE) openroad -no_init -exit <(echo 'rename set_thread_count flow_thread_count; \
 	  proc set_thread_count {count} {flow_thread_count [expr {min($$count, 4)}]}; source flow/eco_diodes.tcl; \
 	  source flow/hold.tcl') \

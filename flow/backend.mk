@@ -6,7 +6,7 @@ macro_masters = $(shell sed -n 's/^set macro_masters {\(.*\)}/\1/p' flow/$(1)/se
 define backend
 $(eval $(call stage,$(1),6_1_cts,cts,6_detail,flow/backend_settings.tcl flow/routing.tcl flow/clock_trunk.tcl \
   flow/clock_sinks.tcl))
-$(eval $(call stage,$(1),6_2_grt,global_route,6_1_cts,flow/backend_settings.tcl flow/routing.tcl))
+$(eval $(call stage,$(1),6_2_grt,global_route,6_1_cts,flow/backend_settings.tcl flow/routing.tcl flow/macro_diodes.tcl))
 $(eval $(call stage,$(1),6_3_route,route,6_2_grt,flow/backend_settings.tcl flow/routing.tcl))
 $(eval $(call stage,$(1),6_final,finish,$(FINAL_FROM_$(1)),flow/backend_settings.tcl flow/parasitics.tcl))
 
@@ -26,15 +26,15 @@ endef
 FINAL_FROM_slice_engine = 6_5_hold
 FINAL_FROM_similaun_tr = 6_5_hold
 $(eval $(call stage,similaun_tr,6_3_split,leaf_split,6_3_route,flow/backend_settings.tcl flow/routing.tcl \
-  flow/extract.tcl flow/parasitics.tcl flow/eco_steps.tcl flow/clock_parts.tcl))
+  flow/extract.tcl flow/parasitics.tcl flow/eco_steps.tcl flow/macro_diodes.tcl flow/clock_parts.tcl))
 $(eval $(call stage,similaun_tr,6_4_balance,balance,6_3_split,flow/backend_settings.tcl flow/routing.tcl \
-  flow/extract.tcl flow/parasitics.tcl flow/eco_steps.tcl flow/clock_sinks.tcl flow/resize.tcl))
+  flow/extract.tcl flow/parasitics.tcl flow/eco_steps.tcl flow/macro_diodes.tcl flow/clock_sinks.tcl flow/resize.tcl))
 $(eval $(call stage,slice_engine,6_4_skew,skew,6_3_route,flow/backend_settings.tcl flow/routing.tcl \
-  flow/extract.tcl flow/parasitics.tcl flow/eco_steps.tcl flow/clock_sinks.tcl))
+  flow/extract.tcl flow/parasitics.tcl flow/eco_steps.tcl flow/macro_diodes.tcl flow/clock_sinks.tcl))
 $(eval $(call stage,slice_engine,6_5_hold,hold,6_4_skew,flow/backend_settings.tcl flow/routing.tcl \
-  flow/extract.tcl flow/parasitics.tcl flow/eco_steps.tcl flow/hold_paths.tcl flow/resize.tcl $(wildcard constraints/slice_engine/*.sdc)))
+  flow/extract.tcl flow/parasitics.tcl flow/eco_steps.tcl flow/macro_diodes.tcl flow/hold_paths.tcl flow/resize.tcl $(wildcard constraints/slice_engine/*.sdc)))
 $(eval $(call stage,similaun_tr,6_5_hold,hold,6_4_balance,flow/backend_settings.tcl flow/routing.tcl \
-  flow/extract.tcl flow/parasitics.tcl flow/eco_steps.tcl flow/hold_paths.tcl flow/resize.tcl $(wildcard constraints/similaun_tr/*.sdc)))
+  flow/extract.tcl flow/parasitics.tcl flow/eco_steps.tcl flow/macro_diodes.tcl flow/hold_paths.tcl flow/resize.tcl $(wildcard constraints/similaun_tr/*.sdc)))
 
 # the chip's pads, bond pads and engines come from their own views
 LEFS_similaun_tr = $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef build/slice_engine/slice_engine.lef

@@ -1,3 +1,5 @@
+source flow/macro_diodes.tcl
+
 # the edits of an ECO stage on the routed chip go between these two: the cells' places are noted and the plain fill
 # cells go, for room. remove_fillers would take the decap cells too (class CORE SPACER), which the route stage
 # placed for the grid's drop and the router routed round.
@@ -20,6 +22,8 @@ proc eco_begin {} {
 proc eco_finish {stage antenna_rounds} {
   global build eco_before max_displacement route_end_iteration fill_cells antenna_margin
   set block [ord::get_db_block]
+  # a cell that the stage put on a block's net gets its diode too
+  macro_diodes 0
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -33,6 +37,7 @@ proc eco_finish {stage antenna_rounds} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  check_macro_diodes
 
   set touched {}
   foreach inst [$block getInsts] {

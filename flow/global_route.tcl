@@ -3,6 +3,9 @@ source flow/backend_settings.tcl
 set ::clock_tree_built 1
 load_stage 6_1_cts {test_mode scan_en}
 source flow/routing.tcl
+source flow/macro_diodes.tcl
+
+macro_diodes
 
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
