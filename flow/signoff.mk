@@ -29,10 +29,10 @@ define own_check_bad
 	else echo "$(1): the bad input was not caught: $${result:-no result line}"; exit 1; fi
 endef
 
-OWN_CHECKS = ir_sum $(foreach level,slice_engine similaun_tr,scan_shift.$(level) four_state.$(level) \
+OWN_CHECKS = ir_sum antenna.similaun_tr $(foreach level,slice_engine similaun_tr,scan_shift.$(level) four_state.$(level) \
   utilization.$(level) current_density.$(level) $(foreach corner,slow fast,flat_timing.$(level).$(corner) \
   clock_tree.$(level).$(corner)))
-OWN_CHECKS_BAD = flat_timing clock_tree scan_shift four_state utilization ir_sum current_density
+OWN_CHECKS_BAD = flat_timing clock_tree scan_shift four_state utilization ir_sum current_density antenna
 
 # every check runs even when another one fails, and the target fails at the end
 .PHONY: own-checks own-checks-eco own-checks-bad $(addprefix own-check-bad-,$(OWN_CHECKS_BAD)) own-check-falling_edges
@@ -102,6 +102,11 @@ $(OWN)/current_density.similaun_tr.pass: $(OWN_CHIP)/6_final.odb $(OWN_SIGNOFF)/
 	  --database $(OWN_CHIP)/6_final.odb --ir $(OWN_SIGNOFF)/$(OWN_CHIP_RUN)/ir --work $(OWN)/similaun_tr \
 	  --name current_density.similaun_tr)
 
+# antenna ratios of the chip's final GDS, the engines' cells and memories included (scripts/antenna_strict.py)
+$(OWN)/antenna.similaun_tr.pass: $(OWN_CHIP)/6_final.gds scripts/antenna_strict.py
+	$(call own_check,antenna.similaun_tr,python3 scripts/antenna_strict.py --gds $(OWN_CHIP)/6_final.gds \
+	  --top similaun_tr --work $(OWN)/antenna --name antenna.similaun_tr --threads 4)
+
 # each check on a damaged copy of the engine's final views, or on written figures
 OWN_DAMAGE = python3 tests/cases/own_checks_bad/damage.py
 
@@ -149,6 +154,15 @@ own-check-bad-utilization: $(OWN_ENGINE)/6_final.odb
 	  $(OWN_OPENROAD) tests/cases/own_checks_bad/extra_memory.tcl > $(OWN_BAD)/extra_memory.log 2>&1
 	$(call own_check_bad,utilization,LEVEL=slice_engine BUILD=$(OWN_BAD)/extra_memory \
 	  $(OWN_OPENROAD) scripts/utilization.tcl)
+
+own-check-bad-antenna:
+	@mkdir -p $(OWN_BAD)/antenna
+	klayout -zz -r tests/cases/own_checks_bad/antenna_wire.py -rd cells=$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+	  -rd output=$(OWN_BAD)/antenna/antenna_wire.gds
+	$(call own_check_bad,antenna,python3 scripts/antenna_strict.py --gds $(OWN_BAD)/antenna/antenna_wire.gds \
+	  --top antenna_wire --work $(OWN_BAD)/antenna --name antenna.bad)
+	@grep -q "^antenna: 4 gates at or over 200, 4 over 220," $(OWN_BAD)/antenna.log \
+	  || { echo "antenna: the bad input's two gates of each failing inverter, and no other, were expected"; exit 1; }
 
 own-check-bad-ir_sum:
 	$(call own_check_bad,ir_sum,python3 scripts/ir_sum.py --top tests/cases/own_checks_bad/ir_sum/top \
