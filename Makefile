@@ -138,6 +138,8 @@ ci:
 # Each sign-off run leaves its exit status, so a level that fails does not stop the others, and the target fails at
 # the end. A chip's run reads its engine's report, so it waits for that run.
 SIGNOFF_RUNS = slice_engine similaun_tr slice_engine_eco similaun_tr_eco
+# SIGNOFF_ARGS=--record writes each run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 # the engine's runs share the cores with the chip's layout, the chip's two runs with each other
 SIGNOFF_CORES = $(if $(findstring similaun_tr,$(1)),6,4)
 build/signoff_slice_engine.status: build/slice_engine/6_final.gds build/slice_engine/7_views.stamp
@@ -145,7 +147,7 @@ build/signoff_similaun_tr.status: build/similaun_tr/6_final.gds build/signoff_sl
 build/signoff_slice_engine_eco.status: build/eco/src/.cases $(ECO_ENGINE)/6_final.gds $(ECO_ENGINE)/7_views.stamp
 build/signoff_similaun_tr_eco.status: $(ECO_CHIP)/6_final.gds build/signoff_slice_engine_eco.status
 $(foreach run,$(SIGNOFF_RUNS),build/signoff_$(run).status): build/signoff_%.status:
-	if signoff run signoff/$*.toml -j $(call SIGNOFF_CORES,$*) > build/signoff_$*.log 2>&1; then status=0; else status=$$?; fi; \
+	if signoff run signoff/$*.toml -j $(call SIGNOFF_CORES,$*) $(SIGNOFF_ARGS) > build/signoff_$*.log 2>&1; then status=0; else status=$$?; fi; \
 	  echo $$status > $@; echo "$*: $$(tail -1 build/signoff_$*.log)"
 # the checks read the sign-off runs' IR reports
 build/own_checks.status: build/signoff_similaun_tr.status
