@@ -675,6 +675,10 @@ eco_chain $chained
 eco_drive
 eco_fanout
 
+# the memory pins that the patch put on new nets get their diodes here, so that those facing the region are
+# legalized inside its fence with the new cells
+macro_diodes 0
+
 # legalizing moved 24 cells of the crowded edge rows up to a row outside the region, so a fence holds the new
 # cells of the region inside it while they are legalized
 set fence [odb::dbRegion_create $block eco_dead_zone]

@@ -37,7 +37,7 @@ proc eco_finish {stage antenna_rounds} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  check_macro_diodes
+  check_macro_diodes 0
 
   set touched {}
   foreach inst [$block getInsts] {

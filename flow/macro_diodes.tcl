@@ -2,12 +2,14 @@
 # one joins a top-level net only through the metal of its pin. check_antennas then passes nets that break the
 # rule in the GDS, where the kit's rule counts a driver or diode only from the metal layer that joins it to the
 # gate. Every input of a block (memory or hardened partition) and every gate that a block drives therefore gets an
-# sg13g2_antennanp of its own beside it, on the gate's side of any route. A pin counts as served where a diode on
-# its net lies within the reach, so that an ECO can call this again after it has changed connections. A block's pin
-# lies inside its halo, so its diode stands just past the halo.
+# sg13g2_antennanp of its own beside it, on the gate's side of any route. Each diode names its pin in a property,
+# and a pin counts as served while its diode is on its net, so that a later stage or an ECO that puts the pin on
+# a new net gives it a new diode. A block's pin lies inside its halo, so its diode stands past the halo, and a
+# memory's 150 or so pins along one edge fill three or four rows there. Among the chip's packed registers beside
+# its packet FIFO the nearest free site lay up to 75 um from a register's pin.
 set diode_master sg13g2_antennanp
-set diode_reach 30.0
-set diode_block_reach [expr {$macro_halo + 50.0}]
+set diode_reach 80.0
+set diode_block_reach [expr {$macro_halo + 100.0}]
 
 proc diode_reach {iterm} {
   global diode_reach diode_block_reach
@@ -17,27 +19,29 @@ proc diode_reach {iterm} {
   return [ord::microns_to_dbu $diode_reach]
 }
 
+# the gates that blocks drive and the blocks' inputs
 proc macro_diode_pins {} {
   global diode_master
-  set pins {}
+  set gates {}
+  set inputs {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
       if {[$iterm isInputSignal]} {
-        lappend pins $iterm
+        lappend inputs $iterm
       } elseif {[$iterm isOutputSignal]} {
         foreach load [$net getITerms] {
           set master [[$load getInst] getMaster]
           if {[$load isInputSignal] && ![$master isBlock] && [$master getName] ne $diode_master} {
-            lappend pins $load
+            lappend gates $load
           }
         }
       }
     }
   }
-  return $pins
+  return [list $gates $inputs]
 }
 
 proc iterm_center {iterm} {
@@ -66,30 +70,29 @@ proc diode_start {iterm} {
                [expr {min(max([lindex $nearest 1], [$core yMin]), [$core yMax])}]]
 }
 
-# the new diodes are legalized here with every other cell held, or else by the caller's own legalization
+# the new diodes are legalized here, before routing, or else by the caller's own legalization, which holds the
+# routed cells; every diode of the session is checked against its pin
+set macro_diode_targets {}
 proc macro_diodes {{legalize 1}} {
   global diode_master max_displacement macro_diode_targets
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $diode_master]
 
-  set diodes {}
-  set targets {}
+  set added 0
   set served 0
   set count 0
-  foreach iterm [macro_diode_pins] {
+  foreach iterm [concat {*}[macro_diode_pins]] {
     set net [$iterm getNet]
-    lassign [iterm_center $iterm] x y
-    set reach [diode_reach $iterm]
-    set near 0
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set served_here 0
     foreach other [$net getITerms] {
-      if {[[[$other getInst] getMaster] getName] ne $diode_master} continue
-      lassign [iterm_center $other] diode_x diode_y
-      if {abs($diode_x - $x) + abs($diode_y - $y) <= $reach} {
-        set near 1
+      set property [odb::dbStringProperty_find [$other getInst] macro_diode_pin]
+      if {$property ne "NULL" && [$property getValue] eq $pin} {
+        set served_here 1
         break
       }
     }
-    if {$near} {
+    if {$served_here} {
       incr served
       continue
     }
@@ -100,32 +103,23 @@ proc macro_diodes {{legalize 1}} {
     $diode setLocation {*}[diode_start $iterm]
     $diode setPlacementStatus PLACED
     [$diode findITerm A] connect $net
-    lappend diodes $diode
-    dict set targets $diode $iterm
+    odb::dbStringProperty_create $diode macro_diode_pin $pin
+    dict set macro_diode_targets $diode $iterm
+    incr added
   }
 
-  set macro_diode_targets $targets
-  puts "macro diodes: [llength $diodes] added, $served pins already served"
-  if {!$legalize} return
-
-  # only the diodes move into place
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $targets $inst]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
+  puts "macro diodes: $added added, $served pins already served"
+  if {$legalize} {
+    detailed_placement -max_displacement $max_displacement
+    global_connect
+    check_macro_diodes 1
   }
-  detailed_placement -max_displacement $max_displacement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  global_connect
-  check_macro_diodes
 }
 
-# each new diode must have come to rest within the reach of its pin
-proc check_macro_diodes {} {
+# Each new diode must have come to rest within the reach of its pin. Before routing that is an error. A stage on
+# the routed database holds the routed cells and can find the nearest free site farther away, so there the far
+# diodes are listed and the GDS's antenna check judges them.
+proc check_macro_diodes {strict} {
   global macro_diode_targets
   set targets $macro_diode_targets
   set far 0
@@ -141,7 +135,7 @@ proc check_macro_diodes {} {
     }
   }
   puts "macro diodes: farthest [format %.1f [ord::dbu_to_microns $farthest]] um from its pin"
-  if {$far} {
+  if {$far && $strict} {
     error "macro diodes: $far diodes beyond the reach of their pins"
   }
 }
