@@ -351,12 +351,13 @@ behind it. The kit's rule counts a driver or diode only from the metal layer
 that joins it to the gate, so a net into an engine's gates or out of an
 engine's driver can break it in the GDS while the check passes. Before global
 routing, every input pin of an SRAM or engine therefore gets an
-``sg13g2_antennanp`` of its own, in the first row past the halo on the pin's
-side, and so does every gate that an SRAM or engine output drives, beside its
-pin (``flow/macro_diodes.tcl``). Each later stage that changes connections
-(clock leaf cuts, balance, skew, hold and the ECO) gives a new pin of this kind
-its diode in the same way. The router's own repair then handles the nets
-between standard cells.
+``sg13g2_antennanp`` of its own in the rows past the halo on the pin's side,
+and so does every gate that an SRAM or engine output drives, at the nearest
+free site beside its pin (``flow/macro_diodes.tcl``). Each diode records its
+pin, and every later stage that changes connections (clock leaf cuts, balance,
+skew, hold and the ECO) gives a pin that is now on a net without its diode a
+new one. The router's own repair then handles the nets between standard
+cells.
 
 The project's ``antenna`` check runs the kit's antenna deck on the chip's
 final GDS, engines included, with the diode term moved into each layer's

@@ -155,5 +155,11 @@ its SIGNOFF PASS counts as signed off.
 The project's own checks cover what the sign-off command does not measure:
 flat timing across both levels, a scan shift through every chain, a
 four-state simulation after reset, the utilization of the L, clock skew and
-insertion delay, the IR drop of both levels added together, and the grid's
-current density against the technology LEF (runs/own_checks.rst).
+insertion delay, the IR drop of both levels added together, the grid's
+current density against the technology LEF (runs/own_checks.rst), and the
+antenna ratios of the chip's GDS with the metal inside the SRAMs and engines.
+The sign-off command's antenna check reads each SRAM and engine only through
+its LEF, so it cannot see a net that breaks the rule inside them; the
+project's `antenna` check runs the kit's antenna deck on the whole GDS, with a
+driver or diode counted only from the metal that joins it to the gate
+(doc/floorplan.rst, section Antennas).
