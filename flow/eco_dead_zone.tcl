@@ -680,14 +680,18 @@ eco_fanout
 macro_diodes 0
 
 # legalizing moved 24 cells of the crowded edge rows up to a row outside the region, so a fence holds the new
-# cells of the region inside it while they are legalized
+# cells of the region inside it while they are legalized. A new cell can take the name of a removed one, so a cell
+# counts as new unless its name, master and place are as before.
 set fence [odb::dbRegion_create $block eco_dead_zone]
 odb::dbBox_create $fence {*}[eco_region]
 set group [odb::dbGroup_create $fence eco_dead_zone]
 lassign [eco_region] left bottom right top
 foreach inst [$block getInsts] {
   lassign [eco_center $inst] x y
-  if {![dict exists $eco_before [$inst getName]] && $x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+  set name [$inst getName]
+  set old [expr {[dict exists $eco_before $name]
+    && [dict get $eco_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]}]
+  if {!$old && $x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
     $group addInst $inst
   }
 }
