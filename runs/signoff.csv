@@ -30,28 +30,28 @@ similaun_tr_eco,synth_cells,40170
 similaun_tr_eco,timed_endpoints,39591
 similaun_tr_eco,wire_length_um,3.58359e+06
 slice_engine,bench_decode_mcodes_per_s,108
-slice_engine,cell_area_um2,401773
+slice_engine,cell_area_um2,408118
 slice_engine,core_area_um2,1.35367e+06
 slice_engine,die_area_um2,1.35367e+06
 slice_engine,excepted_endpoints,0
 slice_engine,exceptions,1
-slice_engine,hold_slack_ns,0.089638
+slice_engine,hold_slack_ns,0.092061
 slice_engine,period_ns,9.259
-slice_engine,power_mw,28.6744
-slice_engine,setup_slack_ns,0.310247
+slice_engine,power_mw,28.7392
+slice_engine,setup_slack_ns,0.298437
 slice_engine,synth_cells,21332
 slice_engine,timed_endpoints,13660
-slice_engine,wire_length_um,1.4005e+06
+slice_engine,wire_length_um,1.40793e+06
 slice_engine_eco,bench_decode_mcodes_per_s,108
-slice_engine_eco,cell_area_um2,405627
+slice_engine_eco,cell_area_um2,411938
 slice_engine_eco,core_area_um2,1.35367e+06
 slice_engine_eco,die_area_um2,1.35367e+06
 slice_engine_eco,excepted_endpoints,0
 slice_engine_eco,exceptions,1
-slice_engine_eco,hold_slack_ns,0.096626
+slice_engine_eco,hold_slack_ns,0.099888
 slice_engine_eco,period_ns,9.259
-slice_engine_eco,power_mw,28.895
-slice_engine_eco,setup_slack_ns,0.234595
+slice_engine_eco,power_mw,28.967
+slice_engine_eco,setup_slack_ns,0.164979
 slice_engine_eco,synth_cells,21444
 slice_engine_eco,timed_endpoints,13762
-slice_engine_eco,wire_length_um,1.46991e+06
+slice_engine_eco,wire_length_um,1.47709e+06

@@ -17,8 +17,8 @@ except = [
   "_20621_", "_20622_", "_20623_", "_20625_", "_20626_", "_20627_", "_20628_", "_20629_", "_25629_", "_25631_",
   "_25632_", "_25634_", "_25636_", "_25637_", "_25638_", "_25639_", "_25640_", "_26606_", "_26607_", "_26609_",
   "_26626_", "_26627_", "_26628_", "_26630_", "_26631_", "_26632_", "_26634_", "_26635_", "_26636_", "_33320_",
-  "hold5203", "hold5352", "hold5353", "hold5358", "hold_05395", "hold_165411", "hold_495444", "hold_625457",
-  "hold_645459", "wire2849", "wire2881", "wire4018", "wire5283", "wire5284", "wire5285", "wire5286",
+  "hold5203", "hold5377", "hold5380", "hold_1285522", "hold_15395", "hold_1755569", "hold_355429", "hold_385432",
+  "hold_395433", "wire2849", "wire2881", "wire4018", "wire5283", "wire5284", "wire5285", "wire5286",
   "matrix_write_data*24*$_SDFF_PP0_"
 ]
 
