@@ -78,17 +78,19 @@ def main():
     args = parser.parse_args()
 
     kit_deck = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc")
-    os.makedirs(args.work, exist_ok=True)
-    deck = os.path.join(args.work, "strict.drc")
-    report = os.path.join(args.work, f"{args.name}.lyrdb")
+    # the deck takes a relative report path from the GDS's folder, so every path is made absolute
+    work = os.path.abspath(args.work)
+    os.makedirs(work, exist_ok=True)
+    deck = os.path.join(work, "strict.drc")
+    report = os.path.join(work, f"{args.name}.lyrdb")
     strict_deck(kit_deck, deck)
     if os.path.exists(report):
         os.remove(report)
 
-    command = ["klayout", "-b", "-r", deck, "-rd", f"input={args.gds}", "-rd", f"topcell={args.top}",
+    command = ["klayout", "-b", "-r", deck, "-rd", f"input={os.path.abspath(args.gds)}", "-rd", f"topcell={args.top}",
                "-rd", f"report={report}", "-rd", f"threads={args.threads}"]
     print(" ".join(command), flush=True)
-    with open(os.path.join(args.work, f"{args.name}.klayout.log"), "w") as log:
+    with open(os.path.join(work, f"{args.name}.klayout.log"), "w") as log:
         status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
     if status != 0:
         sys.exit(f"FAIL {args.name}: klayout ended with status {status}")
