@@ -117,3 +117,10 @@ mark_arrival,similaun_tr,rtl (33148dc; balance stage of commit 312ff86; bench of
 mark_arrival,slice_engine,rtl (4e8d434; database of run signoff_mends; GDS streamed and filled again),6_final and views (sign-off again with --record: SIGNOFF PASS),0.310,0.000,0.090,0,0,401773,21332,mark_arrival.rst
 mark_arrival_eco,slice_engine_eco,rtl with eco/ patches (33148dc; ECO stages of commit 0d77f2a),6_final and views (sign-off with --record: SIGNOFF PASS),0.235,0.000,0.097,0,0,405627,21444,mark_arrival.rst
 mark_arrival_eco,similaun_tr_eco,rtl with eco/ patches (33148dc; ECO stages of commit 0d77f2a),chip of mark_arrival with its ECO engine (sign-off with --record: SIGNOFF OPEN; frozen and goals tool rows; routing top layer pending),0.024,0.000,0.094,0,0,944983,40170,mark_arrival.rst
+macro_diodes_1,slice_engine,rtl (14ef83a; diode script of commit 2eb442a),6_final and views (sign-off stopped when the diode script changed; rebuilt from global route),0.152,0.000,0.090,0,0,,21332,macro_diodes.rst
+macro_diodes_1,similaun_tr,rtl (14ef83a; diode script of commit 2eb442a),6_1_cts (6_2_grt stopped: 114 diodes beyond the reach that the script then allowed),,,,,,,40170,macro_diodes.rst
+macro_diodes,slice_engine,rtl (14ef83a; flow of commit cce16a4),6_final and views (sign-off with --record: SIGNOFF PASS),0.298,0.000,0.092,0,0,408118,21332,macro_diodes.rst
+macro_diodes_eco_1,slice_engine_eco,rtl with eco/ patches (14ef83a; flow of commit cce16a4),6_6_dead_zone (stopped in the hold stage: one diode 367 um from its pin),,,,,,,21444,macro_diodes.rst
+macro_diodes_eco,slice_engine_eco,rtl with eco/ patches (14ef83a; dead zone stage of commit 26dc46b; frozen list of commit 251aae0),6_final and views (sign-off with --record: SIGNOFF PASS),0.165,0.000,0.100,0,0,411938,21444,macro_diodes.rst
+macro_diodes,similaun_tr,rtl (14ef83a; flow of commit cce16a4),6_final from 6_5_hold (sign-off with --record: SIGNOFF OPEN; routing top layer pending),0.074,0.000,0.086,0,0,948066,40170,macro_diodes.rst
+macro_diodes_eco,similaun_tr_eco,rtl with eco/ patches (14ef83a; chip flow of commit cce16a4, ECO engine of commit 26dc46b),chip of macro_diodes with its ECO engine (sign-off with --record: SIGNOFF OPEN; frozen and goals tool rows; routing top layer pending),0.074,0.000,0.086,0,0,948066,40170,macro_diodes.rst

@@ -1,34 +1,34 @@
 name,figure,value
 similaun_tr,bench_carried_mbps,432
-similaun_tr,cell_area_um2,944983
+similaun_tr,cell_area_um2,948066
 similaun_tr,core_area_um2,5.52993e+06
 similaun_tr,die_area_um2,9.68454e+06
 similaun_tr,excepted_endpoints,678
 similaun_tr,exceptions,10
-similaun_tr,hold_slack_ns,0.094118
+similaun_tr,hold_slack_ns,0.085831
 similaun_tr,max_delays_ns,49.259
 similaun_tr,multicycles,-1
 similaun_tr,period_ns,9.259
-similaun_tr,power_mw,106.315
-similaun_tr,setup_slack_ns,0.024165
+similaun_tr,power_mw,105.748
+similaun_tr,setup_slack_ns,0.074005
 similaun_tr,synth_cells,40170
 similaun_tr,timed_endpoints,39591
-similaun_tr,wire_length_um,3.58359e+06
+similaun_tr,wire_length_um,3.60325e+06
 similaun_tr_eco,bench_carried_mbps,432
-similaun_tr_eco,cell_area_um2,944983
+similaun_tr_eco,cell_area_um2,948066
 similaun_tr_eco,core_area_um2,5.52993e+06
 similaun_tr_eco,die_area_um2,9.68454e+06
 similaun_tr_eco,excepted_endpoints,678
 similaun_tr_eco,exceptions,10
-similaun_tr_eco,hold_slack_ns,0.094118
+similaun_tr_eco,hold_slack_ns,0.085831
 similaun_tr_eco,max_delays_ns,49.259
 similaun_tr_eco,multicycles,-1
 similaun_tr_eco,period_ns,9.259
-similaun_tr_eco,power_mw,106.756
-similaun_tr_eco,setup_slack_ns,0.024165
+similaun_tr_eco,power_mw,106.204
+similaun_tr_eco,setup_slack_ns,0.074005
 similaun_tr_eco,synth_cells,40170
 similaun_tr_eco,timed_endpoints,39591
-similaun_tr_eco,wire_length_um,3.58359e+06
+similaun_tr_eco,wire_length_um,3.60325e+06
 slice_engine,bench_decode_mcodes_per_s,108
 slice_engine,cell_area_um2,408118
 slice_engine,core_area_um2,1.35367e+06

@@ -9,68 +9,74 @@ restamped PCR. The core runs at 108 MHz, with two hardened slice engines
 (`slice_engine`, placed twice in the chip `similaun_tr`), ten single-port
 SRAMs, an SPI host interface and 68 pads.
 
-![routed chip (run mark_arrival, final GDS with its fill hidden): engine 0 west, engine 1 east over the strip, the empty notch to the northeast](runs/similaun_tr_routed.png)
+![routed chip (run macro_diodes, final GDS with its fill hidden): engine 0 west, engine 1 east over the strip, the empty notch to the northeast](runs/similaun_tr_routed.png)
 
-**Status: release 1.0 (tag `v1.0`), then thirteen functional faults mended and
-the chip laid out again. The engine is signed off; the chip is not.** The
-RTL was frozen at commit e054d46 and has since changed only for the reasons
-listed in runs/rtl_freeze.rst (section Changes after the freeze). The last of
-them are the mends of thirteen faults found by driving the chip at its pins,
-each with a testbench test that fails without its mend (runs/pin_faults.rst,
-runs/mark_arrival.rst). The clean-checkout `make signoff` of commit 4e8d434
-(run signoff_mends, runs/signoff_mends.rst) laid out both levels after the
-first eleven. The last two, the initialize mark and the PCR arrival stamp in
-each input's parser, changed the chip alone: run mark_arrival
-(runs/mark_arrival.rst) laid the chip out again from synthesis on the engine
-of run signoff_mends, applied the dead zone ECO again on the mended sources,
-and signed off both levels and both ECO databases. The engine passes its
-whole sign-off (SIGNOFF PASS, setup +0.310 ns, hold +0.090 ns) and every own
-check. The chip meets setup and hold in both modes at every corner, clock
-slew, the slew, capacitance and fanout limits, gate simulation, DRC, LVS,
-antenna and flat timing across both levels, and its sign-off reads SIGNOFF
-OPEN (29 checks pass, routing open). It misses its core clock's tree spread
-(0.581 ns) and its starting utilization (54.71%), both own checks. It cannot
-reach SIGNOFF PASS while the locked routing limit stands: it allows no signal
-above Metal5, and the kit's pad cells join their bond pads on TopMetal2. The
-engine's dead zone ECO passes its whole sign-off (SIGNOFF PASS) and every own
-check; the chip's ECO changes no cell of the top and carries the frozen
-chip's misses. Every miss stands in `signoff/pending` with its figure. The
-dead zone ECO is the only ECO, and it runs on this layout. Release 1.0 is the
-clean-checkout `make signoff` of commit bf75083 (run release_1_0,
-runs/release_1_0.rst). Figures below name their runs (records in `runs/`):
-those of mark_arrival come from commit 967dc5f, those of clock_leaves from
-commit 5f3550f and those of signoff_mends from commit 4e8d434, all three on the
-RTL after the first eleven mends; those of top_lifts come from commit 169d2f4
-and those of signoff_clean from commit 8638af5, both on the RTL before the
-mends, and the older ones from the commits that their records give.
+**Status: release 1.0 (tag `v1.0`), then thirteen functional faults mended,
+antenna diodes added at the SRAMs' and engines' pins, and both levels laid
+out again. The engine is signed off; the chip is not.** The RTL was frozen at
+commit e054d46 and has since changed only for the reasons listed in
+runs/rtl_freeze.rst (section Changes after the freeze), the last of them the
+mends of thirteen faults found by driving the chip at its pins
+(runs/pin_faults.rst, runs/mark_arrival.rst). The chip's GDS then broke the
+kit's antenna rule on eight nets from an engine's outputs, which the sign-off
+command's antenna check cannot see, since it reads the engines and SRAMs only
+through their LEFs. Every SRAM and engine input and every gate that an SRAM or
+engine drives now has a diode of its own, and run macro_diodes
+(runs/macro_diodes.rst) laid out both levels from synthesis with them,
+applied the dead zone ECO, and signed off both levels and both ECO databases.
+The project's own antenna check, the kit's antenna deck with a driver or
+diode counted only from the metal that joins it, finds no gate at or over
+the ratio of 200 on the final GDS of the chip and of its ECO. The engine
+passes its whole sign-off (SIGNOFF PASS, setup +0.298 ns, hold +0.092 ns)
+and every own check. The chip meets setup and hold in both modes at every
+corner, clock slew, the slew, capacitance and fanout limits, gate
+simulation, DRC, LVS, antenna and flat timing across both levels, and its
+sign-off reads SIGNOFF OPEN (29 checks pass, routing open). It misses its
+core clock's tree spread (0.689 ns) and its starting utilization (54.71%),
+both own checks. It cannot reach SIGNOFF PASS while the locked routing limit
+stands: it allows no signal above Metal5, and the kit's pad cells join their
+bond pads on TopMetal2. The engine's dead zone ECO passes its whole sign-off
+(SIGNOFF PASS) and every own check; the chip's ECO changes no cell of the top
+and carries the frozen chip's misses. Every miss stands in `signoff/pending`
+with its figure. The dead zone ECO is the only ECO, and it runs on this
+layout. Release 1.0 is the clean-checkout `make signoff` of commit bf75083
+(run release_1_0, runs/release_1_0.rst). Figures below name their runs
+(records in `runs/`): those of macro_diodes come from commit cce16a4 (the
+ECO engine's from commit 251aae0), those of mark_arrival from commit 967dc5f,
+those of clock_leaves from commit 5f3550f and those of signoff_mends from
+commit 4e8d434, all four on the RTL after the first eleven mends or all
+thirteen; those of top_lifts come from commit 169d2f4 and those of
+signoff_clean from commit 8638af5, both on the RTL before the mends, and the
+older ones from the commits that their records give.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slow corner, setup, after placement | within 5% of 9.259 ns (0.46 ns), 0.3 ns uncertainty, 5% OCV | engine +0.024 ns; chip's core clock met at detail placement (the stream output pins read -1.656 ns with both corners in one session, before their clock has a tree) | engine_rtl, top_routed |
-| core clock, slow corner, setup, at global route | 9.259 ns | engine +0.005 ns; chip 0.000 ns after two repair rounds (-0.006 ns after the first; signoff_clean: +0.006 ns after two) | engine_rtl, mark_arrival |
-| core clock, setup, routed | 9.259 ns | engine +0.310 ns (signoff_mends), chip +0.024 ns (sign-off, both modes at every corner; clock_leaves: +0.012 ns); chip +0.020 ns in flat timing at the slow corner | sign-off and `flat_timing` of mark_arrival and signoff_mends |
+| core clock, slow corner, setup, at global route | 9.259 ns | engine 0.000 ns after two repair rounds; chip +0.003 ns after one (mark_arrival: 0.000 ns after two) | macro_diodes |
+| core clock, setup, routed | 9.259 ns | engine +0.298 ns, chip +0.074 ns (sign-off, both modes at every corner; mark_arrival: +0.310 and +0.024 ns); chip +0.070 ns in flat timing at the slow corner | sign-off and `flat_timing` of macro_diodes |
 | recovery, slow | met | engine +2.740 ns (a register path inside the engine since its reset registers) | sign-off of engine_skew |
-| hold, slow and fast | 50 ps uncertainty | engine +0.090 ns (signoff_mends) and chip +0.094 ns at the fast corner (sign-off); chip +0.091 ns in flat timing | sign-off and `flat_timing` of mark_arrival and signoff_mends |
-| clock skew | within the 0.3 ns of uncertainty | engine 0.274 ns at the slow corner; chip, from each clock pad's core-side pin: core clock 0.581 ns (missed, from `g_ring[27].counter[2]` in the multiplexer to the falling edge of the lockup latch `lockup_3_12`; clock_leaves: 0.450 ns; top_lifts before the mends: 0.281 ns), byte clocks 0.226 and 0.145 ns, `spi_sclk` 0.103 ns, output clock 0.055 ns; the pads add 0.65 to 0.66 ns of duty-cycle skew | `clock_tree` on mark_arrival |
-| clock slew at clock pins | 150 ps at the typical corner (sign-off) | met at both chips (signoff_mends: 164.16 ps at four pins of one ring leaf) | sign-off of mark_arrival |
+| hold, slow and fast | 50 ps uncertainty | engine +0.092 ns and chip +0.086 ns at the fast corner (sign-off); chip +0.089 ns in flat timing | sign-off and `flat_timing` of macro_diodes |
+| clock skew | within the 0.3 ns of uncertainty | engine 0.273 ns at the slow corner; chip, from each clock pad's core-side pin: core clock 0.689 ns (missed, from `g_ring[1].counter[4]` in the multiplexer to the falling edge of the lockup latch `lockup_3_12`; mark_arrival: 0.581 ns; top_lifts before the mends: 0.281 ns), byte clocks 0.207 and 0.135 ns, `spi_sclk` 0.102 ns, output clock 0.058 ns; the pads add 0.65 to 0.66 ns of duty-cycle skew | `clock_tree` on macro_diodes |
+| clock slew at clock pins | 150 ps at the typical corner (sign-off) | met at both chips (signoff_mends: 164.16 ps at four pins of one ring leaf) | sign-off of macro_diodes |
 | engine decode rate | 108 M codes/s | 108.0 (extra codes over extra cycles); 103.7 over all cycles of 60-bit macroblocks | engine bench `+test=throughput`, `+test=short_mb` |
 | both inputs at 27 MHz | 432 Mbit/s carried, no loss | 432.0 | chip bench `+test=workload` |
 | code to packer latency | 16 cycles | 12 cycles, RTL assertion | engine bench, every run |
 | macroblock count to rate controller | 20 cycles | within 20, RTL assertion | engine bench, every run |
 | stream output | within 3 ns of the falling edge of `ts_out_clk`, 10 pF | checked on one edge (multicycle 0/-1) against the forwarded clock in sign-off, one corner a session | sign-off of top_routed |
 | stream input, SPI | 8 ns setup and 2 ns hold; MISO 15 ns after SCLK falls | timed by sign-off in mode func; in mode shift every port against the tester's timing (inputs 10 ns into the 40 ns cycle, outputs strobed 5 ns before its end) | sign-off of top_routed |
-| starting utilization of the L | 52%, to two figures (51.5% to 52.5%, doc/plan.rst) | chip 54.71% (40,170 cells of the top's own after the mends against 35,396 at the freeze), outline kept as frozen; 54.32% before the last two mends, 52.72% before the mends, 51.99% at RTL freeze | `utilization` on mark_arrival |
-| routing | no violation, no signal above Metal5 | engine 0; chip 0 router violations, and 50 port nets on TopMetal2 where the pads join their bond pads | signoff_mends, mark_arrival |
-| DRC, LVS | clean | engine clean with its fill, LVS clean; chip DRC 3 of 3 items with the main deck and LVS 25 of 25; the kit's full deck with its extra rules, 3 of 3 items, on the final chip GDS of signoff_mends (not run on that of mark_arrival) | sign-off of mark_arrival and signoff_mends; full deck in runs/signoff_mends.rst |
-| static IR drop | 3% a rail, shared by the levels | both levels added 13.08 mV on VDD and 13.91 mV on VSS against 32.4 mV | sign-off and `ir_sum` of mark_arrival |
-| DC electromigration of the grid | technology LEF limits | engine 0.118 and chip 0.351 of the limit at worst, on Metal1 | `current_density` on mark_arrival |
-| cells | about 32,000 (plan) | engine 21,332 and the top's own 40,170 after synthesis (21,256 and 35,396 frozen) | signoff_mends, mark_arrival |
-| line and branch coverage | 90% | engine 99.94% and 99.57%; chip 98.92% and 98.10% | test command (`.ci/run`) on commit 5b31b09 (engine) and the chip's check in run mark_arrival |
-| mutants | 26 of 30, 14 of 20 | engine 28 of 30 and 19 of 20; chip 26 of 30 and 19 of 20 | test command in run mark_arrival; runs/engine_mutants.rst, runs/chip_mutants.rst |
-| dead zone ECO of the engine | signed off against the frozen engine | SIGNOFF PASS, 30 checks, setup +0.235 ns, hold +0.097 ns, 313 cells added (11 of them antenna diodes) and 67 removed, none moved, 845 nets routed again; own checks pass, clock tree 0.292 ns (signoff_mends: setup +0.243 ns, 314 added, clock tree 0.313 ns; release_1_0: `--release` SIGNOFF PASS) | mark_arrival, clock_leaves |
-| dead zone ECO of the chip | signed off against the frozen chip, with the ECO engine's views | no cell of the top changed; SIGNOFF OPEN with `--record`, 28 checks passed (setup +0.024 ns and hold +0.094 ns as the frozen chip's, clock slew, gate simulation, DRC 3 of 3, LVS 25 of 25); frozen and goals stay open as 'tool:' rows, routing's top layer as for the frozen chip; own checks pass but the core clock's tree (0.581 ns, as the frozen chip's); IR sum 13.09 and 13.99 mV | mark_arrival |
+| starting utilization of the L | 52%, to two figures (51.5% to 52.5%, doc/plan.rst) | chip 54.71% (40,170 cells of the top's own after the mends against 35,396 at the freeze), outline kept as frozen; 54.32% before the last two mends, 52.72% before the mends, 51.99% at RTL freeze | `utilization` on macro_diodes |
+| routing | no violation, no signal above Metal5 | engine 0; chip 0 router violations, and 50 port nets on TopMetal2 where the pads join their bond pads | macro_diodes |
+| DRC, LVS | clean | engine clean with its fill, LVS clean; chip DRC 3 of 3 items with the main deck and LVS 25 of 25; the kit's full deck with its extra rules, 3 of 3 items, on the final chip GDS of signoff_mends (not run on the later ones) | sign-off of macro_diodes; full deck in runs/signoff_mends.rst |
+| antennas | the kit's rules, ratio 200 by the technology LEF | sign-off (router's check on the LEFs) passes at both levels; the kit's deck with the metal inside the SRAMs and engines, a driver or diode counted only from the metal that joins it: no gate at or over 200 on the chip's and the ECO chip's final GDS (eight nets at 263 to 387 on the GDS of commit 14ef83a) | `antenna` on macro_diodes |
+| static IR drop | 3% a rail, shared by the levels | both levels added 13.08 mV on VDD and 13.90 mV on VSS against 32.4 mV | sign-off and `ir_sum` of macro_diodes |
+| DC electromigration of the grid | technology LEF limits | engine 0.118 and chip 0.349 of the limit at worst, on Metal1 | `current_density` on macro_diodes |
+| cells | about 32,000 (plan) | engine 21,332 and the top's own 40,170 after synthesis (21,256 and 35,396 frozen) | macro_diodes |
+| line and branch coverage | 90% | engine 99.94% and 99.57%; chip 98.92% and 98.10% | test command (`.ci/run`) on commit 5b31b09 (engine) and the chip's check in run macro_diodes |
+| mutants | 26 of 30, 14 of 20 | engine 28 of 30 and 19 of 20; chip 26 of 30 and 19 of 20 | chip's and engine's checks in run macro_diodes; runs/engine_mutants.rst, runs/chip_mutants.rst |
+| dead zone ECO of the engine | signed off against the frozen engine | SIGNOFF PASS, 30 checks, setup +0.165 ns, hold +0.100 ns, 313 cells added and 67 removed, none moved, 871 nets routed again; own checks pass, clock tree 0.281 ns (mark_arrival: setup +0.235 ns, 313 added, clock tree 0.292 ns; release_1_0: `--release` SIGNOFF PASS) | macro_diodes |
+| dead zone ECO of the chip | signed off against the frozen chip, with the ECO engine's views | no cell of the top changed; SIGNOFF OPEN with `--record`, 28 checks passed (setup +0.074 ns and hold +0.086 ns as the frozen chip's, clock slew, gate simulation, DRC 3 of 3, LVS 25 of 25); frozen and goals stay open as 'tool:' rows, routing's top layer as for the frozen chip; own checks pass but the core clock's tree (0.689 ns, as the frozen chip's); flat timing +0.070 and +0.085 ns; IR sum 13.09 and 13.98 mV | macro_diodes |
 | `make signoff` from a clean checkout | within 5 hours | 160 minutes for commit 4e8d434, with the engine's ECO stopped and finished afterwards in the same checkout (runs/signoff_mends.rst); 137 minutes for commit 8638af5 with every part run | signoff_mends, signoff_clean |
 
 ## Open items
@@ -82,16 +88,23 @@ mends, and the older ones from the commits that their records give.
 - The chip's starting utilization is 54.71%, over the 52% of the
   specification to two figures, because pipelining and the mends of the
   faults found at the pins added 4,774 cells and the outline stays as frozen.
-- The chip's core clock tree spreads 0.581 ns at the slow corner against
-  the 0.3 ns of uncertainty. The balance stage times the buffers that it adds
-  without their wires, and every way of lifting single registers that was
-  tried brought lifted ring registers up to 0.25 ns late
-  (runs/clock_leaves.rst). In run mark_arrival the lockup latch
-  `lockup_3_12` stays on its leaf, since the net above it has eight loads
-  already (runs/mark_arrival.rst).
-- Run mark_arrival laid out the chip in one checkout, on the engine build of
-  run signoff_mends, not from a clean checkout; no clean-checkout `make
-  signoff` has run on the current sources.
+- The chip's core clock tree spreads 0.689 ns at the slow corner against
+  the 0.3 ns of uncertainty (0.581 ns in run mark_arrival). The balance stage
+  times the buffers that it adds without their wires, and every way of
+  lifting single registers that was tried brought lifted ring registers up to
+  0.25 ns late (runs/clock_leaves.rst). The latest sink is the lockup latch
+  `lockup_3_12`, which stays on its leaf, since the net above it has eight
+  loads already (runs/mark_arrival.rst).
+- Run macro_diodes rebuilt every level from an empty build folder in one
+  checkout, but through several make invocations: the chip's and the ECO's
+  stages and the ECO's sign-offs were started again after the mends that
+  runs/macro_diodes.rst lists. No uninterrupted clean-checkout `make signoff`
+  has run on the current sources.
+- The diodes at the SRAMs' and engines' pins stand in the rows past each
+  halo, up to 124 um from their pins where a memory's 158 pins share those
+  rows, and at the nearest free site beside a register, up to 75 um away
+  among the packed registers by the packet FIFO. The own antenna check on
+  the GDS judges them; it runs for about half an hour on the chip.
 - The chip's ECO database is the frozen chip's byte for byte, since the top
   already carries the configuration bits that the dead zone uses. The sign-off
   command stops its frozen check on such a database ("frozen.start is the
