@@ -119,8 +119,13 @@ The own antenna check on the chip's GDS::
    antenna: 0 gates at or over 200, 0 over 220, 0 items of other rules; worst ratio 0
    PASS antenna.similaun_tr: worst ratio 0, 0 gates between 200 and 220
 
-It found the same on the engine's and the ECO engine's GDS alone, each in
-about eleven minutes, and took about half an hour on the chip. Its first
+The ECO chip's GDS gave the same two lines, and so did the engine's and the
+ECO engine's GDS alone, each in about eleven minutes; a chip takes about 35
+minutes. ``make own-checks-bad`` then showed every own check failing on its
+bad input, the antenna check with the four gates of the two failing
+inverters::
+
+   FAIL antenna.bad: 4 gates over 220 (worst 497), 0 items of other rules Its first
 run inside the build folder wrote no report, since the deck takes a relative
 report path from the GDS's folder; the check now gives the deck absolute
 paths.
