@@ -533,7 +533,9 @@ A break keeps the picture parameters and matrices that the program's current
 region had extracted whole before the loss, and they are sent when that
 region ends. The rest of a header that the loss cuts is not parsed, so the
 engine keeps the values that its missing fields and matrices would have
-replaced.
+replaced. A sequence header counts as seen from its load flags. Weights that
+the program has not received since its initialization are free, and so are
+the levels and bit counts that they give.
 
 Output rings
 ------------
