@@ -269,8 +269,9 @@ original quantiser_scale qs and new quantiser_scale qs2:
    truncated toward zero, k = 0 for intra blocks and k = sign(QF) otherwise,
    and F saturated to the range -2048 to 2047.
 #. It is quantized at the new scale. For intra blocks
-   QF2 = sign(F) ((32 |F| + W qs2) div (2 W qs2)); for non-intra blocks
-   QF2 = sign(F) ((32 |F|) div (2 W qs2)). |QF2| is saturated to 2047.
+   ``QF2 = sign(F) ((32 |F| + W qs2) div (2 W qs2))``; for non-intra blocks
+   ``QF2 = sign(F) ((32 |F|) div (2 W qs2))``. The magnitude of QF2 is
+   saturated to 2047.
 
 The quantiser_scale follows from quantiser_scale_code and q_scale_type as in
 ISO/IEC 13818-2, table 7-6.

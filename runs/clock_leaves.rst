@@ -1,5 +1,5 @@
 Clock leaves of the routed chip and the ECO's new registers
-==========================================================
+===========================================================
 
 Run signoff_mends left three clock misses: the chip's clock slew at four pins
 of one leaf net of the multiplexer's ring 16 (164.16 ps at the typical corner

@@ -1,5 +1,5 @@
 Engine timing: estimates at sign-off's corners, port buffers, repair at global route
-===================================================================================
+====================================================================================
 
 The routed engine of engine_corners_2 missed setup by 1.490 ns at sign-off,
 where the flow's own nominal extraction of the same database read -0.851 ns

@@ -125,10 +125,11 @@ minutes. ``make own-checks-bad`` then showed every own check failing on its
 bad input, the antenna check with the four gates of the two failing
 inverters::
 
-   FAIL antenna.bad: 4 gates over 220 (worst 497), 0 items of other rules Its first
-run inside the build folder wrote no report, since the deck takes a relative
-report path from the GDS's folder; the check now gives the deck absolute
-paths.
+   FAIL antenna.bad: 4 gates over 220 (worst 497), 0 items of other rules
+
+The check's first run inside the build folder wrote no report, since the
+deck takes a relative report path from the GDS's folder. The check now gives
+the deck absolute paths.
 
 The core clock spread rose from 0.581 to 0.689 ns between the same kind of
 sinks: the lockup latch ``lockup_3_12`` on the falling edge stays on its leaf
